@@ -1,0 +1,304 @@
+Moonrise-ME specification
+=========================
+
+Moonrise-ME is the motion search and mode decision block of the Smart P-frame
+encoder. For every 16x16 luma macroblock (MB) of a P-frame it searches two
+references, the previous frame (P) and a background I-frame (B), finds the
+best vector for the whole MB and for each of its four 8x8 partitions, adds a
+lambda-weighted vector cost, and decides between previous, background, skip
+and intra. A rate controller gives each MB its QP and lambda. The block is
+one flat level, ``moonrise_me``, in ASAP7 at 1.0 GHz.
+
+The ports, beat formats and registers are in the interface document
+(``doc/interface.rst``). This document gives the function that the results
+follow, the structure that produces them, and the physical plan.
+
+Search
+------
+
+Each MB of an ordinary frame is searched in two parts, background first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - vx
+     - vy
+     - Candidates
+     - Predictor for the vector cost
+   * - background
+     - -8 to +7
+     - -4 to +3
+     - 128
+     - (0, 0)
+   * - previous
+     - -24 to +23
+     - -16 to +15
+     - 1,536
+     - median predictor
+
+For a candidate vector (vx, vy) the SAD of the 16x16 MB is the sum over
+x, y = 0 to 15 of \|cur(x, y) - ref(x + vx, y + vy)\|, where cur is the
+current MB and ref is the reference window placed so that ref(0, 0) is the
+MB's top left pixel. The SAD of 8x8 partition k (0 top left, 1 top right,
+2 bottom left, 3 bottom right) is the same sum over that quarter. The 16x16
+SAD is the sum of the four partition SADs.
+
+Candidates are taken in passes. A pass holds one vy and 16 horizontally
+adjacent vx values, and the candidates of a pass are ordered by vx. The
+background search has 8 passes (vy = -4 to +3, vx = -8 + c). The previous
+search has 96 passes, ordered by vy from -16 to +15 and, for each vy, by the
+group g = 0, 1, 2, with vx = -24 + 16 g + c. Here c = 0 to 15 is the SAD
+column. This order is the candidate order.
+
+Vector cost
+~~~~~~~~~~~
+
+The vector cost of a candidate v against predictor p is lambda x bits(v - p).
+For a component d, the code number is k = 2d - 1 for d > 0 and k = -2d
+otherwise, and its length is 2 floor(log2(k + 1)) + 1 bits. bits(v - p) is the
+sum of the lengths of the two components. For example, d = 0 gives 1 bit,
+d = 1 gives 3 and d = -2 gives 5.
+
+A candidate's cost for the 16x16 MB and for each 8x8 partition is that SAD plus
+the same vector cost, saturated to 18 bits (3FFFF hex).
+
+Lambda comes from a table indexed by QP,
+floor(sqrt(0.85 x 2^((QP - 12) / 3)) + 0.5), at least 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - QP
+     - lambda
+   * - 0 to 16
+     - 1
+   * - 17 to 20
+     - 2
+   * - 21 to 23
+     - 3
+   * - 24, 25
+     - 4
+   * - 26, 27
+     - 5
+   * - 28
+     - 6
+   * - 29, 30
+     - 7
+   * - 31 to 51
+     - 8, 9, 10, 12, 13, 15, 17, 19, 21, 23, 26, 30, 33, 37, 42, 47, 53, 59, 66, 74, 83
+
+Best candidates
+~~~~~~~~~~~~~~~
+
+For each search the block keeps the lowest cost, its vector and its SAD, for
+the 16x16 MB and for each of the four partitions. A candidate replaces the best
+only if its cost is strictly lower, so on equal cost the earliest candidate in
+candidate order wins.
+
+During the previous search the block also keeps the 16x16 SAD of the
+candidate equal to the predicted vector (the skip SAD). It keeps the 16x16 SAD
+at (0, 0) of each search for the scene statistics.
+
+Predicted vector
+~~~~~~~~~~~~~~~~
+
+The predicted vector of an MB is the component-wise median of the MB vectors of
+its left (A), upper (B) and upper-right (C) neighbours in the same frame,
+median(a, b, c) = max(min(a, b), min(max(a, b), c)). A neighbour outside the
+frame counts as (0, 0). The MB vector that a neighbour leaves is its previous
+16x16 best for mode previous, its predicted vector for skip, and (0, 0) for
+background and intra. The predicted vector always lies inside the previous
+search range, so the skip SAD always exists.
+
+Mode decision
+-------------
+
+For a reference, the 8x8 cost is the sum of the four partition bests,
+saturated to 18 bits. The reference cost is the 8x8 cost if it is strictly
+lower than the 16x16 best cost (``part8x8`` = 1), else the 16x16 best cost.
+
+#. An MB of a background-refresh frame is intra, with no search.
+#. Skip is chosen when the skip SAD is strictly below ``skip_mult`` x lambda.
+#. Otherwise the lowest of the previous cost, the background cost and the
+   intra cost wins. On equal cost previous wins over background, and
+   background over intra.
+
+Rate control
+------------
+
+Each MB's QP is fixed when the MB is admitted to the search. For MB n of a
+frame (0 in the frame's first MB, counting in raster order) with
+L = max(``rc_lag``, 2):
+
+* For n < L the deviation is 0.
+* For n >= L the MB waits until count n - L of its own frame has arrived. The
+  deviation is S - E, where S is the sum of the frame's first n - L + 1 counts,
+  each clamped to 2^24 - 1, and E is (n - L + 1) x T.
+* T = min(floor(budget / (W x H)), 2^24 - 1), with the budget ``BUDGET_BG``
+  for a background-refresh frame and ``BUDGET_P`` otherwise.
+* dq is the deviation shifted right arithmetically by ``rc_shift`` and clamped
+  to -63 to +63.
+* QP = min(min(max(``qp_base`` + dq, ``qp_min``), ``qp_max``), 51).
+
+Because counts arrive late, the QP reacts to what the coder spent L MBs
+earlier. Counts are accepted no faster than the rule needs them, so S never
+includes a count that the MB should not see.
+
+Scene statistics
+----------------
+
+For each frame the block sums the 16x16 SAD at (0, 0) in the previous frame
+and in the background over all MBs, each sum saturated at 2^32 - 1, and counts
+completed frames. A background-refresh frame gives sums of 0. Firmware reads the
+figures of the last completed frame in ``ZSAD_P``, ``ZSAD_B`` and
+``FRAME_COUNT``. A falling ``ZSAD_B`` tells firmware that the scene has settled
+back to the background.
+
+Reference windows
+-----------------
+
+Each reference window is 48 rows by 80 pixels: rows from 16 above the MB to
+31 below its top, and columns from 24 left of the MB to 55 right of its left
+edge. The first 64 columns are searched. The last 16 are the stripe that is
+prefetched for the next MB, since the window advances by one stripe per MB.
+
+Stripes are numbered globally. The stripe counter of a window counts every
+stripe that the window receives and keeps counting across MB rows and frames.
+An MB owns a first stripe index t0 and searches stripes t0 to t0 + 3. The first
+MB after a core reset has t0 = 0, the next MB has t0 + 1, and the MB after the
+last MB of a row (or of a frame) has t0 + 4. MBs of a background-refresh frame
+own no stripes. With this numbering, the stripe order of the interface puts
+every stripe of a window at its global index in sequence, whatever the frame
+width.
+
+A window's 80 pixels are 10 words of 8 pixels. Word w = 2 t + h holds half h of
+stripe t. Word w of window row r is stored in
+
+* bank (w + r) mod 8,
+* address 6 x ((w - bank) mod 10) + floor(r / 8).
+
+The map uses 60 of the 64 words of a bank, never moves a resident word when the
+window advances, and puts any five consecutive words of a row in five banks.
+Because 40 is a multiple of 8 and 10, the hardware keeps w modulo 40 (t modulo
+20). For example, word 25 of row 20 is in bank 5 at address 6 x 0 + 2 = 2.
+
+Slots and flow control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stripe t and stripe t - 5 share one slot. For each window the block keeps L,
+the t0 of the earliest MB that has not finished its search of that window (an
+MB not yet admitted counts with its t0). The loader writes stripe t only when
+t <= L + 4, and holds ``fetch_ready`` low otherwise. A search of a window starts
+only when its stripes t0 to t0 + 3 are complete. A write therefore never meets a
+read of the same slot.
+
+At the start of an MB row every window needs three new stripes beyond the one
+prefetched by the row's last MB. The background window is idle during the
+previous search of that MB, so the B stripes come first in the fetch order and
+load then. The P stripes load during the new MB's background search (144 beats
+against 128 cycles).
+
+Current MB queue
+~~~~~~~~~~~~~~~~
+
+Two 64 x 64 register files hold four MBs, the left and right 8 pixels of each
+row, at address 16 x slot + row. The header fields are kept in registers beside
+them. A slot is freed when its MB's last pass has read its rows.
+
+Sequencing
+----------
+
+An MB is admitted to the search when all of these hold:
+
+* its header and 16 rows are in the queue,
+* the core holds staged settings, and for a first MB the frame's settings are
+  taken then,
+* mode decision has room for its result (two MB results are buffered),
+* rate control can give its QP.
+
+The background search then waits for its four B stripes, and the previous search
+for its four P stripes and for the predicted vector. The next MB is admitted in
+the cycle after the previous search's last pass, so two MBs overlap in the
+pipeline. QP, lambda, the predicted vector, the intra cost, the frame's settings
+and the background bests travel with each MB. An MB of a background-refresh
+frame goes from admission straight to mode decision.
+
+At 16 columns a search takes 16 x (8 + 96) = 1,664 cycles. The budget of 1,920
+cycles per MB leaves 256 cycles for the row-start refill (about 20 to 40
+cycles), the pipeline tail of the predictor (about 30 cycles, which overlaps the
+next background search) and short stalls of the result stream.
+
+Pipeline
+--------
+
+A reference read reaches the SAD column inputs in four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Reference row
+     - Current row
+   * - 0
+     - bank addresses and read enables registered
+     - queue address registered
+   * - 1
+     - bank outputs registered in the macro channels, P or B selected
+     - queue outputs registered
+   * - 2
+     - four words rotated by bank index into the 31-pixel row
+     - aligned
+   * - 3
+     - broadcast registers, one copy for each half of the array
+     - broadcast registers
+   * - 4
+     - column input registers
+     - column input registers
+
+A SAD column then takes absolute differences (one stage), adds each half of the
+row in an 8-input tree (two stages) and accumulates the four partition sums
+(one stage). The best tracker takes one candidate a cycle from the 16 columns,
+computes the costs in a registered stage, and compares and updates the best
+registers in one cycle. The compare is a subtraction, so that an equality test
+is a zero test on the difference.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (1.0 GHz) and ``cfg_clk`` (100 MHz) are asynchronous. Each reset
+is synchronized in its own domain by ``reset_sync`` and applied synchronously,
+because ASAP7 scan flip-flops have no asynchronous reset. Every clock gate ORs
+its domain's synchronized reset into its enable, so that reset reaches the
+registers behind it, and the reset is held for the synchronizer depth plus two
+cycles.
+
+Three crossings join the domains, each through ``sync_2ff`` on a level
+signal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Data held stable
+   * - settings request and acknowledge
+     - cfg to core, core to cfg
+     - snapshot, from request to acknowledge
+   * - snapshot request after a core reset
+     - core to cfg
+     - none
+   * - statistics request and acknowledge
+     - core to cfg, cfg to core
+     - frame count and the two sums
+
+Each crossing's data path has a maximum delay of one core period and no hold
+check.
+
+Test
+----
+
+Every flip-flop is a muxed scan flip-flop. Scan chain 0 holds the ``cfg_clk``
+registers and chains 1 to 7 the ``core_clk`` registers, so no chain mixes
+clocks. Clock gates are ICG cells whose test enable is ``scan_en``. In scan
+shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
