@@ -1,0 +1,502 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of Moonrise-ME from the reference model."""
+
+import argparse
+import collections
+import os
+import sys
+from dataclasses import dataclass, field
+from typing import Callable
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import moonrise_model as model  # noqa: E402
+from moonrise_model import (  # noqa: E402
+    BACKGROUND, COST_MAX, INTRA, MB_SIZE, MODE_NAMES, PREVIOUS, SKIP,
+    REG_BUDGET_BG, REG_BUDGET_P, REG_COMMIT, REG_FRAME_SIZE, REG_QP_CTRL, REG_RC_LAG, REG_SKIP_MULT,
+    Frame, MBResult, Settings,
+)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_ROOT = os.path.join(REPOSITORY, "tests", "cases")
+CYCLES_PER_MB = 1700
+CYCLE_LIMIT = 60000
+
+
+@dataclass
+class Case:
+    frames: list
+    writes: list
+    coder: Callable
+    seed: int
+    expected: list = field(default_factory=list)
+    conditions: list = field(default_factory=list)
+
+
+# register writes
+def all_settings(settings):
+    return list(settings.registers().items())
+
+
+def qp_ctrl(qp_base, qp_min, qp_max, rc_shift):
+    return qp_base | qp_min << 8 | qp_max << 16 | rc_shift << 24
+
+
+def frame_size(width, height):
+    return (width - 1) | (height - 1) << 8
+
+
+def settings_per_frame(writes):
+    registers = model.default_registers()
+    result = []
+    for frame_writes in writes:
+        for address, value in frame_writes:
+            model.write_register(registers, address, value)
+        result.append(Settings.from_registers(registers))
+    return result
+
+
+# synthetic pictures
+def clip8(values):
+    return np.clip(np.rint(values), 0, 255).astype(np.uint8)
+
+
+class Scene:
+    """Textured background with moving textured objects, noise and one-frame flashes."""
+
+    def __init__(self, seed, width, height, objects=3, flashes=(), speed=(14, 9)):
+        rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.width, self.height = width, height
+        yy, xx = np.mgrid[0:height, 0:width]
+        smooth = 120 + 50 * np.sin(xx / 9.0 + rng.uniform(0, 6)) * np.cos(yy / 7.0 + rng.uniform(0, 6))
+        self.background = clip8(smooth + 18 * np.sin((xx + 2 * yy) / 3.0) + rng.normal(0, 12, (height, width)))
+
+        self.objects = []
+        for _ in range(objects):
+            h, w = (int(v) for v in rng.integers(14, 34, 2))
+            oy, ox = np.mgrid[0:h, 0:w]
+            texture = clip8(rng.integers(40, 215) + 35 * np.sign(np.sin(ox / rng.uniform(1.5, 4)))
+                            + rng.normal(0, 22, (h, w)))
+            position = (int(rng.integers(-8, width)), int(rng.integers(-8, height)))
+            velocity = (int(rng.integers(-speed[0], speed[0] + 1)), int(rng.integers(-speed[1], speed[1] + 1)))
+            self.objects.append((texture, position, velocity))
+
+        levels = rng.choice([0, 0, 1, 1, 2, 3], size=(height // MB_SIZE + 1, width // MB_SIZE + 1))
+        self.noise_level = np.kron(levels, np.ones((MB_SIZE, MB_SIZE), dtype=int))[:height, :width]
+        self.flashes = list(flashes)
+
+    def render(self, t):
+        image = self.background.astype(np.int32)
+        for texture, (x0, y0), (vx, vy) in self.objects:
+            _paste(image, texture, x0 + vx * t, y0 + vy * t)
+        for when, x0, y0, w, h, level in self.flashes:
+            if when == t:
+                oy, ox = np.mgrid[0:h, 0:w]
+                _paste(image, level + ox // 2 + oy // 3, x0, y0)
+        rng = np.random.default_rng([self.seed, t + 1000])
+        noise = rng.integers(-3, 4, image.shape)
+        return clip8(image + np.clip(noise, -self.noise_level, self.noise_level))
+
+    def coded_background(self):
+        rng = np.random.default_rng([self.seed, 999])
+        return clip8(self.background.astype(np.int32) + rng.integers(-1, 2, self.background.shape))
+
+
+def _paste(image, patch, x0, y0):
+    h, w = patch.shape
+    top, left = max(y0, 0), max(x0, 0)
+    bottom, right = min(y0 + h, image.shape[0]), min(x0 + w, image.shape[1])
+    if top < bottom and left < right:
+        image[top:bottom, left:right] = patch[top - y0:bottom - y0, left - x0:right - x0]
+
+
+def intra_estimate(cur, rng):
+    """Upstream intra cost stand-in: deviation from 4x4 block means, plus an offset."""
+    height, width = cur.shape[0] // MB_SIZE, cur.shape[1] // MB_SIZE
+    blocks = cur.astype(np.int32).reshape(height, MB_SIZE, width, MB_SIZE)
+    costs = []
+    for my in range(height):
+        for mx in range(width):
+            mb = blocks[my, :, mx, :].reshape(4, 4, 4, 4).transpose(0, 2, 1, 3).reshape(16, 16)
+            activity = int(np.abs(mb - mb.mean(axis=1, keepdims=True).astype(np.int32)).sum())
+            costs.append(min(activity + 40 + int(rng.integers(0, 64)), COST_MAX))
+    return costs
+
+
+def natural_coder(seed):
+    rng = np.random.default_rng(seed)
+
+    def coder(frame_index, n, result):
+        if result.mode == SKIP:
+            return int(rng.integers(1, 4))
+        return int(20 + (result.cost * 32 >> (result.qp // 4 + 2)) + rng.integers(0, 40))
+
+    return coder
+
+
+def listed_coder(counts):
+    return lambda frame_index, n, result: counts[frame_index][n]
+
+
+def scene_case(seed, writes, refresh=(), flashes=(), objects=3, speed=(14, 9)):
+    settings = settings_per_frame(writes)
+    width = MB_SIZE * max(s.width for s in settings)
+    height = MB_SIZE * max(s.height for s in settings)
+    scene = Scene(seed, width, height, objects, flashes, speed)
+    rng = np.random.default_rng(seed + 100)
+    background = scene.coded_background()
+    frames = []
+    for index, s in enumerate(settings):
+        h, w = MB_SIZE * s.height, MB_SIZE * s.width
+        cur = scene.render(index)[:h, :w]
+        if index in refresh:
+            frames.append(Frame(s, cur, None, None, intra_estimate(cur, rng), bg_refresh=True))
+            background = scene.render(index)
+        else:
+            frames.append(Frame(s, cur, scene.render(index - 1)[:h, :w], background[:h, :w],
+                                intra_estimate(cur, rng)))
+    return Case(frames, writes, natural_coder(seed + 200), seed)
+
+
+# cases
+def case_workload():
+    first = Settings(width=4, height=2, qp_base=26, qp_min=10, qp_max=45, rc_shift=5, rc_lag=3,
+                     budget_p=8 * 260, budget_bg=0x200000, skip_mult=16)
+    writes = [all_settings(first), [(REG_SKIP_MULT, 20)]]
+    return scene_case(11, writes, flashes=[(0, 40, 2, 16, 14, 60), (1, 8, 18, 22, 12, 200)])
+
+
+def case_stalls():
+    first = Settings(width=2, height=2, qp_base=24, qp_min=8, qp_max=40, rc_shift=4, rc_lag=2,
+                     budget_p=4 * 300, budget_bg=0x40000, skip_mult=16)
+    writes = [all_settings(first), []]
+    return scene_case(12, writes, flashes=[(1, 0, 16, 16, 16, 30)])
+
+
+RESET_SETTINGS = Settings(width=3, height=2, qp_base=27, qp_min=10, qp_max=48, rc_shift=5, rc_lag=4,
+                          budget_p=6 * 250, budget_bg=0x10000, skip_mult=18)
+
+
+def case_reset_a():
+    return scene_case(13, [all_settings(RESET_SETTINGS)], flashes=[(0, 16, 16, 16, 16, 80)])
+
+
+def case_reset_b():
+    return scene_case(14, [all_settings(RESET_SETTINGS), []], flashes=[(1, 32, 0, 16, 16, 220)])
+
+
+def case_commit():
+    first = Settings(width=4, height=2, qp_base=30, qp_min=12, qp_max=40, rc_shift=6, rc_lag=0,
+                     budget_p=8 * 600, budget_bg=0x200000, skip_mult=24)
+    writes = [
+        all_settings(first),
+        [
+            (REG_QP_CTRL, qp_ctrl(50, 50, 50, 0)),
+            (REG_COMMIT, 0),
+            (REG_QP_CTRL, qp_ctrl(20, 40, 30, 2) | 0xC0C0C0C0),
+            (REG_RC_LAG, 0xFFFFFFF5),
+            (REG_SKIP_MULT, 0x00000108),
+            (0x07, 0xDEADBEEF),
+            (REG_BUDGET_P, 8 * 300),
+        ],
+        [
+            (REG_QP_CTRL, qp_ctrl(45, 4, 51, 0)),
+            (REG_RC_LAG, 3),
+            (REG_BUDGET_P, 0xFFFFFFFF),
+            (REG_BUDGET_BG, 0x1234),
+            (REG_SKIP_MULT, 40),
+        ],
+    ]
+    return scene_case(15, writes, flashes=[(1, 20, 4, 16, 16, 40), (2, 48, 16, 16, 16, 190)])
+
+
+def case_widths():
+    first = Settings(width=1, height=2, qp_base=25, qp_min=10, qp_max=45, rc_shift=5, rc_lag=2,
+                     budget_p=2 * 300, budget_bg=0x10000, skip_mult=16)
+    writes = [
+        all_settings(first),
+        [(REG_FRAME_SIZE, frame_size(2, 2)), (REG_BUDGET_P, 4 * 300), (REG_QP_CTRL, qp_ctrl(29, 10, 45, 5))],
+        [(REG_FRAME_SIZE, frame_size(3, 2)), (REG_BUDGET_P, 6 * 300), (REG_SKIP_MULT, 30)],
+        [(REG_FRAME_SIZE, frame_size(4, 2)), (REG_BUDGET_P, 8 * 300), (REG_RC_LAG, 3)],
+        [(REG_FRAME_SIZE, frame_size(5, 2)), (REG_BUDGET_P, 10 * 300), (REG_QP_CTRL, qp_ctrl(22, 10, 45, 4))],
+    ]
+    return scene_case(16, writes, flashes=[(2, 16, 0, 16, 16, 50), (4, 56, 16, 20, 16, 210)])
+
+
+def case_refresh():
+    first = Settings(width=3, height=2, qp_base=26, qp_min=10, qp_max=45, rc_shift=5, rc_lag=2,
+                     budget_p=6 * 300, budget_bg=6 * 1500, skip_mult=16)
+    writes = [all_settings(first), [(REG_QP_CTRL, qp_ctrl(22, 10, 45, 6))], [(REG_SKIP_MULT, 12)]]
+    return scene_case(17, writes, refresh=(1,), flashes=[(2, 0, 16, 16, 16, 70)])
+
+
+def case_rate():
+    rng = np.random.default_rng(19)
+    writes = [
+        all_settings(Settings(width=3, height=2, qp_base=30, qp_min=5, qp_max=51, rc_shift=0, rc_lag=2,
+                              budget_p=6 * 1000, budget_bg=0x200000, skip_mult=16)),
+        [(REG_FRAME_SIZE, frame_size(6, 3)), (REG_QP_CTRL, qp_ctrl(33, 5, 51, 31)), (REG_RC_LAG, 15),
+         (REG_BUDGET_P, 18 * 500)],
+        [(REG_FRAME_SIZE, frame_size(3, 2)), (REG_QP_CTRL, qp_ctrl(20, 5, 51, 1)), (REG_RC_LAG, 1),
+         (REG_BUDGET_P, 0x00100000), (REG_BUDGET_BG, 0)],
+        [(REG_FRAME_SIZE, frame_size(2, 2)), (REG_QP_CTRL, qp_ctrl(24, 5, 51, 0)), (REG_RC_LAG, 0),
+         (REG_BUDGET_P, 0), (REG_BUDGET_BG, 0x00100000)],
+    ]
+    counts = [
+        [1010, 985, 0x01000005, 1000, 0xFFFFFFFF, 990],
+        [600] + [int(c) for c in rng.integers(100, 300, 17)],
+        [int(c) for c in rng.integers(0, 20, 6)],
+        [3, 7, 1, 2],
+    ]
+    case = scene_case(18, writes, refresh=(2,), flashes=[(1, 40, 20, 16, 16, 60)])
+    case.coder = listed_coder(counts)
+    return case
+
+
+def case_extremes():
+    rng = np.random.default_rng(20)
+    width, height = 4, 2
+    shape = (MB_SIZE * height, MB_SIZE * width)
+    writes = [
+        all_settings(Settings(width=width, height=height, qp_base=63, qp_min=0, qp_max=63, rc_shift=31,
+                              rc_lag=2, budget_p=0x1000, budget_bg=0x200000, skip_mult=0)),
+        [(REG_QP_CTRL, qp_ctrl(0, 0, 51, 31))],
+        [(REG_QP_CTRL, qp_ctrl(20, 20, 20, 31)), (REG_SKIP_MULT, 10)],
+    ]
+    settings = settings_per_frame(writes)
+
+    def texture():
+        return clip8(rng.normal(128, 110, shape))
+
+    def place(cur, ref, n, vector, quadrant=None):
+        mx, my = n % width, n // width
+        padded = model.pad_reference(ref)
+        top, left = model.PAD_Y + MB_SIZE * my + vector[1], model.PAD_X + MB_SIZE * mx + vector[0]
+        block = padded[top:top + MB_SIZE, left:left + MB_SIZE]
+        rows, columns = slice(MB_SIZE * my, MB_SIZE * (my + 1)), slice(MB_SIZE * mx, MB_SIZE * (mx + 1))
+        if quadrant is None:
+            cur[rows, columns] = block
+        else:
+            qy, qx = divmod(quadrant, 2)
+            cur[rows, columns][8 * qy:8 * qy + 8, 8 * qx:8 * qx + 8] = block[8 * qy:8 * qy + 8, 8 * qx:8 * qx + 8]
+
+    expected = []
+    frames = []
+
+    # QP 51, vectors at the corners of both ranges
+    ref_p, ref_b = texture(), texture()
+    cur = texture()
+    corners = [("P", (23, 15)), ("B", (7, 3)), ("P", (-24, 15)), ("B", (-8, 3)),
+               ("P", (23, -16)), ("B", (7, -4)), ("P", (-24, -16)), ("B", (-8, -4))]
+    for n, (window, vector) in enumerate(corners):
+        place(cur, ref_p if window == "P" else ref_b, n, vector)
+        expected.append((0, n, PREVIOUS if window == "P" else BACKGROUND, vector, False))
+    frames.append(Frame(settings[0], cur, ref_p, ref_b, [COST_MAX] * 8))
+
+    # QP 0, both references equal, intra equal to the winner
+    ref = texture()
+    cur = texture()
+    tie_vectors = [(3, 2), (4, 1), (-5, -3), (0, 0), (0, 0), (7, 3), (-8, -4), (-20, -12)]
+    for n, vector in enumerate(tie_vectors):
+        place(cur, ref, n, vector)
+        expected.append((1, n, BACKGROUND if n == 4 else PREVIOUS, vector, False))
+    frames.append(Frame(settings[1], cur, ref, ref.copy(),
+                        lambda n, prev, bg, pred: min(prev.cost, bg.cost)))
+
+    # skip threshold, intra 0 and 3FFFF, tie of two candidates, 8x8 partitions
+    ref_p, ref_b = texture(), texture()
+    pattern = rng.integers(0, 256, (MB_SIZE, 8))
+    for y in range(16, 32):
+        for x in range(12, 36):
+            ref_p[y, x] = ref_b[y, x] = pattern[y - 16, x % 8]
+    cur = texture()
+    for n, changed in ((0, 19), (1, 20)):
+        place(cur, ref_p, n, (0, 0))
+        mb = cur[0:16, 16 * n:16 * n + 16]
+        for index in rng.choice(256, changed, replace=False):
+            y, x = divmod(int(index), 16)
+            mb[y, x] = mb[y, x] + 1 if mb[y, x] < 255 else 254
+    cur[0:16, 32:48] = 255
+    place(cur, ref_p, 3, (0, 0))
+    for quadrant, vector in enumerate([(3, -12), (-5, -10), (6, -16), (-2, -16)]):
+        place(cur, ref_p, 4, vector, quadrant)
+    for y in range(16, 32):
+        for x in range(16, 32):
+            cur[y, x] = pattern[y - 16, (x + 4) % 8]
+    for quadrant, vector in enumerate([(5, -4), (-3, -2), (7, 1), (-4, 3)]):
+        place(cur, ref_b, 6, vector, quadrant)
+    place(cur, ref_b, 7, (-6, 2))
+    intra_rule = {1: lambda prev, bg: prev.cost, 2: lambda prev, bg: 0, 3: lambda prev, bg: 0,
+                  7: lambda prev, bg: bg.cost}
+    frames.append(Frame(settings[2], cur, ref_p, ref_b,
+                        lambda n, prev, bg, pred: intra_rule.get(n, lambda p, b: COST_MAX)(prev, bg)))
+    expected += [(2, 0, SKIP, (0, 0), False), (2, 1, PREVIOUS, (0, 0), False), (2, 2, INTRA, (0, 0), False),
+                 (2, 3, SKIP, (0, 0), False), (2, 4, PREVIOUS, None, True), (2, 5, PREVIOUS, (-4, 0), False),
+                 (2, 6, BACKGROUND, None, True), (2, 7, BACKGROUND, (-6, 2), False)]
+
+    # the ties and thresholds this case exists for
+    def pixel_extremes(outcomes):
+        pixels = np.concatenate([f.cur.ravel() for f in frames])
+        return pixels.min() == 0 and pixels.max() == 255
+
+    def three_way_tie(outcomes):
+        r = outcomes[1].results[0]
+        return r.cost_prev == r.cost_bg == r.cost_intra
+
+    def background_intra_tie(outcomes):
+        return all(outcomes[f].results[n].cost_bg == outcomes[f].results[n].cost_intra
+                   < outcomes[f].results[n].cost_prev for f, n in ((1, 4), (2, 7)))
+
+    def skip_threshold(outcomes):
+        below, at = outcomes[2].results[0], outcomes[2].results[1]
+        return (below.sad == 19 and outcomes[2].searches[1][0].sad_at(at.pred) == 20 == 10 * at.lam
+                and at.cost_prev == at.cost_intra)
+
+    def candidate_tie(outcomes):
+        prev, bg = outcomes[2].searches[5]
+        r = outcomes[2].results[5]
+        return (r.pred == (0, 0) and prev.sad_at((4, 0)) == prev.sad_at((-4, 0)) == 0
+                and bg.sad_at((4, 0)) == 0 and r.cost_prev == r.cost_bg)
+
+    case = Case(frames, writes, natural_coder(21), 20)
+    case.expected = expected
+    case.conditions = [pixel_extremes, three_way_tie, background_intra_tie, skip_threshold, candidate_tie]
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "reset_a": case_reset_a,
+    "reset_b": case_reset_b,
+    "commit": case_commit,
+    "widths": case_widths,
+    "refresh": case_refresh,
+    "extremes": case_extremes,
+    "rate": case_rate,
+}
+
+
+# case files
+def header_word(frame, n, intra, rng):
+    ignored = int.from_bytes(rng.bytes(14), "little") & ((1 << 108) - 1)
+    refresh = frame.bg_refresh if n == 0 else bool(rng.integers(0, 2))
+    return intra | int(n == 0) << 18 | int(refresh) << 19 | ignored << 20
+
+
+def run_case(case):
+    outcomes = []
+    for index, frame in enumerate(case.frames):
+        outcomes.append(model.run_frame(frame, lambda n, result, index=index: case.coder(index, n, result)))
+    return outcomes
+
+
+def check_expected(name, case, outcomes):
+    for frame_index, n, mode, vector, part8x8 in case.expected:
+        result = outcomes[frame_index].results[n]
+        assert result.mode == mode, f"{name} frame {frame_index} MB {n}: {MODE_NAMES[result.mode]}"
+        assert vector is None or result.vector == vector, f"{name} frame {frame_index} MB {n}: {result.vector}"
+        assert result.part8x8 == part8x8, f"{name} frame {frame_index} MB {n}: part8x8"
+    for condition in case.conditions:
+        assert condition(outcomes), f"{name}: {condition.__name__} does not hold"
+
+
+def write_hex(path, name, lines):
+    with open(path, "w") as handle:
+        handle.write(f"// generated by model/gen_cases.py (case {name}), do not edit\n")
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(name, case, root):
+    outcomes = run_case(case)
+    check_expected(name, case, outcomes)
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    header_rng = np.random.default_rng(case.seed + 300)
+
+    pix, fetch, bits, res, cfg = [], [], [], [], []
+    for index, (frame, outcome) in enumerate(zip(case.frames, outcomes)):
+        for n, result in enumerate(outcome.results):
+            intra = result.cost_intra
+            pix.append(f"1{header_word(frame, n, intra, header_rng):032x}")
+            rows = frame.cur[MB_SIZE * result.mb_y:MB_SIZE * (result.mb_y + 1),
+                             MB_SIZE * result.mb_x:MB_SIZE * (result.mb_x + 1)]
+            pix += [f"0{model.pixels_word(row):032x}" for row in rows]
+            last = n == len(outcome.results) - 1
+            bits.append(f"{int(last)}{outcome.counts[n] & 0xFFFFFFFF:08x}")
+            beats = result.beats()
+            res += [f"{int(k == 3)}{beat:016x}" for k, beat in enumerate(beats)]
+        fetch += [f"{int(first)}{data:032x}" for first, data in model.fetch_beats(frame)]
+        cfg += [f"{index:04x}{address:02x}{value & 0xFFFFFFFF:08x}" for address, value in case.writes[index]]
+
+    stats = [f"{count:04x}{zsad_p:08x}{zsad_b:08x}" for count, zsad_p, zsad_b in model.frame_statistics(outcomes)]
+    meta = [f"{value:08x}" for value in (len(pix), len(fetch), len(bits), len(res), len(cfg), len(outcomes))]
+    for kind, lines in (("meta", meta), ("pix", pix), ("fetch", fetch), ("bits", bits), ("res", res),
+                        ("cfg", cfg), ("stats", stats)):
+        write_hex(os.path.join(folder, f"{kind}.hex"), name, lines)
+    return outcomes
+
+
+def summarize(name, outcomes):
+    results = [r for o in outcomes for r in o.results]
+    modes = collections.Counter(r.mode for r in results)
+    parts = sum(r.part8x8 for r in results)
+    cycles = CYCLES_PER_MB * len(results)
+    sizes = " ".join(f"{o.results[-1].mb_x + 1}x{o.results[-1].mb_y + 1}" for o in outcomes)
+    histogram = " ".join(f"{MODE_NAMES[m]} {modes[m]}" for m in range(4))
+    qps = sorted({r.qp for r in results})
+    print(f"{name:9s} {len(results):3d} MBs {cycles:6d} cycles  frames {sizes:20s} {histogram}  "
+          f"part8x8 {parts}  qp {qps[0]}..{qps[-1]}")
+    assert cycles < CYCLE_LIMIT, f"{name} is too long for simulation"
+    return modes, parts, len(results) - parts
+
+
+# decoding
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def show(root, name, mb):
+    res = read_hex(os.path.join(root, name, "res.hex"))
+    beats = [beat & ((1 << 64) - 1) for beat in res[4 * mb:4 * mb + 4]]
+    if len(beats) != 4:
+        sys.exit(f"{name} has {len(res) // 4} MBs")
+    print(f"{name} MB {mb}: " + " ".join(f"{b:016x}" for b in beats))
+    print(MBResult.from_beats(beats).describe())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASE_ROOT, help="case folder root")
+    parser.add_argument("--show", nargs=2, metavar=("CASE", "MB"), help="decode the expected result of one MB")
+    parser.add_argument("--decode", nargs=4, metavar="BEAT", help="decode four result beats given in hex")
+    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
+    args = parser.parse_args()
+
+    if args.show:
+        show(args.out, args.show[0], int(args.show[1]))
+        return
+    if args.decode:
+        print(MBResult.from_beats([int(b, 16) for b in args.decode]).describe())
+        return
+
+    names = args.cases or list(CASES)
+    total_modes = collections.Counter()
+    part_values = [0, 0]
+    for name in names:
+        outcomes = write_case(name, CASES[name](), args.out)
+        modes, with_parts, without_parts = summarize(name, outcomes)
+        total_modes.update(modes)
+        part_values[0] += without_parts
+        part_values[1] += with_parts
+    if not args.cases:
+        missing = [MODE_NAMES[m] for m in range(4) if total_modes[m] == 0]
+        assert not missing, f"no case covers mode {', '.join(missing)}"
+        assert all(part_values), "part8x8 does not take both values"
+
+
+if __name__ == "__main__":
+    main()
