@@ -499,7 +499,10 @@ Register reset alone (``cfg_rst_n`` low):
 * If the core asks for a snapshot during or after the reset, it gets the
   defaults.
 
-Both resets together act as power-up: the core loads the defaults.
+Both resets together act as power-up: the core loads the defaults. The core
+cannot tell a power-up from a reset of its own, so after every core reset,
+power-up included, the coder sends one ``bits_last`` count (of any value)
+before the counts of the first frame, and the block drops it.
 
 Where requests meet
 -------------------

@@ -1,0 +1,458 @@
+// Rate controller. Each waiting MB gets its QP and lambda from the deviation
+// S - E of its frame, where S sums the accepted bit counts and E grows by the
+// per-MB target T at each admission past the lag. T comes from a serial
+// multiplier and divider started at the frame's first admission, and the bit
+// counts are let in no faster than the lag rule allows. The QP arithmetic is a
+// free-running pipeline whose result is marked valid once its inputs have held
+// still for the pipeline's depth.
+module rate_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        bits_valid,
+  output logic        bits_ready,
+  input  logic        bits_last,
+  input  logic [31:0] bits_count,
+
+  input  logic [7:0]  set_width_m1,
+  input  logic [7:0]  set_height_m1,
+  input  logic [5:0]  set_qp_base,
+  input  logic [5:0]  set_qp_min,
+  input  logic [5:0]  set_qp_max,
+  input  logic [4:0]  set_rc_shift,
+  input  logic [3:0]  set_rc_lag,
+  input  logic [31:0] set_budget_p,
+  input  logic [31:0] set_budget_bg,
+
+  input  logic        mb_request,
+  input  logic        mb_frame_start,
+  input  logic        mb_refresh,
+  output logic        qp_valid,
+  output logic [5:0]  qp,
+  output logic [6:0]  lambda,
+  input  logic        mb_admit
+);
+
+  localparam logic [23:0] COUNT_MAX = 24'hFF_FFFF;
+
+  // cycles from a change of the inputs to a settled QP
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+
+  // lambda = max(1, floor(sqrt(0.85 * 2^((QP - 12) / 3)) + 0.5)), 7 bits for
+  // each QP from 51 down to 0
+  localparam logic [52 * 7 - 1:0] LAMBDA_TABLE = {
+    7'd83, 7'd74, 7'd66, 7'd59,  // 51 to 48
+    7'd53, 7'd47, 7'd42, 7'd37, 7'd33, 7'd30, 7'd26, 7'd23,  // 47 to 40
+    7'd21, 7'd19, 7'd17, 7'd15, 7'd13, 7'd12, 7'd10, 7'd9,  // 39 to 32
+    7'd8, 7'd7, 7'd7, 7'd6, 7'd5, 7'd5, 7'd4, 7'd4,  // 31 to 24
+    7'd3, 7'd3, 7'd3, 7'd2, 7'd2, 7'd2, 7'd2, 7'd1,  // 23 to 16
+    7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1,  // 15 to 8
+    7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1, 7'd1   // 7 to 0
+  };
+
+  // bit-count pin registers
+  logic        in_valid;
+  logic        in_last;
+  logic [31:0] in_count;
+  logic        in_taken;
+
+  always_ff @(posedge clk) begin
+    in_valid <= bits_valid;
+    in_last <= bits_last;
+    in_count <= bits_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_taken <= 1'b0;
+    else
+      in_taken <= bits_ready;
+  end
+
+  // count clamp stage
+  logic        count_valid;
+  logic        count_last;
+  logic [23:0] count_clamped;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      count_valid <= 1'b0;
+    else
+      count_valid <= in_valid & in_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    count_last <= in_last;
+    count_clamped <= (|in_count[31:24]) ? COUNT_MAX : in_count[23:0];
+  end
+
+  // count bookkeeping
+  logic        drop_mode;
+  logic        count_accept;
+  logic        count_end;
+  logic [7:0]  frames_ahead;
+  logic        feedback_current;
+  logic        feedback_older;
+  logic        count_of_frame;
+  logic        admit_first;
+  logic        admit_next;
+
+  assign count_accept = count_valid & !drop_mode;
+  assign count_end = count_accept & count_last;
+  assign admit_first = mb_admit & mb_frame_start;
+  assign admit_next = mb_admit & !mb_frame_start;
+
+  // frames_ahead counts admission frames whose feedback has not ended, so the
+  // feedback is in the admission frame at 1 and in an older frame above 1. Only
+  // frames shorter than the lag let admission run ahead, and 8 bits allow a
+  // coder 255 such frames behind.
+  assign feedback_current = (frames_ahead == 8'd1);
+  assign feedback_older = |frames_ahead[7:1];
+  assign count_of_frame = count_accept & feedback_current;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      drop_mode <= 1'b1;
+    else if (count_valid && count_last)
+      drop_mode <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      frames_ahead <= 8'd0;
+    else if (admit_first && !count_end)
+      frames_ahead <= frames_ahead + 8'd1;
+    else if (count_end && !admit_first)
+      frames_ahead <= frames_ahead - 8'd1;
+  end
+
+  // admission position
+  logic [16:0] admitted;
+  logic [16:0] lead;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      admitted <= 17'd0;
+    else if (admit_first)
+      admitted <= 17'd1;
+    else if (admit_next)
+      admitted <= admitted + 17'd1;
+  end
+
+  // lead = MBs admitted minus counts accepted, both of the admission frame. An
+  // MB past the lag waits for its own count, so no admission meets such a count.
+  always_ff @(posedge clk) begin
+    if (rst)
+      lead <= 17'd0;
+    else if (admit_first)
+      lead <= 17'd1;
+    else if (admit_next)
+      lead <= lead + 17'd1;
+    else if (count_of_frame)
+      lead <= lead - 17'd1;
+  end
+
+  // frame settings
+  logic [3:0] frame_lag;
+  logic [5:0] frame_qp_base;
+  logic [5:0] frame_qp_min;
+  logic [5:0] frame_qp_max;
+  logic [4:0] frame_rc_shift;
+  logic       frame_clk;
+
+  clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (admit_first),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_lag <= (set_rc_lag < 4'd2) ? 4'd2 : set_rc_lag;
+    frame_qp_base <= set_qp_base;
+    frame_qp_min <= set_qp_min;
+    frame_qp_max <= set_qp_max;
+    frame_rc_shift <= set_rc_shift;
+  end
+
+  // target sequencer: W x H by shift and add in 9 steps, then budget / (W x H)
+  // in 32 restoring steps
+  logic        multiplying;
+  logic        dividing;
+  logic [5:0]  step;
+  logic        total_known;
+  logic        target_known;
+  logic        division_step;
+  logic        target_load;
+
+  assign division_step = dividing & !step[5];
+  assign target_load = dividing & step[5] & !admit_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multiplying <= 1'b0;
+      dividing <= 1'b0;
+      step <= 6'd0;
+      total_known <= 1'b0;
+      target_known <= 1'b0;
+    end else if (admit_first) begin
+      multiplying <= 1'b1;
+      dividing <= 1'b0;
+      step <= 6'd0;
+      total_known <= 1'b0;
+      target_known <= 1'b0;
+    end else if (multiplying) begin
+      if (step == 6'd8) begin
+        multiplying <= 1'b0;
+        dividing <= 1'b1;
+        step <= 6'd0;
+        total_known <= 1'b1;
+      end else begin
+        step <= step + 6'd1;
+      end
+    end else if (division_step) begin
+      step <= step + 6'd1;
+    end else if (target_load) begin
+      dividing <= 1'b0;
+      target_known <= 1'b1;
+    end
+  end
+
+  // multiplier and divider datapath
+  logic [16:0] multiplicand;
+  logic [8:0]  multiplier;
+  logic [16:0] mb_total;
+  logic [16:0] remainder;
+  logic [31:0] quotient;
+  logic [17:0] remainder_shifted;
+  logic [18:0] remainder_trial;
+  logic        divider_clk;
+
+  assign remainder_shifted = {remainder, quotient[31]};
+  assign remainder_trial = {1'b0, remainder_shifted} - {2'b00, mb_total};
+
+  clock_gate u_gate_divider (
+    .clk         (clk),
+    .enable      (admit_first | multiplying | division_step),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
+    if (admit_first) begin
+      multiplicand <= {8'd0, set_width_m1} + 17'd1;
+      multiplier <= {1'b0, set_height_m1} + 9'd1;
+      mb_total <= 17'd0;
+      remainder <= 17'd0;
+      quotient <= mb_refresh ? set_budget_bg : set_budget_p;
+    end else if (multiplying) begin
+      multiplicand <= {multiplicand[15:0], 1'b0};
+      multiplier <= {1'b0, multiplier[8:1]};
+      if (multiplier[0])
+        mb_total <= mb_total + multiplicand;
+    end else if (remainder_trial[18]) begin
+      remainder <= remainder_shifted[16:0];
+      quotient <= {quotient[30:0], 1'b0};
+    end else begin
+      remainder <= remainder_trial[16:0];
+      quotient <= {quotient[30:0], 1'b1};
+    end
+  end
+
+  // T, clamped to 24 bits
+  logic [23:0] target_next;
+  logic [23:0] target;
+
+  assign target_next = (|quotient[31:24]) ? COUNT_MAX : quotient[23:0];
+
+  always_ff @(posedge clk) begin
+    if (target_load)
+      target <= target_next;
+  end
+
+  // S: sum of the feedback frame's accepted counts
+  logic [39:0] sum;
+  logic        sum_clk;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (count_accept),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (rst)
+      sum <= 40'd0;
+    else if (count_last)
+      sum <= 40'd0;
+    else
+      sum <= sum + {16'd0, count_clamped};
+  end
+
+  // E: the target of the counts that the waiting MB sees. It starts at T for
+  // MB L, which cannot be admitted before T is known.
+  logic        below_lag;
+  logic        expected_step;
+  logic [39:0] expected;
+  logic        expected_clk;
+
+  assign below_lag = (admitted[16:4] == 13'd0) & (admitted[3:0] < frame_lag);
+  assign expected_step = admit_next & !below_lag;
+
+  clock_gate u_gate_expected (
+    .clk         (clk),
+    .enable      (target_load | expected_step),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    if (rst)
+      expected <= 40'd0;
+    else if (target_load)
+      expected <= {16'd0, target_next};
+    else
+      expected <= expected + {16'd0, target};
+  end
+
+  // count acceptance
+  logic lead_reached;
+  logic all_admitted;
+  logic accept_allowed;
+
+  assign lead_reached = (lead[16:4] != 13'd0) | (lead[3:0] >= frame_lag);
+  assign all_admitted = total_known & (admitted == mb_total);
+  assign accept_allowed = drop_mode | feedback_older | (feedback_current & (lead_reached | all_admitted));
+
+  // A count taken now updates the state three edges later, so ready stays low
+  // until then to keep the rule exact.
+  always_ff @(posedge clk) begin
+    if (rst)
+      bits_ready <= 1'b0;
+    else
+      bits_ready <= accept_allowed & !bits_ready & !(in_valid & in_taken) & !count_valid;
+  end
+
+  // QP pipeline inputs
+  logic first;
+  logic deviation_zero;
+  logic counts_arrived;
+  logic qp_allowed;
+
+  assign first = mb_frame_start;
+  assign deviation_zero = first | below_lag;
+  assign counts_arrived = target_known & feedback_current & !lead_reached;
+  assign qp_allowed = mb_request & (deviation_zero | counts_arrived);
+
+  // stage 0: deviation and operands
+  logic signed [40:0] deviation;
+  logic [4:0]         shift_amount;
+  logic [5:0]         base;
+  logic [5:0]         floor_qp;
+  logic [5:0]         ceiling_qp;
+
+  always_ff @(posedge clk) begin
+    deviation <= deviation_zero ? 41'sd0 : $signed({1'b0, sum} - {1'b0, expected});
+    shift_amount <= first ? set_rc_shift : frame_rc_shift;
+    base <= first ? set_qp_base : frame_qp_base;
+    floor_qp <= first ? set_qp_min : frame_qp_min;
+    ceiling_qp <= first ? set_qp_max : frame_qp_max;
+  end
+
+  // stage 1: arithmetic shift
+  logic signed [40:0] shifted;
+
+  always_ff @(posedge clk) begin
+    shifted <= deviation >>> shift_amount;
+  end
+
+  // stage 2: dq clamped to -63..63, QP ceiling capped at 51
+  logic              too_high;
+  logic              too_low;
+  logic signed [6:0] dq;
+  logic [5:0]        cap;
+
+  assign too_high = !shifted[40] & (|shifted[39:6]);
+  assign too_low = shifted[40] & (!(&shifted[39:6]) | (shifted[5:0] == 6'd0));
+
+  always_ff @(posedge clk) begin
+    if (too_high)
+      dq <= 7'sd63;
+    else if (too_low)
+      dq <= -7'sd63;
+    else
+      dq <= shifted[6:0];
+    cap <= (ceiling_qp > 6'd51) ? 6'd51 : ceiling_qp;
+  end
+
+  // stage 3: base + dq
+  logic signed [7:0] qp_sum;
+
+  always_ff @(posedge clk) begin
+    qp_sum <= $signed({2'b00, base}) + 8'(dq);
+  end
+
+  // stage 4: lower bound
+  logic [6:0] qp_floored;
+
+  always_ff @(posedge clk) begin
+    if (qp_sum[7] || qp_sum[6:0] < {1'b0, floor_qp})
+      qp_floored <= {1'b0, floor_qp};
+    else
+      qp_floored <= qp_sum[6:0];
+  end
+
+  // stage 5: upper bound
+  logic [5:0] qp_capped;
+
+  always_ff @(posedge clk) begin
+    if (qp_floored > {1'b0, cap})
+      qp_capped <= cap;
+    else
+      qp_capped <= qp_floored[5:0];
+  end
+
+  // stage 6: outputs
+  always_ff @(posedge clk) begin
+    qp <= qp_capped;
+    lambda <= LAMBDA_TABLE[qp_capped * 7 +: 7];
+  end
+
+  // settle tracking
+  logic       first_seen;
+  logic       settings_moved;
+  logic       input_change;
+  logic [2:0] settle;
+  logic       qp_ready;
+
+  // A snapshot can land while a first MB waits. The comparison stops its
+  // admission in that very cycle, and the settle count then restarts.
+  assign settings_moved = first & ({set_qp_base, set_qp_min, set_qp_max} != {base, floor_qp, ceiling_qp});
+  assign input_change = mb_admit | count_valid | target_load | !mb_request | (first != first_seen) | settings_moved;
+
+  always_ff @(posedge clk) begin
+    first_seen <= first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 3'd0;
+      qp_ready <= 1'b0;
+    end else begin
+      if (input_change)
+        settle <= 3'd0;
+      else if (settle != 3'd7)
+        settle <= settle + 3'd1;
+      qp_ready <= !input_change & (settle >= SETTLE_CYCLES) & qp_allowed;
+    end
+  end
+
+  assign qp_valid = qp_ready & !settings_moved;
+
+endmodule
