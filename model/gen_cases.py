@@ -169,7 +169,7 @@ def case_workload():
 
 
 def case_stalls():
-    first = Settings(width=2, height=2, qp_base=24, qp_min=8, qp_max=40, rc_shift=4, rc_lag=2,
+    first = Settings(width=2, height=2, qp_base=24, qp_min=8, qp_max=40, rc_shift=4, rc_lag=3,
                      budget_p=4 * 300, budget_bg=0x40000, skip_mult=16)
     writes = [all_settings(first), []]
     return scene_case(12, writes, flashes=[(1, 0, 16, 16, 16, 30)])

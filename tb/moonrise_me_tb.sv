@@ -1,0 +1,1097 @@
+`timescale 1ns/1ps
+// Moonrise-ME top-level testbench, replaying the model's cases on every port
+module moonrise_me_tb;
+
+  localparam int PixMax = 8192;
+  localparam int FetchMax = 32768;
+  localparam int MbMax = 1024;
+  localparam int ResMax = 4 * MbMax;
+  localparam int CfgMax = 1024;
+  localparam int FrameMax = 256;
+  localparam int CaseMax = 8;
+  localparam real CfgPeriod = 10.0;
+  localparam int IdleLimit = 40000;
+  localparam int AckLimit = 4000;
+
+  localparam logic [7:0] AddrId = 8'h00;
+  localparam logic [7:0] AddrFrameSize = 8'h01;
+  localparam logic [7:0] AddrQpCtrl = 8'h02;
+  localparam logic [7:0] AddrRcLag = 8'h03;
+  localparam logic [7:0] AddrBudgetP = 8'h04;
+  localparam logic [7:0] AddrBudgetBg = 8'h05;
+  localparam logic [7:0] AddrSkipMult = 8'h06;
+  localparam logic [7:0] AddrCommit = 8'h08;
+  localparam logic [7:0] AddrStatus = 8'h09;
+  localparam logic [7:0] AddrFrameCount = 8'h0A;
+  localparam logic [7:0] AddrZsadP = 8'h0B;
+  localparam logic [7:0] AddrZsadB = 8'h0C;
+  localparam logic [31:0] IdValue = 32'h4D4D4531;
+
+  // clocks
+  real core_period;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // the register clock starts off the core grid, as the two are asynchronous
+  initial begin
+    #0.37;
+    forever #(CfgPeriod / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // design under test
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic pix_valid = 1'b0, pix_first = 1'b0;
+  logic [127:0] pix_data = '0;
+  logic fetch_valid = 1'b0, fetch_first = 1'b0;
+  logic [127:0] fetch_data = '0;
+  logic res_ready = 1'b0;
+  logic bits_valid = 1'b0, bits_last = 1'b0;
+  logic [31:0] bits_count = '0;
+  logic cfg_req = 1'b0, cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic scan_en = 1'b0, test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire pix_ready, fetch_ready, res_valid, res_last, bits_ready, cfg_ack;
+  wire [63:0] res_data;
+  wire [31:0] cfg_rdata;
+  wire [7:0] scan_out;
+
+  moonrise_me dut (
+    .core_clk, .core_rst_n, .cfg_clk, .cfg_rst_n,
+    .pix_valid, .pix_ready, .pix_first, .pix_data,
+    .fetch_valid, .fetch_ready, .fetch_first, .fetch_data,
+    .res_valid, .res_ready, .res_last, .res_data,
+    .bits_valid, .bits_ready, .bits_last, .bits_count,
+    .cfg_req, .cfg_ack, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_rdata,
+    .scan_en, .test_mode, .scan_in, .scan_out
+  );
+
+  // case memories, one hex digit wider than the files so that a missing line shows
+  logic [131:0] pix_mem [PixMax];
+  logic [131:0] fetch_mem [FetchMax];
+  logic [35:0] bits_mem [MbMax];
+  logic [67:0] res_mem [ResMax];
+  logic [59:0] cfg_mem [CfgMax];
+  logic [83:0] stats_mem [FrameMax];
+  logic [35:0] meta_mem [6];
+
+  int frame_pix [FrameMax + 1];
+  int frame_mb [FrameMax + 1];
+  int frame_fetch [FrameMax + 1];
+  int frame_fetch_end [FrameMax + 1];
+  bit frame_refresh [FrameMax + 1];
+  int frame_case [FrameMax + 1];
+  int cfg_frame [CfgMax];
+  logic [31:0] shadow_at [FrameMax][1:6];
+
+  int n_pix = 0, n_fetch = 0, n_mb = 0, n_cfg = 0, n_frames = 0, n_cases = 0;
+  int case_frame0 [CaseMax];
+  int case_count_shift [CaseMax];
+  string case_name [CaseMax];
+
+  string test_name;
+  int seed;
+  bit failed = 1'b0;
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint cycle_limit = 3_000_000;
+
+  // stimulus profile
+  int pix_gap_percent = 0, pix_gap_max = 1;
+  int fetch_gap_percent = 0, fetch_gap_max = 1;
+  int res_ready_percent = 100;
+  int coder_delay_min = 3, coder_delay_max = 6;
+  int pix_pause_at = -1;
+  int hold_at_beat = -1, hold_len = 0;
+  bit hold_done = 1'b0;
+  int hold_left = 0;
+  bit coder_hold = 1'b0;
+
+  // source and sink state
+  int pix_index = 0, pix_limit = 0, pix_gap = 0;
+  bit pix_stale = 1'b0, pix_fire = 1'b0;
+  int fetch_index = 0, fetch_limit = 0, fetch_gap = 0;
+  bit fetch_stale = 1'b0, fetch_fire = 1'b0;
+  int res_index = 0;
+  bit res_pend = 1'b0;
+  logic [64:0] res_pend_beat;
+  int bits_index = 0, bits_end = 0;
+  bit bits_stale = 1'b0, bits_fire = 1'b0, bits_is_flush = 1'b0, flush_pending = 1'b0;
+  bit mb_done [MbMax];
+  longint mb_ready_at [MbMax];
+  longint mb_first_cycle [MbMax];
+  int mb_accepted = 0;
+
+  // reset windows, counted in rising edges of each domain
+  int core_low_edges = 0, core_high_edges = 1000;
+  int cfg_low_edges = 0, cfg_high_edges = 1000;
+  bit core_was_reset = 1'b0, cfg_was_reset = 1'b0;
+  bit core_quiet, cfg_quiet;
+  int core_reset_recent = 0;
+
+  // register side state
+  logic [31:0] shadow [1:6];
+  bit live_lost = 1'b0;
+  int count_base = 0;
+  bit cfg_ack_prev = 1'b0, cfg_req_at_edge = 1'b0;
+  realtime access_ack_time = 0;
+  bit stats_exact = 1'b0;
+
+  // helpers
+
+  task automatic fail(input string msg);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("ERROR %s: %s (time %0t, core cycle %0d)", test_name, msg, $realtime, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic logic [31:0] reg_mask(input logic [7:0] addr);
+    case (addr)
+      AddrFrameSize: return 32'h0000FFFF;
+      AddrQpCtrl: return 32'h1F3F3F3F;
+      AddrRcLag: return 32'h0000000F;
+      AddrBudgetP, AddrBudgetBg: return 32'hFFFFFFFF;
+      AddrSkipMult: return 32'h000000FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_default(input logic [7:0] addr);
+    case (addr)
+      AddrId: return IdValue;
+      AddrFrameSize: return 32'h00005EA7;
+      AddrQpCtrl: return 32'h0A330A1C;
+      AddrRcLag: return 32'h00000004;
+      AddrBudgetP: return 32'h00060000;
+      AddrBudgetBg: return 32'h00200000;
+      AddrSkipMult: return 32'h00000010;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic string beat_text(input int beat, input logic [64:0] v);
+    logic [63:0] d;
+    d = v[63:0];
+    case (beat)
+      0: return $sformatf("last=%0d mode=%0d part8x8=%0d qp=%0d mb=(%0d,%0d) frame_start=%0d bg_refresh=%0d cost=%05h lambda=%0d rsv=%03h",
+                          v[64], d[1:0], d[2], d[8:3], d[16:9], d[24:17], d[25], d[26], d[44:27], d[51:45], d[63:52]);
+      1: return $sformatf("last=%0d v=(%0d,%0d) pred=(%0d,%0d) sad=%0d rsv=%04h", v[64],
+                          $signed(d[7:0]), $signed(d[15:8]), $signed(d[23:16]), $signed(d[31:24]), d[47:32], d[63:48]);
+      2: return $sformatf("last=%0d p0=(%0d,%0d) p1=(%0d,%0d) p2=(%0d,%0d) p3=(%0d,%0d)", v[64],
+                          $signed(d[7:0]), $signed(d[15:8]), $signed(d[23:16]), $signed(d[31:24]),
+                          $signed(d[39:32]), $signed(d[47:40]), $signed(d[55:48]), $signed(d[63:56]));
+      default: return $sformatf("last=%0d cost_prev=%05h cost_bg=%05h cost_intra=%05h rsv=%03h",
+                                v[64], d[17:0], d[35:18], d[53:36], d[63:54]);
+    endcase
+  endfunction
+
+  function automatic int frame_of_mb(input int mb);
+    for (int f = n_frames - 1; f >= 0; f--)
+      if (frame_mb[f] <= mb) return f;
+    return 0;
+  endfunction
+
+  // case loading
+
+  task automatic load_file_check(input string file, input int loaded, input int expected);
+    if (loaded != expected)
+      fail($sformatf("%s holds %0d lines where meta.hex gives %0d", file, loaded, expected));
+  endtask
+
+  task automatic load_case(input string name);
+    string dir;
+    int pix_lines, fetch_lines, mb_lines, res_lines, cfg_lines, frame_lines, mb, frame, fetch_frames, loaded;
+    dir = {"tests/cases/", name, "/"};
+    if (n_cases == CaseMax) fail("too many cases");
+    for (int i = 0; i < 6; i++) meta_mem[i] = '1;
+    $readmemh({dir, "meta.hex"}, meta_mem);
+    for (int i = 0; i < 6; i++)
+      if (meta_mem[i][35:32] != 0) fail({"cannot read ", dir, "meta.hex"});
+    pix_lines = meta_mem[0][31:0]; fetch_lines = meta_mem[1][31:0]; mb_lines = meta_mem[2][31:0];
+    res_lines = meta_mem[3][31:0]; cfg_lines = meta_mem[4][31:0]; frame_lines = meta_mem[5][31:0];
+    if (n_pix + pix_lines > PixMax || n_fetch + fetch_lines > FetchMax || n_mb + mb_lines > MbMax ||
+        n_cfg + cfg_lines > CfgMax || n_frames + frame_lines > FrameMax || res_lines != 4 * mb_lines || pix_lines != 17 * mb_lines || frame_lines == 0)
+      fail($sformatf("case %s: sizes out of range or inconsistent (%0d %0d %0d %0d %0d %0d)",
+                     name, pix_lines, fetch_lines, mb_lines, res_lines, cfg_lines, frame_lines));
+
+    // every file, with a marker above the data bits
+    for (int i = n_pix; i < PixMax; i++) pix_mem[i] = {4'hF, 128'h0};
+    for (int i = n_fetch; i < FetchMax; i++) fetch_mem[i] = {4'hF, 128'h0};
+    for (int i = n_mb; i < MbMax; i++) bits_mem[i] = {4'hF, 32'h0};
+    for (int i = 4 * n_mb; i < ResMax; i++) res_mem[i] = {4'hF, 64'h0};
+    for (int i = n_cfg; i < CfgMax; i++) cfg_mem[i] = {4'hF, 56'h0};
+    for (int i = n_frames; i < FrameMax; i++) stats_mem[i] = {4'hF, 80'h0};
+    $readmemh({dir, "pix.hex"}, pix_mem, n_pix);
+    if (fetch_lines > 0) $readmemh({dir, "fetch.hex"}, fetch_mem, n_fetch);
+    $readmemh({dir, "bits.hex"}, bits_mem, n_mb);
+    $readmemh({dir, "res.hex"}, res_mem, 4 * n_mb);
+    if (cfg_lines > 0) $readmemh({dir, "cfg.hex"}, cfg_mem, n_cfg);
+    $readmemh({dir, "stats.hex"}, stats_mem, n_frames);
+    loaded = 0;
+    for (int i = n_pix; i < PixMax && pix_mem[i][131:129] == 0; i++) loaded++;
+    load_file_check({dir, "pix.hex"}, loaded, pix_lines);
+    loaded = 0;
+    for (int i = n_fetch; i < FetchMax && fetch_mem[i][131:129] == 0; i++) loaded++;
+    load_file_check({dir, "fetch.hex"}, loaded, fetch_lines);
+    loaded = 0;
+    for (int i = n_mb; i < MbMax && bits_mem[i][35:33] == 0; i++) loaded++;
+    load_file_check({dir, "bits.hex"}, loaded, mb_lines);
+    loaded = 0;
+    for (int i = 4 * n_mb; i < ResMax && res_mem[i][67:65] == 0; i++) loaded++;
+    load_file_check({dir, "res.hex"}, loaded, res_lines);
+    loaded = 0;
+    for (int i = n_cfg; i < CfgMax && cfg_mem[i][59:56] == 0; i++) loaded++;
+    load_file_check({dir, "cfg.hex"}, loaded, cfg_lines);
+    loaded = 0;
+    for (int i = n_frames; i < FrameMax && stats_mem[i][83:80] == 0; i++) loaded++;
+    load_file_check({dir, "stats.hex"}, loaded, frame_lines);
+
+    // frames and MBs from the pixel stream
+    mb = n_mb;
+    frame = n_frames;
+    if (!(pix_mem[n_pix][128] && pix_mem[n_pix][18]))
+      fail($sformatf("case %s does not open with a frame start header", name));
+    for (int i = n_pix; i < n_pix + pix_lines; i++) begin
+      if (pix_mem[i][128]) begin
+        if (pix_mem[i][18]) begin
+          if (frame == n_frames + frame_lines) fail($sformatf("case %s has more frames than meta.hex", name));
+          frame_pix[frame] = i;
+          frame_mb[frame] = mb;
+          frame_refresh[frame] = pix_mem[i][19];
+          frame_case[frame] = n_cases;
+          frame++;
+        end
+        mb++;
+      end
+      if (pix_mem[i][128] != ((i - n_pix) % 17 == 0))
+        fail($sformatf("case %s: pixel beat %0d breaks the header and 16 rows pattern", name, i - n_pix));
+    end
+    if (frame != n_frames + frame_lines || mb != n_mb + mb_lines)
+      fail($sformatf("case %s: %0d frames and %0d MBs in pix.hex", name, frame - n_frames, mb - n_mb));
+    frame_pix[frame] = n_pix + pix_lines;
+    frame_mb[frame] = n_mb + mb_lines;
+
+    // fetch frames, none for a background-refresh frame
+    fetch_frames = 0;
+    frame = n_frames;
+    for (int i = n_fetch; i < n_fetch + fetch_lines; i++) begin
+      if (fetch_mem[i][128]) begin
+        while (frame < n_frames + frame_lines && frame_refresh[frame]) begin
+          frame_fetch[frame] = -1;
+          frame++;
+        end
+        if (frame == n_frames + frame_lines) fail($sformatf("case %s: more fetch frames than frames", name));
+        frame_fetch[frame] = i;
+        frame++;
+      end else if (i == n_fetch) begin
+        fail($sformatf("case %s: fetch.hex does not open with fetch_first", name));
+      end
+    end
+    while (frame < n_frames + frame_lines) begin
+      if (!frame_refresh[frame]) fail($sformatf("case %s: frame %0d has no fetch", name, frame - n_frames));
+      frame_fetch[frame] = -1;
+      frame++;
+    end
+    loaded = n_fetch + fetch_lines;
+    for (int f = n_frames + frame_lines - 1; f >= n_frames; f--) begin
+      frame_fetch_end[f] = loaded;
+      if (frame_fetch[f] >= 0) loaded = frame_fetch[f];
+    end
+
+    // results and counts agree with the frames
+    for (int f = n_frames; f < n_frames + frame_lines; f++) begin
+      for (int m = frame_mb[f]; m < frame_mb[f + 1]; m++) begin
+        for (int b = 0; b < 4; b++)
+          if (res_mem[4 * m + b][64] != (b == 3)) fail($sformatf("case %s: res_last misplaced at MB %0d", name, m - n_mb));
+        if (res_mem[4 * m][25] != (m == frame_mb[f]) || res_mem[4 * m][26] != frame_refresh[f])
+          fail($sformatf("case %s: result framing of MB %0d disagrees with pix.hex", name, m - n_mb));
+        if (bits_mem[m][32] != (m == frame_mb[f + 1] - 1))
+          fail($sformatf("case %s: bits_last misplaced at MB %0d", name, m - n_mb));
+      end
+    end
+
+    for (int i = n_cfg; i < n_cfg + cfg_lines; i++) begin
+      cfg_frame[i] = int'(cfg_mem[i][55:40]) + n_frames;
+      if (cfg_frame[i] >= n_frames + frame_lines) fail($sformatf("case %s: cfg.hex names frame %0d", name, cfg_mem[i][55:40]));
+    end
+
+    case_frame0[n_cases] = n_frames;
+    case_count_shift[n_cases] = 0;
+    case_name[n_cases] = name;
+    $display("case %s: %0d frames, %0d MBs, %0d pixel beats, %0d fetch beats, %0d register writes",
+             name, frame_lines, mb_lines, pix_lines, fetch_lines, cfg_lines);
+    n_pix += pix_lines;
+    n_fetch += fetch_lines;
+    n_mb += mb_lines;
+    n_cfg += cfg_lines;
+    n_frames += frame_lines;
+    n_cases++;
+    bits_end = n_mb;
+    cycle_limit = 200_000 + 8_000 * longint'(n_mb);
+  endtask
+
+  // reset windows
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      if (core_high_edges < 1000) core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_req_at_edge <= cfg_req;
+    if (!cfg_rst_n) begin
+      cfg_low_edges <= cfg_low_edges + 1;
+      cfg_high_edges <= 0;
+    end else begin
+      cfg_low_edges <= 0;
+      if (cfg_high_edges < 1000) cfg_high_edges <= cfg_high_edges + 1;
+    end
+  end
+
+  // core side: sources, result sink, coder and handshake checks, all driven on the falling edge
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+    if (core_low_edges >= 3) core_was_reset = 1'b1;
+    core_quiet = core_was_reset && !test_mode && (core_rst_n ? core_high_edges <= 4 : core_low_edges >= 3);
+    if (!core_rst_n || core_high_edges <= 8) core_reset_recent = 8;
+    else if (core_reset_recent > 0) core_reset_recent--;
+
+    if (core_quiet && (pix_ready || fetch_ready || bits_ready || res_valid))
+      fail($sformatf("port active during core reset: pix_ready=%0d fetch_ready=%0d bits_ready=%0d res_valid=%0d",
+                     pix_ready, fetch_ready, bits_ready, res_valid));
+
+    // pixel source
+    if (pix_fire) begin
+      if (pix_stale) pix_stale = 1'b0;
+      else pix_index++;
+      pix_valid = 1'b0;
+      if (pix_gap_percent > 0 && $urandom_range(99) < pix_gap_percent) pix_gap = $urandom_range(pix_gap_max, 1);
+    end
+    if (!pix_valid && core_was_reset) begin
+      if (pix_gap > 0) pix_gap--;
+      else if (pix_index < pix_limit && pix_index != pix_pause_at) begin
+        pix_valid = 1'b1;
+        pix_first = pix_mem[pix_index][128];
+        pix_data = pix_mem[pix_index][127:0];
+      end
+    end
+    pix_fire = pix_valid && pix_ready;
+
+    // fetch source
+    if (fetch_fire) begin
+      if (fetch_stale) fetch_stale = 1'b0;
+      else fetch_index++;
+      fetch_valid = 1'b0;
+      if (fetch_gap_percent > 0 && $urandom_range(99) < fetch_gap_percent) fetch_gap = $urandom_range(fetch_gap_max, 1);
+    end
+    if (!fetch_valid && core_was_reset) begin
+      if (fetch_gap > 0) fetch_gap--;
+      else if (fetch_index < fetch_limit) begin
+        fetch_valid = 1'b1;
+        fetch_first = fetch_mem[fetch_index][128];
+        fetch_data = fetch_mem[fetch_index][127:0];
+      end
+    end
+    fetch_fire = fetch_valid && fetch_ready;
+
+    // coder: count i goes out only after MB i's last result beat
+    if (bits_fire) begin
+      if (bits_stale) bits_stale = 1'b0;
+      else if (bits_is_flush) flush_pending = 1'b0;
+      else bits_index++;
+      bits_valid = 1'b0;
+    end
+    if (!bits_valid && core_was_reset) begin
+      if (flush_pending) begin
+        bits_valid = 1'b1;
+        bits_is_flush = 1'b1;
+        bits_last = 1'b1;
+        bits_count = $urandom;
+      end else if (!coder_hold && bits_index < bits_end && mb_done[bits_index] && cycle >= mb_ready_at[bits_index]) begin
+        bits_valid = 1'b1;
+        bits_is_flush = 1'b0;
+        bits_last = bits_mem[bits_index][32];
+        bits_count = bits_mem[bits_index][31:0];
+      end
+    end
+    bits_fire = bits_valid && bits_ready;
+
+    // result sink
+    if (res_pend && core_reset_recent == 0 && (!res_valid || {res_last, res_data} != res_pend_beat))
+      fail($sformatf("result beat changed while stalled: was %017h, now valid=%0d %017h",
+                     res_pend_beat, res_valid, {res_last, res_data}));
+    if (hold_at_beat >= 0 && !hold_done && res_index == hold_at_beat && res_valid) begin
+      hold_done = 1'b1;
+      hold_left = hold_len;
+      $display("res_ready held low for %0d cycles from cycle %0d", hold_len, cycle);
+    end
+    if (!core_was_reset) res_ready = 1'b0;
+    else if (hold_left > 0) begin
+      hold_left--;
+      res_ready = 1'b0;
+    end else res_ready = $urandom_range(99) < res_ready_percent;
+    res_pend = res_valid && !res_ready;
+    res_pend_beat = {res_last, res_data};
+    if (res_valid && res_ready) check_result();
+
+    if (pix_fire || fetch_fire || bits_fire || (res_valid && res_ready)) last_progress = cycle;
+    if (core_was_reset && cycle - last_progress > IdleLimit)
+      fail($sformatf("watchdog: no transfer for %0d cycles (pix %0d/%0d, fetch %0d/%0d, results %0d/%0d, counts %0d/%0d)",
+                     IdleLimit, pix_index, pix_limit, fetch_index, fetch_limit, res_index, 4 * n_mb, bits_index, bits_end));
+    if (cycle > cycle_limit) fail("watchdog: run longer than its case allows");
+  end
+
+  task automatic check_result();
+    int mb, beat;
+    logic [64:0] got, want;
+    mb = res_index / 4;
+    beat = res_index % 4;
+    got = {res_last, res_data};
+    if (mb >= n_mb) fail($sformatf("result beat %017h after the last MB", got));
+    want = res_mem[res_index][64:0];
+    if (got !== want) begin
+      $display("result mismatch at MB %0d (frame %0d, MB %0d of case %s), beat %0d",
+               mb, frame_of_mb(mb), mb - frame_mb[case_frame0[frame_case[frame_of_mb(mb)]]],
+               case_name[frame_case[frame_of_mb(mb)]], beat);
+      $display("  expected %017h  %s", want, beat_text(beat, want));
+      $display("  got      %017h  %s", got, beat_text(beat, got));
+      fail($sformatf("result mismatch at MB %0d beat %0d", mb, beat));
+    end
+    if (beat == 0) mb_first_cycle[mb] = cycle;
+    if (beat == 3) begin
+      mb_done[mb] = 1'b1;
+      mb_ready_at[mb] = cycle + $urandom_range(coder_delay_max, coder_delay_min);
+      mb_accepted++;
+    end
+    res_index++;
+  endtask
+
+  // register side checks
+  always @(negedge cfg_clk) begin
+    if (cfg_low_edges >= 3) cfg_was_reset = 1'b1;
+    cfg_quiet = cfg_was_reset && !test_mode && (cfg_rst_n ? cfg_high_edges <= 4 : cfg_low_edges >= 3);
+    if (cfg_quiet && (cfg_ack || cfg_rdata != 0))
+      fail($sformatf("register port active during register reset: cfg_ack=%0d cfg_rdata=%08h", cfg_ack, cfg_rdata));
+    if (cfg_was_reset && !cfg_ack && cfg_rdata != 0)
+      fail($sformatf("cfg_rdata=%08h while cfg_ack is low", cfg_rdata));
+    if (cfg_was_reset && !test_mode && !cfg_quiet && cfg_ack && !cfg_ack_prev && !cfg_req_at_edge)
+      fail("cfg_ack rose without a request");
+    if (cfg_was_reset && !test_mode && cfg_rst_n && !cfg_quiet && !cfg_ack && cfg_ack_prev && cfg_req_at_edge)
+      fail("cfg_ack fell while cfg_req was still high");
+    cfg_ack_prev = cfg_ack;
+  end
+
+  // register port, four-phase, host side
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int n;
+    @(negedge cfg_clk);
+    n = 0;
+    while (cfg_ack) begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail("cfg_ack stuck high before an access");
+    end
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    n = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail($sformatf("no cfg_ack for %s of register %02h", write ? "a write" : "a read", addr));
+    end while (!cfg_ack);
+    rdata = cfg_rdata;
+    access_ack_time = $realtime;
+    cfg_req = 1'b0;
+    n = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail($sformatf("cfg_ack stays high after the access to register %02h", addr));
+    end while (cfg_ack);
+    last_progress = cycle;
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'h0, rdata);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if (got !== want) fail($sformatf("register %02h reads %08h, expected %08h (%s)", addr, got, want, what));
+  endtask
+
+  task automatic check_defaults(input string what);
+    for (int a = 1; a <= 6; a++) reg_expect(a[7:0], reg_default(a[7:0]), what);
+    reg_expect(AddrId, IdValue, what);
+    reg_expect(AddrCommit, 32'h0, what);
+    reg_expect(8'h07, 32'h0, what);
+    reg_expect(8'h0D, 32'h0, what);
+    reg_expect(8'hFF, 32'h0, what);
+  endtask
+
+  task automatic check_stats_cleared(input string what);
+    reg_expect(AddrFrameCount, 32'h0, what);
+    reg_expect(AddrZsadP, 32'h0, what);
+    reg_expect(AddrZsadB, 32'h0, what);
+  endtask
+
+  // settings
+
+  task automatic write_setting(input logic [7:0] addr, input logic [31:0] value);
+    reg_write(addr, value);
+    reg_expect(addr, value & reg_mask(addr), "read back after a write");
+  endtask
+
+  task automatic commit();
+    reg_write(AddrCommit, 32'h1);
+  endtask
+
+  task automatic apply_settings(input int f);
+    if (live_lost) begin
+      for (int a = 1; a <= 6; a++) write_setting(a[7:0], shadow[a]);
+      live_lost = 1'b0;
+    end
+    for (int i = 0; i < n_cfg; i++)
+      if (cfg_frame[i] == f) begin
+        write_setting(cfg_mem[i][39:32], cfg_mem[i][31:0]);
+        if (cfg_mem[i][39:32] >= 1 && cfg_mem[i][39:32] <= 6) shadow[cfg_mem[i][39:32]] = cfg_mem[i][31:0];
+      end
+    for (int a = 1; a <= 6; a++) shadow_at[f][a] = shadow[a];
+  endtask
+
+  // a set that gives the frame's first MB another QP and another skip threshold
+  task automatic commit_decoy(input int f);
+    logic [5:0] qp;
+    qp = res_mem[4 * frame_mb[f]][8:3];
+    qp = (qp + 6'd13) % 6'd52;
+    write_setting(AddrQpCtrl, {3'b0, 5'd3, 2'b0, qp, 2'b0, qp, 2'b0, qp});
+    write_setting(AddrSkipMult, ~shadow[AddrSkipMult] & 32'hFF);
+    write_setting(AddrBudgetP, shadow[AddrBudgetP] ^ 32'h00F0F000);
+    write_setting(AddrRcLag, (shadow[AddrRcLag] & 32'hF) < 8 ? 32'd12 : 32'd2);
+    commit();
+    live_lost = 1'b1;
+  endtask
+
+  // frames
+
+  task automatic wait_core_cycles(input int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic open_frame(input int f);
+    pix_limit = frame_pix[f + 1];
+  endtask
+
+  task automatic wait_first_result(input int f);
+    while (res_index <= 4 * frame_mb[f]) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frame_done(input int f);
+    while (res_index < 4 * frame_mb[f + 1]) @(negedge core_clk);
+  endtask
+
+  task automatic wait_counts_done(input int f);
+    while (bits_index < frame_mb[f + 1] || bits_valid) @(negedge core_clk);
+  endtask
+
+  // FRAME_COUNT, ZSAD_P and ZSAD_B after frame f; a newer frame may already have replaced them
+  task automatic check_stats(input int f);
+    logic [31:0] count, zsad_p, zsad_b, count_again;
+    int want, g;
+    want = int'(stats_mem[f][79:64]) + case_count_shift[frame_case[f]] - count_base;
+    count = 0;
+    for (int poll = 0; poll < 400; poll++) begin
+      reg_read(AddrFrameCount, count);
+      if (count == want || (count > want && !stats_exact)) begin
+        reg_read(AddrZsadP, zsad_p);
+        reg_read(AddrZsadB, zsad_b);
+        reg_read(AddrFrameCount, count_again);
+        if (count_again == count) begin
+          g = f + int'(count) - want;
+          if (count[31:16] != 0 || g >= n_frames)
+            fail($sformatf("FRAME_COUNT reads %08h after frame %0d, expected %0d", count, f, want));
+          stats_exact = 1'b0;
+          if (g != f) $display("note: frame %0d statistics were replaced by frame %0d before they were read", f, g);
+          if (zsad_p != stats_mem[g][63:32] || zsad_b != stats_mem[g][31:0])
+            fail($sformatf("statistics after frame %0d: ZSAD_P=%08h ZSAD_B=%08h, expected %08h %08h",
+                           g, zsad_p, zsad_b, stats_mem[g][63:32], stats_mem[g][31:0]));
+          return;
+        end
+      end
+      repeat (4) @(negedge cfg_clk);
+    end
+    fail($sformatf("FRAME_COUNT stays at %0d after frame %0d, expected %0d", count, f, want));
+  endtask
+
+  task automatic finish_frame(input int f);
+    wait_frame_done(f);
+    check_stats(f);
+  endtask
+
+  // boundary into frame f during continuous traffic: settings go in once frame f - 1 has started
+  task automatic next_frame(input int f);
+    wait_first_result(f - 1);
+    apply_settings(f);
+    commit();
+    if (frame_refresh[f]) begin
+      finish_frame(f - 1);
+      open_frame(f);
+    end else begin
+      open_frame(f);
+      finish_frame(f - 1);
+    end
+  endtask
+
+  task automatic run_frames(input int first, input int last, input bit settings_first);
+    if (settings_first) begin
+      apply_settings(first);
+      commit();
+    end
+    open_frame(first);
+    for (int f = first + 1; f <= last; f++) next_frame(f);
+    finish_frame(last);
+  endtask
+
+  // end of a run: every count taken, every beat used, and nothing more comes out
+  task automatic finish_run(input int last);
+    wait_counts_done(last);
+    if (pix_index != pix_limit || pix_valid) fail($sformatf("pixel beats left: %0d of %0d sent", pix_index, pix_limit));
+    while (fetch_index < fetch_limit && cycle - last_progress < 3000) @(negedge core_clk);
+    if (fetch_index != fetch_limit) fail($sformatf("fetch beats left: %0d of %0d sent", fetch_index, fetch_limit));
+    res_ready_percent = 100;
+    repeat (300) begin
+      @(negedge core_clk);
+      if (res_valid) fail("result beat after the last expected MB");
+    end
+    reg_expect(AddrId, IdValue, "ID at the end");
+    test_mode_reset();
+  endtask
+
+  // in test mode the reset pins act at the next edge, without the synchronizers
+  task automatic test_mode_reset();
+    int n;
+    @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = AddrId;
+    cfg_req = 1'b1;
+    n = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail("no cfg_ack for the read before the test-mode reset");
+    end while (!cfg_ack);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (pix_ready || fetch_ready || bits_ready || res_valid)
+      fail("a core port is still active one edge into a test-mode reset");
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    if (cfg_ack || cfg_rdata != 0)
+      fail("cfg_ack is still high one edge into a test-mode reset");
+    cfg_req = 1'b0;
+  endtask
+
+  // resets
+
+  task automatic power_up(input bit release_core);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    // the coder's closing count, owed after every core reset, power-up included
+    flush_pending = 1'b1;
+    repeat (12) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (2) @(negedge cfg_clk);
+    if (release_core) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_core_cycles(10);
+    end
+  endtask
+
+  // rewind every stream to the start of frame f, while the core is in reset
+  task automatic rewind(input int f);
+    if (pix_valid && pix_index != frame_pix[f]) pix_stale = 1'b1;
+    pix_index = frame_pix[f];
+    if (fetch_valid && frame_fetch[f] >= 0 && fetch_index != frame_fetch[f]) fetch_stale = 1'b1;
+    if (frame_fetch[f] >= 0) fetch_index = frame_fetch[f];
+    rewind_results(f);
+  endtask
+
+  task automatic rewind_results(input int f);
+    res_index = 4 * frame_mb[f];
+    res_pend = 1'b0;
+    for (int m = frame_mb[f]; m < MbMax; m++) mb_done[m] = 1'b0;
+    if (bits_valid && !bits_is_flush) bits_stale = 1'b1;
+    bits_index = frame_mb[f];
+    flush_pending = 1'b1;
+    stats_exact = 1'b1;
+  endtask
+
+  task automatic core_reset_low();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core_cycles(8);
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(input int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    live_lost = 1'b1;
+  endtask
+
+  task automatic set_profile(input string name);
+    case (name)
+      "continuous": begin
+        pix_gap_percent = 0; fetch_gap_percent = 0; res_ready_percent = 100;
+        coder_delay_min = 3; coder_delay_max = 6;
+      end
+      "light": begin
+        pix_gap_percent = 10; pix_gap_max = 4; fetch_gap_percent = 8; fetch_gap_max = 3; res_ready_percent = 85;
+        coder_delay_min = 1; coder_delay_max = 60;
+      end
+      default: begin
+        pix_gap_percent = 30; pix_gap_max = 40; fetch_gap_percent = 25; fetch_gap_max = 12; res_ready_percent = 55;
+        coder_delay_min = 0; coder_delay_max = 400;
+      end
+    endcase
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    fetch_limit = n_fetch;
+    pix_limit = 0;
+  endtask
+
+  // tests
+
+  task automatic test_plain(input string name, input string profile);
+    set_profile(profile);
+    start_case(name);
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    run_frames(0, n_frames - 1, 1'b1);
+    finish_run(n_frames - 1);
+  endtask
+
+  task automatic test_workload();
+    longint worst, gap;
+    test_plain("workload", "continuous");
+    worst = 0;
+    for (int m = 1; m < n_mb; m++) begin
+      gap = mb_first_cycle[m] - mb_first_cycle[m - 1];
+      if (gap > worst) worst = gap;
+    end
+    $display("FIGURE mb_cycles %0d", worst);
+  endtask
+
+  task automatic test_stalls();
+    set_profile("heavy");
+    start_case("stalls");
+    hold_at_beat = 4 * 2 + 1;
+    hold_len = 5000;
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    run_frames(0, n_frames - 1, 1'b1);
+    if (!hold_done) fail("the long result stall never happened");
+    finish_run(n_frames - 1);
+  endtask
+
+  // a core reset alone in the middle of reset_a, then reset_b on the settings kept from before
+  task automatic test_core_reset();
+    int fb;
+    set_profile("light");
+    start_case("reset_a");
+    load_case("reset_b");
+    fb = case_frame0[1];
+    if (frame_mb[1] < 4) fail("case reset_a is too short for this run");
+    fetch_limit = n_fetch;
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    reg_expect(AddrStatus, 32'h0, "STATUS out of reset");
+    apply_settings(0);
+    commit();
+    for (int i = 0; i < n_cfg; i++)
+      if (cfg_frame[i] == fb && cfg_mem[i][39:32] >= 1 && cfg_mem[i][39:32] <= 6 &&
+          shadow[cfg_mem[i][39:32]] != cfg_mem[i][31:0])
+        fail($sformatf("case reset_b sets register %02h to %08h, reset_a to %08h",
+                       cfg_mem[i][39:32], cfg_mem[i][31:0], shadow[cfg_mem[i][39:32]]));
+
+    // MB 3 stops after its eighth row, count 0 waits, and MB 1's result stalls after its first beat
+    pix_pause_at = frame_pix[0] + 3 * 17 + 9;
+    coder_hold = 1'b1;
+    hold_at_beat = 4 * 1 + 1;
+    hold_len = 400;
+    pix_limit = frame_pix[fb + 1];
+    while (!(hold_done && hold_left < 300 && fetch_valid)) @(negedge core_clk);
+    if (!(pix_index == pix_pause_at && fetch_valid && fetch_index < frame_fetch[fb] && mb_done[0]))
+      fail($sformatf("streams not in mid-frame at the reset: pixel beat %0d, fetch beat %0d", pix_index, fetch_index));
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    pix_pause_at = -1;
+    coder_hold = 1'b0;
+    $display("core reset at cycle %0d: pixel beat %0d, fetch beat %0d, result beat %0d",
+             cycle, pix_index, fetch_index, res_index);
+    wait_core_cycles(8);
+    rewind_results(fb);
+    hold_left = 0;
+    wait_core_cycles(60);
+    reg_expect(AddrStatus, 32'h1, "STATUS during a core reset");
+    wait_core_cycles(60);
+    if (!(pix_valid && fetch_valid && bits_valid))
+      fail("a source is idle at the end of the core reset");
+    core_reset_release();
+    wait_first_result(fb);
+    reg_expect(AddrStatus, 32'h0, "STATUS after a core reset");
+    for (int f = fb + 1; f < n_frames; f++) next_frame(f);
+    finish_frame(n_frames - 1);
+    finish_run(n_frames - 1);
+  endtask
+
+  // register reset alone, arriving while a read is acknowledged; the request stays up through the reset
+  task automatic cfg_reset_with_read(input logic [7:0] addr, input logic [31:0] want);
+    realtime rise;
+    logic [31:0] got;
+    int n;
+    @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = addr;
+    cfg_wdata = 32'h0;
+    cfg_req = 1'b1;
+    n = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail("no cfg_ack for the read before a register reset");
+    end while (!cfg_ack);
+    cfg_rst_n = 1'b0;
+    repeat (8) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    rise = $realtime;
+    live_lost = 1'b1;
+    n = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail("no cfg_ack for the access held over a register reset");
+    end while (!cfg_ack);
+    if ($realtime < rise + 4 * CfgPeriod) fail("cfg_ack before the register side left reset");
+    got = cfg_rdata;
+    cfg_req = 1'b0;
+    while (cfg_ack) @(negedge cfg_clk);
+    if (got != want) fail($sformatf("register %02h reads %08h after a register reset, expected %08h", addr, got, want));
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] pattern;
+    set_profile("light");
+    start_case("stalls");
+    if (n_frames < 2) fail("case stalls needs two frames for this run");
+    power_up(1'b1);
+
+    // register map
+    check_defaults("default after power-up");
+    check_stats_cleared("after power-up");
+    reg_expect(AddrStatus, 32'h0, "STATUS");
+    for (int p = 0; p < 3; p++) begin
+      pattern = p == 0 ? 32'hFFFFFFFF : p == 1 ? 32'hA5A5A5A5 : 32'h5A5A5A5A;
+      for (int a = 0; a < 16; a++)
+        if (a != 8) reg_write(a[7:0], pattern);
+      for (int a = 1; a <= 6; a++) reg_expect(a[7:0], pattern & reg_mask(a[7:0]), "pattern read back");
+      reg_expect(AddrId, IdValue, "ID after a write");
+      reg_expect(8'h07, 32'h0, "unused address");
+      reg_expect(8'h0F, 32'h0, "unused address");
+      reg_expect(AddrStatus, 32'h0, "STATUS after a write");
+      check_stats_cleared("after a write");
+    end
+    cfg_reset_with_read(AddrFrameSize, reg_default(AddrFrameSize));
+    check_defaults("default after a register reset");
+
+    // traffic, with a register reset in the middle of frame 1
+    apply_settings(0);
+    commit();
+    open_frame(0);
+    next_frame(1);
+    while (res_index < 4 * frame_mb[1] + 2) @(negedge core_clk);
+    if (res_index >= 4 * (frame_mb[2] - 1)) fail("frame 1 is too short for this run");
+    cfg_reset_with_read(AddrFrameCount, 32'h0);
+    check_defaults("default after a register reset in traffic");
+    check_stats_cleared("after a register reset, before the next frame completes");
+    reg_expect(AddrStatus, 32'h0, "STATUS after a register reset");
+    if (res_index >= 4 * frame_mb[2]) fail("frame 1 completed before the registers were checked");
+    for (int f = 2; f < n_frames; f++) next_frame(f);
+    finish_frame(n_frames - 1);
+    finish_run(n_frames - 1);
+  endtask
+
+  // commit ordering against both resets
+  task automatic drain_frame(input int f);
+    finish_frame(f);
+    wait_counts_done(f);
+  endtask
+
+  task automatic replay_after_core_reset(input int f, input bit two_commits);
+    if (two_commits) commit_decoy(f);
+    for (int a = 1; a <= 6; a++) write_setting(a[7:0], shadow_at[f][a]);
+    for (int a = 1; a <= 6; a++) shadow[a] = shadow_at[f][a];
+    live_lost = 1'b0;
+    commit();
+    core_reset_low();
+    rewind(f);
+    open_frame(f);
+    fetch_limit = frame_fetch_end[f];
+    count_base = int'(stats_mem[f][79:64]) - 1;
+    wait_core_cycles(60);
+    reg_expect(AddrStatus, 32'h1, "STATUS during a core reset");
+    wait_core_cycles(20);
+    if (!(pix_valid && fetch_valid && bits_valid)) fail("a source is idle at the end of the core reset");
+    core_reset_release();
+    finish_frame(f);
+    wait_counts_done(f);
+  endtask
+
+  task automatic test_commit();
+    realtime release_time, ack_time;
+    int last;
+    set_profile("light");
+    start_case("commit");
+    if (n_frames < 3) fail("case commit needs three frames for this run");
+    last = n_frames - 1;
+
+    // frame 0: committed while the core is still in reset
+    power_up(1'b0);
+    reg_expect(AddrId, IdValue, "ID");
+    reg_expect(AddrStatus, 32'h1, "STATUS with the core in reset");
+    apply_settings(0);
+    fork
+      begin
+        commit();
+        ack_time = access_ack_time;
+      end
+      begin
+        repeat (40) @(negedge cfg_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    if (ack_time < release_time + 4 * core_period)
+      fail($sformatf("commit acknowledged at %0t, before the core left reset (released at %0t)", ack_time, release_time));
+    reg_expect(AddrStatus, 32'h0, "STATUS after the core reset");
+
+    // a write right after the commit changes only the live register
+    reg_write(AddrSkipMult, ~shadow[AddrSkipMult] & 32'hFF);
+    reg_expect(AddrSkipMult, ~shadow[AddrSkipMult] & 32'hFF, "write after a commit");
+    reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
+    reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
+    live_lost = 1'b1;
+    open_frame(0);
+
+    // frame 1: two commits, the second wins, and a register reset after them changes nothing
+    wait_first_result(0);
+    commit_decoy(1);
+    apply_settings(1);
+    commit();
+    finish_frame(0);
+    cfg_reset_pulse(6);
+    repeat (6) @(negedge cfg_clk);
+    check_defaults("default after a register reset");
+    check_stats_cleared("after a register reset");
+    open_frame(1);
+
+    // frame 2: one commit, then a register reset
+    wait_first_result(1);
+    apply_settings(2);
+    commit();
+    finish_frame(1);
+    cfg_reset_pulse(6);
+    repeat (6) @(negedge cfg_clk);
+    check_defaults("default after a register reset");
+    open_frame(2);
+    for (int f = 3; f <= last; f++) next_frame(f);
+    drain_frame(last);
+
+    // core reset alone after one commit, then after two
+    replay_after_core_reset(0, 1'b0);
+    replay_after_core_reset(1, 1'b1);
+    finish_run(1);
+  endtask
+
+  // cases back to back on one core, so FRAME_COUNT runs on across them
+  task automatic test_chain();
+    set_profile("heavy");
+    start_case("widths");
+    load_case("refresh");
+    load_case("extremes");
+    load_case("rate");
+    fetch_limit = n_fetch;
+    for (int c = 0; c < n_cases; c++) case_count_shift[c] = case_frame0[c];
+    // results stall in a frame with rc_lag 15, where admission runs on without counts
+    hold_at_beat = 4 * (frame_mb[case_frame0[3] + 1] + 4) + 1;
+    hold_len = 4000;
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    run_frames(0, n_frames - 1, 1'b1);
+    finish_run(n_frames - 1);
+  endtask
+
+  // main
+
+  initial begin
+    for (int m = 0; m < MbMax; m++) begin
+      mb_done[m] = 1'b0;
+      mb_ready_at[m] = 0;
+      mb_first_cycle[m] = 0;
+    end
+    for (int a = 1; a <= 6; a++) shadow[a] = reg_default(a[7:0]);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "commit": test_commit();
+      "widths": test_plain("widths", "light");
+      "refresh": test_plain("refresh", "light");
+      "extremes": test_plain("extremes", "light");
+      "rate": test_plain("rate", "heavy");
+      "chain": test_chain();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%0d MBs checked in %0d core cycles", mb_accepted, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
