@@ -9,3 +9,62 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+# databases of the base run
+[files]
+synth = "build/flow/results/asap7/moonrise_me/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/moonrise_me/base/placed.odb"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "plain flops become scan flops after the floorplan, and the chains are stitched in the layout"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out*"]
+reason = "the scan outputs stand tied low in the RTL until the chains are stitched in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in*"]
+reason = "the scan inputs are read only once the chains are stitched in the layout"
+
+# resets and clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized by reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg/settings_req", "u_cfg/settings_ack", "u_cfg/snapshot_request", "u_cfg/stat_req", "u_cfg/stat_ack", "u_cfg/core_reset_level"]
+reason = "four-phase handshake levels and the core reset level, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg/snapshot_*"]
+reason = "the snapshot holds still from request to acknowledge, and the staging gate opens on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg/stat_hold_*"]
+reason = "the held figures stay still from request to acknowledge, and the statistics gate opens on the synchronized request"

@@ -1,0 +1,95 @@
+# Moonrise-ME physical flow: make -C flow [synth|floorplan|place|report|ci|all]
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(CURDIR)/..)
+export QT_QPA_PLATFORM := offscreen
+RUN ?= base
+NUM_CORES ?= 8
+WORK := $(ROOT)/build/flow
+RESULTS := $(WORK)/results/asap7/moonrise_me/$(RUN)
+LOGS := $(WORK)/logs/asap7/moonrise_me/$(RUN)
+REPORTS := $(WORK)/reports/asap7/moonrise_me/$(RUN)
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin, and the RVT cells are loaded only for the RTL's clock gate.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all synth floorplan place cts route finish ci checks check-floorplan check-floorplan-bad \
+	report early clean
+
+all: finish
+
+synth:
+	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/cell_counts.tcl RUN_LOG_NAME_STEM=1_3_cell_counts
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# global placement, resizing, detailed placement, then setup repair
+place: floorplan
+	$(ORFS) place
+	$(MAKE) $(RESULTS)/placed.odb
+
+$(RESULTS)/placed.odb: $(RESULTS)/3_place.odb $(ROOT)/flow/repair.tcl $(ROOT)/flow/place.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=3_6_repair
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# timing and congestion figures of the placed design
+report: place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_8_report OR_ARGS=-gui
+
+# CI: synthesis to global placement in a run of its own, legalized, then the
+# flow's checks and sign-off's early run. Global placement skips its
+# timing-driven and routability passes here, which take most of the stage.
+ci:
+	$(MAKE) floorplan RUN=ci
+	$(MAKE) orfs-3_3_place_gp RUN=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) orfs-run RUN=ci RUN_SCRIPT=$(ROOT)/flow/legalize.tcl RUN_LOG_NAME_STEM=3_5_legalize
+	$(MAKE) checks RUN=ci
+
+# both modes side by side, four threads each
+PLACED ?= $(RESULTS)/placed.odb
+checks: check-floorplan
+	cd $(ROOT) && \
+	MODE=func PLACED_ODB=$(PLACED) openroad -no_splash -threads 4 -exit flow/ci_checks.tcl \
+		> $(LOGS)/ci_checks_func.log 2>&1 & func=$$!; \
+	cd $(ROOT) && \
+	MODE=shift PLACED_ODB=$(PLACED) openroad -no_splash -threads 4 -exit flow/ci_checks.tcl \
+		> $(LOGS)/ci_checks_shift.log 2>&1 & shift=$$!; \
+	wait $$func; func_status=$$?; wait $$shift; shift_status=$$?; \
+	grep -h -E "^(ok|FAIL|ci_checks)" $(LOGS)/ci_checks_func.log $(LOGS)/ci_checks_shift.log; \
+	! grep -h -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(LOGS)/ci_checks_*.log && \
+	test $$func_status -eq 0 -a $$shift_status -eq 0
+	cd $(ROOT) && signoff run signoff/moonrise_me.toml --early $(PLACED)
+
+check-floorplan:
+	cd $(ROOT) && SYNTH_ODB=$(RESULTS)/1_synth.odb PLACED_ODB=$(PLACED) \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the check must reject a layout with a pin on the wrong edge
+check-floorplan-bad:
+	cd $(ROOT) && PLACED_ODB=$(PLACED) BAD_ODB=$(RESULTS)/misplaced_pin.odb \
+		openroad -no_splash -exit flow/misplace_pin.tcl
+	cd $(ROOT) && ! SYNTH_ODB=$(RESULTS)/1_synth.odb PLACED_ODB=$(RESULTS)/misplaced_pin.odb \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/moonrise_me/$(RUN)
+
+# any ORFS target, e.g. make orfs-clean_place
+orfs-%:
+	$(ORFS) $*

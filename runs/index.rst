@@ -1,0 +1,48 @@
+Layout runs
+===========
+
+Each run goes through ``make -C flow place report RUN=<name>`` on a snapshot of
+``rtl/`` and is judged at placement and global route, in func mode at the slow
+corner with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps of setup
+uncertainty. Slacks are in ps, areas are the placed standard cells in um2.
+Records of the runs are in the folders named after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - r1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped on the SDC, no register matched ``*staged_*``
+   * - r2
+     - global route
+     - +15.4 (-14.2 routed)
+     - 0 (-27.2 routed)
+     - +0.1
+     - 0
+     - not run
+     - 10,375
+     - SAD columns split across the band
+   * - r3
+     - global route
+     - +58.5 (+45.8 routed)
+     - 0 (0 routed)
+     - -18.5
+     - 0
+     - not run
+     - 10,343
+     - SAD columns in their halves; first result
