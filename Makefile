@@ -3,10 +3,10 @@ SIGNOFF_CONFIG := signoff/moonrise_me.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: test model-test cases-check function flow-ci signoff clean
+.PHONY: test model-test cases-check xcheck function flow-ci signoff clean
 
 # CI test command
-test: model-test cases-check function flow-ci
+test: model-test cases-check xcheck function flow-ci
 
 # reference model unit tests and bank-map check
 model-test:
@@ -18,9 +18,13 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases >/dev/null
 	diff -r tests/cases build/cases
 
-# testbench and mutants on the RTL
+# no control output unknown after each reset, four-state
+xcheck:
+	tests/xcheck/run.sh
+
+# testbench, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # synthesis through global placement, early sign-off and floorplan check
 flow-ci:

@@ -33,7 +33,7 @@
     "files": ["tb/moonrise_me_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 6,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -41,6 +41,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=commit",
+      "+test=status",
       "+test=widths",
       "+test=refresh",
       "+test=extremes",

@@ -264,6 +264,7 @@ def case_extremes():
                               rc_lag=2, budget_p=0x1000, budget_bg=0x200000, skip_mult=0)),
         [(REG_QP_CTRL, qp_ctrl(0, 0, 51, 31))],
         [(REG_QP_CTRL, qp_ctrl(20, 20, 20, 31)), (REG_SKIP_MULT, 10)],
+        [(REG_FRAME_SIZE, frame_size(2, 1))],
     ]
     settings = settings_per_frame(writes)
 
@@ -336,6 +337,12 @@ def case_extremes():
                  (2, 3, SKIP, (0, 0), False), (2, 4, PREVIOUS, None, True), (2, 5, PREVIOUS, (-4, 0), False),
                  (2, 6, BACKGROUND, None, True), (2, 7, BACKGROUND, (-6, 2), False)]
 
+    # white MBs against near-black references, so that both stored costs use their top bits in both result entries
+    small = (MB_SIZE, 2 * MB_SIZE)
+    frames.append(Frame(settings[3], np.full(small, 255, dtype=np.uint8), np.zeros(small, dtype=np.uint8),
+                        np.full(small, 8, dtype=np.uint8), [COST_MAX] * 2))
+    expected += [(3, 0, BACKGROUND, (0, 0), False), (3, 1, BACKGROUND, (0, 0), False)]
+
     # the ties and thresholds this case exists for
     def pixel_extremes(outcomes):
         pixels = np.concatenate([f.cur.ravel() for f in frames])
@@ -354,6 +361,10 @@ def case_extremes():
         return (below.sad == 19 and outcomes[2].searches[1][0].sad_at(at.pred) == 20 == 10 * at.lam
                 and at.cost_prev == at.cost_intra)
 
+    def large_costs(outcomes):
+        results = outcomes[3].results
+        return len(results) == 2 and all(min(r.cost_prev, r.cost_bg) >= 1 << 15 for r in results)
+
     def candidate_tie(outcomes):
         prev, bg = outcomes[2].searches[5]
         r = outcomes[2].results[5]
@@ -362,7 +373,8 @@ def case_extremes():
 
     case = Case(frames, writes, natural_coder(21), 20)
     case.expected = expected
-    case.conditions = [pixel_extremes, three_way_tie, background_intra_tie, skip_threshold, candidate_tie]
+    case.conditions = [pixel_extremes, three_way_tie, background_intra_tie, skip_threshold, candidate_tie,
+                       large_costs]
     return case
 
 

@@ -428,9 +428,11 @@ module cfg_regs (
     .q     (stat_ack_sync)
   );
 
+  // STATUS must show the core's reset level in the first read after a register
+  // reset, so this synchronizer keeps running through that reset.
   sync_2ff u_sync_core_reset (
     .clk   (cfg_clk),
-    .reset (cfg_rst),
+    .reset (1'b0),
     .d     (core_reset_level),
     .q     (core_reset_sync)
   );

@@ -109,7 +109,8 @@ module moonrise_me_tb;
   int res_ready_percent = 100;
   int coder_delay_min = 3, coder_delay_max = 6;
   int pix_pause_at = -1;
-  int hold_at_beat = -1, hold_len = 0;
+  int hold_beats [$];
+  int hold_lengths [$];
   bit hold_done = 1'b0;
   int hold_left = 0;
   bit coder_hold = 1'b0;
@@ -435,10 +436,11 @@ module moonrise_me_tb;
     if (res_pend && core_reset_recent == 0 && (!res_valid || {res_last, res_data} != res_pend_beat))
       fail($sformatf("result beat changed while stalled: was %017h, now valid=%0d %017h",
                      res_pend_beat, res_valid, {res_last, res_data}));
-    if (hold_at_beat >= 0 && !hold_done && res_index == hold_at_beat && res_valid) begin
-      hold_done = 1'b1;
-      hold_left = hold_len;
-      $display("res_ready held low for %0d cycles from cycle %0d", hold_len, cycle);
+    if (hold_beats.size() > 0 && hold_left == 0 && res_index == hold_beats[0] && res_valid) begin
+      hold_left = hold_lengths.pop_front();
+      void'(hold_beats.pop_front());
+      hold_done = hold_beats.size() == 0;
+      $display("res_ready held low for %0d cycles from cycle %0d", hold_left, cycle);
     end
     if (!core_was_reset) res_ready = 1'b0;
     else if (hold_left > 0) begin
@@ -489,12 +491,15 @@ module moonrise_me_tb;
       fail($sformatf("register port active during register reset: cfg_ack=%0d cfg_rdata=%08h", cfg_ack, cfg_rdata));
     if (cfg_was_reset && !cfg_ack && cfg_rdata != 0)
       fail($sformatf("cfg_rdata=%08h while cfg_ack is low", cfg_rdata));
-    if (cfg_was_reset && !test_mode && !cfg_quiet && cfg_ack && !cfg_ack_prev && !cfg_req_at_edge)
-      fail("cfg_ack rose without a request");
     if (cfg_was_reset && !test_mode && cfg_rst_n && !cfg_quiet && !cfg_ack && cfg_ack_prev && cfg_req_at_edge)
       fail("cfg_ack fell while cfg_req was still high");
     cfg_ack_prev = cfg_ack;
   end
+
+  // cfg_ack may rise only while a request is up. The host moves cfg_req at
+  // falling edges alone, and the check runs on every rise, clock edge or not.
+  always @(posedge cfg_ack)
+    if (cfg_was_reset && !cfg_req) fail("cfg_ack rose while cfg_req was low");
 
   // register port, four-phase, host side
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
@@ -769,6 +774,12 @@ module moonrise_me_tb;
     live_lost = 1'b1;
   endtask
 
+  // res_ready held low for a while once the given result beat is offered, in beat order
+  task automatic add_hold(input int beat, input int cycles);
+    hold_beats.push_back(beat);
+    hold_lengths.push_back(cycles);
+  endtask
+
   task automatic set_profile(input string name);
     case (name)
       "continuous": begin
@@ -817,12 +828,13 @@ module moonrise_me_tb;
   task automatic test_stalls();
     set_profile("heavy");
     start_case("stalls");
-    hold_at_beat = 4 * 2 + 1;
-    hold_len = 5000;
+    add_hold(4 * 2 + 1, 5000);
+    // a stall in the second result entry, so that both entries fill while MBs 6 and 7 wait
+    add_hold(4 * 5 + 1, 5000);
     power_up(1'b1);
     reg_expect(AddrId, IdValue, "ID");
     run_frames(0, n_frames - 1, 1'b1);
-    if (!hold_done) fail("the long result stall never happened");
+    if (!hold_done) fail("a long result stall never happened");
     finish_run(n_frames - 1);
   endtask
 
@@ -849,8 +861,7 @@ module moonrise_me_tb;
     // MB 3 stops after its eighth row, count 0 waits, and MB 1's result stalls after its first beat
     pix_pause_at = frame_pix[0] + 3 * 17 + 9;
     coder_hold = 1'b1;
-    hold_at_beat = 4 * 1 + 1;
-    hold_len = 400;
+    add_hold(4 * 1 + 1, 400);
     pix_limit = frame_pix[fb + 1];
     while (!(hold_done && hold_left < 300 && fetch_valid)) @(negedge core_clk);
     if (!(pix_index == pix_pause_at && fetch_valid && fetch_index < frame_fetch[fb] && mb_done[0]))
@@ -950,6 +961,30 @@ module moonrise_me_tb;
     for (int f = 2; f < n_frames; f++) next_frame(f);
     finish_frame(n_frames - 1);
     finish_run(n_frames - 1);
+  endtask
+
+  // STATUS against register resets, with the core running and then in reset
+  task automatic test_status();
+    power_up(1'b1);
+    reg_expect(AddrStatus, 32'h0, "STATUS out of reset");
+    cfg_reset_with_read(AddrStatus, 32'h0);
+    reg_expect(AddrStatus, 32'h0, "STATUS after a register reset");
+
+    // The core has been in reset for many register cycles before each register
+    // reset, so a read answered as soon as the register side is back must see it.
+    core_reset_low();
+    wait_core_cycles(100);
+    reg_expect(AddrStatus, 32'h1, "STATUS during a core reset");
+    cfg_reset_pulse(6);
+    repeat (6) @(negedge cfg_clk);
+    reg_expect(AddrStatus, 32'h1, "STATUS during a core reset, after a register reset");
+    cfg_reset_with_read(AddrStatus, 32'h1);
+
+    core_reset_release();
+    wait_core_cycles(100);
+    reg_expect(AddrStatus, 32'h0, "STATUS after a core reset");
+    reg_expect(AddrId, IdValue, "ID at the end");
+    test_mode_reset();
   endtask
 
   // commit ordering against both resets
@@ -1055,8 +1090,7 @@ module moonrise_me_tb;
     fetch_limit = n_fetch;
     for (int c = 0; c < n_cases; c++) case_count_shift[c] = case_frame0[c];
     // results stall in a frame with rc_lag 15, where admission runs on without counts
-    hold_at_beat = 4 * (frame_mb[case_frame0[3] + 1] + 4) + 1;
-    hold_len = 4000;
+    add_hold(4 * (frame_mb[case_frame0[3] + 1] + 4) + 1, 4000);
     power_up(1'b1);
     reg_expect(AddrId, IdValue, "ID");
     run_frames(0, n_frames - 1, 1'b1);
@@ -1082,6 +1116,7 @@ module moonrise_me_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "commit": test_commit();
+      "status": test_status();
       "widths": test_plain("widths", "light");
       "refresh": test_plain("refresh", "light");
       "extremes": test_plain("extremes", "light");
