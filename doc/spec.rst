@@ -295,6 +295,102 @@ signal:
 Each crossing's data path has a maximum delay of one core period and no hold
 check.
 
+Size
+----
+
+The plan estimated 51,000 placed cells. The first synthesis at 16 columns gives
+60,088 cells (9,232 um2), and placement 61,138, so the planned size is
+corrected to about 61,000 cells, 20% above the estimate. The SAD array is two
+thirds of it, 39,672 cells, because each of the 16 columns registers its own
+copy of the 16 reference and 16 current pixels (256 flops) ahead of its four
+pipeline stages, which gives 577 flops and 2,455 cells a column. Mode
+decision (4,237 cells, with a result buffer of two MBs and the statistics) and
+rate control (3,079 cells, with 40-bit sums and a serial divider) are the
+next largest. The size ceiling in the limits, 102,000 cells, still holds.
+
+.. list-table:: Cells after synthesis by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - SAD array (16 columns)
+     - 39,672
+     - 9,255
+   * - mode decision
+     - 4,237
+     - 881
+   * - reference reader
+     - 4,128
+     - 1,232
+   * - rate control
+     - 3,079
+     - 499
+   * - best tracker
+     - 2,607
+     - 631
+   * - register block
+     - 1,734
+     - 695
+   * - MB queue
+     - 1,640
+     - 634
+   * - window loader
+     - 1,561
+     - 316
+   * - search control
+     - 883
+     - 128
+   * - MV predictor
+     - 502
+     - 60
+
+Floorplan
+---------
+
+The data path runs west to east. Pixel and fetch pins are on the west edge,
+result and bit-feedback pins on the east edge, the register port on the north
+edge, and the clock, reset and test pins on the south edge.
+
+The outline follows from the synthesized area. With 9,232 um2 of standard cells
+and 4,565 um2 of macros (18 register files of 8.36 x 28 um and one 8.36 x 42 um
+SRAM), a starting utilization of 48% needs 28,742 um2. A core 1.5 times as tall
+as it is wide is then 138.4 um wide. Rounded to steps of 8 sites and 2 rows, it
+is 138.240 x 207.360 um (48.1%), and the die is 142.6 x 211.7 um with a 2.16 um
+margin.
+
+The 16 window banks form a band across the middle, window P in the upper row
+and window B in the lower row. Every bank has its pins on its left edge, so
+neighbouring banks are mirrored in pairs, and their pin edges face four shared
+vertical channels in each row. A channel holds the P or B select and the output
+registers of its two banks (64 registers at about 0.45 um2 each), and hold
+buffers on the banks' 156 inputs (five BUFx2 of 0.073 um2 each). At 60% fill
+over the 28 um bank height that is 5.1 um, and with a 1 um halo on each side a
+channel is 7.13 um wide. A pair of banks with its channel is 23.85 um, and the
+band of eight banks is 97.07 um wide, because macros are snapped onto routing
+tracks 0.56 um apart. The strip between the two rows is 10.26 um tall. It
+carries the read bus on M2 to M6 and holds the word rotation and the broadcast
+registers (872 registers need 8.8 um). Over the macros M1 to M4 are blocked,
+so no bus is planned across a bank.
+
+The two queue macros stand north and south of the band's west end, beside the
+pixel and fetch pins, with the loader between them. The MV row macro, the
+tracker, mode decision and rate control sit at the east end, 22.3 um wide east
+of the MV macro. The tracker region is filled to about 50%, which leaves room
+for the 300 cells of a later change beside the best-update loops. SAD columns 0
+to 7 fill the north half and columns 8 to 15 the south half, each half fed by
+its own copy of the broadcast registers. The placer is guided into these halves
+by a region for each during global placement.
+
+Power and layers
+----------------
+
+Signals use M1 to M7. M8 and M9 carry power only, with the block's supply pins
+on M9. The grid has M1 and M2 rails, M5 and M6 straps, M7, M8 and M9 straps, and
+a macro grid on M5 over each macro's M4 supply pins. Cells are LVT, with SLVT
+where synthesis and repair need speed (14.0% of cells at placement, against a
+limit of 28%). The clock gate cell is the RVT one that the RTL instantiates.
+
 Test
 ----
 

@@ -1,10 +1,11 @@
 Layout runs
 ===========
 
-Each run goes through ``make -C flow place report RUN=<name>`` on a snapshot of
-``rtl/`` and is judged at placement and global route, in func mode at the slow
-corner with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps of setup
-uncertainty. Slacks are in ps, areas are the placed standard cells in um2.
+Each run goes through ``make -C flow place report RUN=<name>`` and is judged at
+placement and global route, in func mode at the slow corner with ideal clocks,
+scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs r2 and r3
+used a working copy of ``rtl/`` from before its first commit, and run base the
+committed RTL. Slacks are in ps, areas are the placed standard cells in um2.
 Records of the runs are in the folders named after them.
 
 .. list-table::
@@ -46,3 +47,12 @@ Records of the runs are in the folders named after them.
      - not run
      - 10,343
      - SAD columns in their halves; first result
+   * - base
+     - global route
+     - +20.8 (+15.6 routed)
+     - 0 (0 routed)
+     - -18.3
+     - 0
+     - not run
+     - 10,333
+     - the committed RTL at commit 49dda05
