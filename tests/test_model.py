@@ -132,4 +132,4 @@ def test_case_self_checks(name, tmp_path):
     for kind in ("meta", "pix", "fetch", "bits", "res", "cfg", "stats"):
         with open(tmp_path / name / f"{kind}.hex") as fresh, open(os.path.join(committed, f"{kind}.hex")) as old:
             assert fresh.read() == old.read(), f"{kind}.hex differs from the committed case"
-    assert len(outcomes) == 3
+    assert len(outcomes) == 4
