@@ -145,7 +145,7 @@ module moonrise_me_tb;
   realtime access_ack_time = 0;
   bit stats_exact = 1'b0;
 
-  // helpers
+  // common tasks
 
   task automatic fail(input string msg);
     if (!failed) begin

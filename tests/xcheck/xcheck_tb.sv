@@ -126,7 +126,7 @@ module xcheck_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   int acks_missed = 0;
 
   task automatic release_core;
