@@ -1,4 +1,4 @@
-# Moonrise-ME physical flow: make -C flow [synth|floorplan|place|report|ci|all]
+# Moonrise-ME physical flow: make -C flow [synth|floorplan|place|report|cts|route|finish|ci|all]
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -22,7 +22,8 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts route finish ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
-all: finish
+all: place
+	$(MAKE) finish
 
 synth:
 	$(ORFS) synth
@@ -39,14 +40,25 @@ place: floorplan
 $(RESULTS)/placed.odb: $(RESULTS)/3_place.odb $(ROOT)/flow/repair.tcl $(ROOT)/flow/place.tcl
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=3_6_repair
 
-cts: place
-	$(ORFS) cts
+# From the placed database on, each stage runs on its own, so that a change
+# further up never starts synthesis again under a routed run. The clock tree
+# stage stitches the scan chains first (clock.tcl).
+cts: $(RESULTS)/4_cts.odb
 
-route: cts
-	$(ORFS) route
+$(RESULTS)/4_cts.odb: $(RESULTS)/placed.odb $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/clock.tcl \
+		$(ROOT)/flow/post_cts.tcl
+	$(ORFS) do-cts
 
-finish: route
-	$(ORFS) finish
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # timing and congestion figures of the placed design
 report: place

@@ -1,4 +1,6 @@
-# Clock tree setup
+# Clock tree setup, after the scan chains are stitched
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Clock wires run on M5 and above, whose resistance is far below the
 # platform's estimate for clock nets.

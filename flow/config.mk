@@ -64,7 +64,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # clock tree
+# clock.tcl stitches the scan chains by placement ahead of the tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

@@ -1,33 +1,173 @@
-# After the tree: SRAM clock pins back on the tree, constraints again, then setup and hold repair
+# After the tree: SRAM clock pins on an early branch, constraints again, then setup and hold repair
 
-# Each SRAM clock pin joins the tree net of the nearest flop that shared its
-# clock net before the tree, so that the SRAM is clocked with the flops around it.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
+# branch of the nearest flop that shared its clock net before the tree, some
+# levels above the flop's leaf. The SRAMs then see the clock ahead of the flops
+# around them, so that the skew covers most of the 50 ps hold that their
+# inputs ask for. The branch is the lowest one whose buffer switches at least
+# sram_early plus sram_buffer_delay ahead of the flops' mean arrival at the
+# fast corner, where hold binds. sram_buffer_delay also covers the load that
+# the new buffers add to their branch. Hung straight on a branch, the SRAM
+# pins' load and wire made the branch and every flop below it late.
+set sram_early 30.0
+set sram_buffer_delay 30.0
 set block [ord::get_db_block]
+set fast_mean [mean_clock_arrival core_clk fast]
+
+proc fast_arrival {pin_name} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals core_clk fast]]
+}
+
+proc clock_buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+      return $inst
+    }
+  }
+  return ""
+}
+
 set leaves {}
 dict for {name unused} $::sram_clock_flops {
   set inst [$block findInst $name]
   lappend leaves [concat [$inst getLocation] [list [[$inst findITerm CLK] getNet]]]
 }
+set sram_pins {}
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set sram [$block findInst $inst_name]
-  lassign [$sram getLocation] x y
-  set best ""
-  set distance inf
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$d < $distance} { set distance $d; set best $net }
-  }
-  [$sram findITerm $pin_name] connect $best
+  dict lappend sram_pins {*}$entry
 }
 
-# Port budgets count from the mean arrival of the built tree.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_branches {}
+set index 0
+dict for {inst_name pin_names} $sram_pins {
+  set sram [$block findInst $inst_name]
+  set pin_box [[$sram findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set net ""
+  set distance inf
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_net
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$d < $distance} { set distance $d; set net $leaf_net }
+  }
+
+  set levels 0
+  while {$levels < 5} {
+    set driver [clock_buffer_driver $net]
+    if {$driver eq ""} break
+    if {[fast_arrival [$driver getName]/Y] <= $fast_mean - $sram_early - $sram_buffer_delay} break
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} break
+    set net $parent
+    incr levels
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach pin_name $pin_names {
+    [$sram findITerm $pin_name] connect $branch
+  }
+  lappend sram_branches [list $inst_name $pin_names $buffer $levels]
+  incr index
+}
+global_connect
+
+# The new buffers load their branches, so an SRAM that still sees the clock
+# less than sram_early ahead is moved one level further up.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set fast_mean [mean_clock_arrival core_clk fast]
+  set moved 0
+  set updated {}
+  foreach branch $sram_branches {
+    lassign $branch inst_name pin_names buffer levels
+    set net [[$buffer findITerm A] getNet]
+    set driver [clock_buffer_driver $net]
+    if {[fast_arrival $inst_name/[lindex $pin_names 0]] > $fast_mean - $sram_early && $driver ne ""} {
+      set parent [[$driver findITerm A] getNet]
+      if {![llength [$parent getBTerms]]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        incr levels
+        incr moved
+      }
+    }
+    lappend updated [list $inst_name $pin_names $buffer $levels]
+  }
+  set sram_branches $updated
+  puts "Clock: $moved SRAM buffers moved one level up"
+  if {!$moved} break
+}
+
+# Port budgets count from the mean arrival of the built tree. The SDC is read
+# once only, because OpenSTA can't replace an input delay that has a reference pin.
 set ::clock_tree_built 1
 set ::env(FLOW_SCAN_FREE) 1
 source $::env(PROJECT_SDC)
-
 estimate_parasitics -placement
+
+# SRAM clock arrivals against the flops
+set fast_mean [mean_clock_arrival core_clk fast]
+set slow_mean [mean_clock_arrival core_clk slow]
+puts [format "Clock: core_clk flops' mean arrival %.1f ps slow, %.1f ps fast" $slow_mean $fast_mean]
+foreach corner {slow fast} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend times [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  puts [format "Clock: core_clk registers at %s from %.1f to %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+foreach branch $sram_branches {
+  lassign $branch inst_name pin_names buffer levels
+  set net [[[$buffer findITerm A] getNet] getName]
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $inst_name/[lindex $pin_names 0]] vertices] 0] rise]
+  puts [format "Clock: %s from %s, %d levels up, %.1f ps slow, %.1f ps fast" $inst_name $net $levels \
+    [sta::time_sta_ui [dict get $arrivals core_clk slow]] [sta::time_sta_ui [dict get $arrivals core_clk fast]]]
+}
+report_clock_skew
+report_worst_slack -min
+report_worst_slack -max
+
+set cells_before [llength [$block getInsts]]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+puts "Repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added after the tree"
+
+# hold buffers, in total and in front of the SRAM inputs
+set hold_total 0
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} { incr hold_total }
+}
+set hold_sram 0
+dict for {inst_name pin_names} $sram_pins {
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} continue
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![regexp {(^|/)hold[0-9]+$} [$driver getName]]} break
+      incr hold_sram
+      set net [[lindex [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0] getNet]
+    }
+  }
+}
+puts "Repair: $hold_total hold buffers, $hold_sram of them in front of SRAM inputs"

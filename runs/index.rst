@@ -56,3 +56,12 @@ Records of the runs are in the folders named after them.
      - not run
      - 10,333
      - the committed RTL at commit 49dda05
+   * - r4
+     - detailed route, out of memory in its first pass
+     - +2.8 (global route, tree built)
+     - 0
+     - +10.0
+     - 0
+     - not finished
+     - 11,785
+     - scan chains stitched, clock tree with early SRAM branches, 13,283 hold buffers
