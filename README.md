@@ -18,14 +18,15 @@ west end, and the MV row memory, tracker and mode decision at the east end.
 ## Status
 
 The design is placed at full size and its slow-corner setup timing is met at
-placement and global route. It is **not signed off**: the scan chains are not
-stitched, and the clock tree, detailed routing, GDS and a whole `signoff` run
-have not been made. The RTL is not frozen yet.
+placement and global route. Scan chains are stitched and the clock tree is
+built in run r4, which met setup and hold at global route in the flow's own
+timing. It is **not signed off**: detailed routing has not completed, and no
+GDS or whole `signoff` run exists yet. The RTL is not frozen yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +20.8 ps at placement, +15.6 ps at global route, TNS 0 (ideal clocks) | run `base` |
-| Hold at FF | >= 0 | not measured (clock tree not built) | |
+| Hold at FF | >= 0 | +10.0 ps after the tree and at global route, 13,283 hold buffers (flow timing, both corners in one session) | run `r4` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | `signoff --only bench` |
 | Outline | 1.5 tall to 1 wide at 48% | core 138.240 x 207.360 um, die 142.6 x 211.7 um, 48.1% | run `base` |
 | Utilization after placement | | 52.0% | run `base` |
@@ -38,19 +39,27 @@ have not been made. The RTL is not frozen yet.
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 
-Figures come from commit 49dda05. The run records in `runs/` give the
+Figures of run base and of the function checks come from commit 49dda05,
+those of run r4 from commit b745fc7 (the same RTL). The run records in `runs/` give the
 tool output behind each layout figure.
 
 ## What is open
 
-- Scan chains are not stitched: every flop is a scan flop, but each scan input
-  is tied to the flop's data input, and `scan_out` is tied low in the RTL.
-- Clock tree (with the SRAM clock pins on their own early branch), hold repair,
-  detailed routing, GDS, DRC, LVS, power and IR drop have not been run.
+- Scan chains are stitched by placement at the start of the clock tree stage
+  (run r4: chain 0 with 403 cfg_clk flops, chains 1 to 7 with 1,979 or 1,980
+  core_clk flops each), but not yet flushed in simulation. The base placement
+  and the CI flow stop before stitching.
+- Detailed routing of run r4 was stopped by the out-of-memory killer at 80%
+  of its first pass, so DRC, LVS, GDS, power and IR drop have not been run.
+- The tree needs 13,283 hold buffers, about 7,300 of them on scan paths,
+  because gated and free branches arrive up to 142 ps apart.
+- With the chains stitched, `signoff --early` fails `sdc` in func mode: the
+  scan ports carry port delays in func mode that no limit entry covers.
 - A whole `signoff` run has not been made, so timing, layout and deck checks
   stand unjudged. Gate-level simulation and equivalence have not run.
-- Our own checks of scan shift through every chain and of unknown control
-  outputs after reset (four-state simulation) are not written yet.
+- Our own scan shift simulation through every chain is not in `make` yet.
+  The four-state check of the control outputs after each reset
+  (`make xcheck`) runs in CI.
 - The register block sits at the north-east corner, about 40 um east of its
   pins, because the northern SAD region covers the north edge's centre.
 - `res_ready` drives the load enable of the result output register directly
