@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/moonrise_me.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: test model-test cases-check xcheck function flow-ci signoff clean
+.PHONY: test model-test cases-check xcheck scan-check function flow-ci signoff clean
 
 # CI test command
 test: model-test cases-check xcheck function flow-ci
@@ -21,6 +21,11 @@ cases-check:
 # no control output unknown after each reset, four-state
 xcheck:
 	tests/xcheck/run.sh
+
+# scan shift through every chain of a stitched database (run after the clock tree)
+SCAN_DATABASE ?=
+scan-check:
+	$(PYTHON) tests/scan/run.py $(SCAN_DATABASE)
 
 # testbench, coverage and mutants on the RTL
 function:

@@ -114,5 +114,16 @@ copies with a reset removed from a gated register and from the clock gate
 itself. It does not catch a missing reset on an ungated register whose output
 stays known while the streams are idle.
 
-Not run yet: gate-level simulation, equivalence, and the scan shift
-simulation through every chain.
+``tests/scan/run.py`` (``make scan-check``) writes the netlist of a stitched
+database, traces every chain from its ``scan_in`` port, and simulates a shift
+of a pseudo-random stream through each chain in Verilator, with cell models
+made from the kit's Liberty at run time. It checks each chain's length and
+inversion, that all eight chains exist, that every scan flop is on exactly one
+chain of its own clock, and that no flop is left without scan. Only the logic
+that can reach the scan outputs is simulated, because with ``scan_en`` high a
+flop ignores its data input. On run r4's global-route database it passes:
+chain 0 has 403 flops, chains 1 to 7 have 1,979 or 1,980, and all 14,262
+scan flops are on the chains. It was seen to fail on a netlist with one scan
+input tied low and on one with two chains swapped at their ports.
+
+Not run yet: gate-level simulation and equivalence.

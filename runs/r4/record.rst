@@ -288,3 +288,16 @@ Open points
   above must be settled in the limits or the SDC.
 * Hold and setup were judged by the flow with ``scan_en`` free and both
   corners in one session, not yet by sign-off in func and shift modes.
+
+Scan flush
+----------
+
+``make scan-check SCAN_DATABASE=build/flow/results/asap7/moonrise_me/r4/5_1_grt.odb``
+shifted a pseudo-random stream through every chain of the global-route
+database::
+
+   scan: chain 0 cfg_clk    403 flops, 0 inverters, inverting     pass, 3813 bits after 403 cycles
+   scan: chain 1 core_clk  1979 flops, 0 inverters, inverting     pass, 2237 bits after 1979 cycles
+   scan: chain 2 core_clk  1980 flops, 0 inverters, non-inverting pass, 2236 bits after 1980 cycles
+   scan: PASS, 8 chains, 14262 of 14262 scan flops on the chains, 4216 shift cycles, 73 s
+

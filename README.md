@@ -47,8 +47,9 @@ tool output behind each layout figure.
 
 - Scan chains are stitched by placement at the start of the clock tree stage
   (run r4: chain 0 with 403 cfg_clk flops, chains 1 to 7 with 1,979 or 1,980
-  core_clk flops each), but not yet flushed in simulation. The base placement
-  and the CI flow stop before stitching.
+  core_clk flops each). `make scan-check` flushes every chain of r4's global
+  route database in simulation and passes. The base placement and the CI flow
+  stop before stitching, so CI does not run it.
 - Detailed routing of run r4 was stopped by the out-of-memory killer at 80%
   of its first pass, so DRC, LVS, GDS, power and IR drop have not been run.
 - The tree needs 13,283 hold buffers, about 7,300 of them on scan paths,
@@ -57,9 +58,10 @@ tool output behind each layout figure.
   scan ports carry port delays in func mode that no limit entry covers.
 - A whole `signoff` run has not been made, so timing, layout and deck checks
   stand unjudged. Gate-level simulation and equivalence have not run.
-- Our own scan shift simulation through every chain is not in `make` yet.
-  The four-state check of the control outputs after each reset
-  (`make xcheck`) runs in CI.
+- Our own checks of utilization, clock skew and insertion delay, SLVT share,
+  outline and pin sides on the final layout are not written yet (the CI
+  floorplan check covers utilization, outline, pin sides and scan flops on the
+  placed design).
 - The register block sits at the north-east corner, about 40 um east of its
   pins, because the northern SAD region covers the north edge's centre.
 - `res_ready` drives the load enable of the result output register directly
@@ -102,6 +104,8 @@ off.
 make test                        # the CI test command
 make model-test                  # model unit tests and the bank-map check
 make cases-check                 # the committed cases equal a fresh generator run
+make xcheck                      # four-state check of the control outputs after each reset
+make scan-check SCAN_DATABASE=...  # scan shift through every chain of a stitched database
 make function                    # signoff: lock, design, bench, coverage, mutants
 make -C flow ci                  # synthesis to legalized placement, checks, early sign-off
 make -C flow place report RUN=base   # the full placement run with global route
