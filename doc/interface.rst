@@ -74,6 +74,12 @@ Ports
      - core
      - west
      - First beat of a frame's fetch
+   * - ``fetch_frame``
+     - in
+     - 4
+     - core
+     - west
+     - Frame number modulo 16, read with ``fetch_first``
    * - ``fetch_data``
      - in
      - 128
@@ -104,12 +110,12 @@ Ports
      - core
      - east
      - Bit-count feedback handshake
-   * - ``bits_last``
+   * - ``bits_first``
      - in
      - 1
      - core
      - east
-     - Count of a frame's last MB
+     - Count of a frame's first MB
    * - ``bits_count``
      - in
      - 32
@@ -194,7 +200,10 @@ are the frame size in force for that frame (register ``FRAME_SIZE``).
    * - 19
      - ``bg_refresh``
      - The frame is a background-refresh frame (read only when ``frame_start`` is 1)
-   * - 127:20
+   * - 23:20
+     - ``frame_number``
+     - Frame number modulo 16 (read only when ``frame_start`` is 1)
+   * - 127:24
      - 
      - Ignored
 
@@ -232,7 +241,11 @@ A frame thus has H x (2 W + 6) stripes. For example, a frame of W = 2 and H = 2
 sends B0 P0, then B1 B2 B3 P1 P2 P3 B4 P4 and row 1's B0 P0, then row 1's B1 B2
 B3 P1 P2 P3 B4 P4.
 
-``fetch_first`` starts a new frame's order wherever it appears. The block
+``fetch_first`` starts a new frame's order wherever it appears, and
+``fetch_frame`` gives that frame's number with it. The pixel and fetch sources
+number frames alike, counting up by one modulo 16, so that the two streams of
+one frame carry the same number. The block compares the numbers only after a
+core reset (see Resets). The block
 accepts a stripe's beats only when the window slot that the stripe goes into is
 free, so ``fetch_ready`` can be low for long periods. In continuous traffic the
 first two stripes of the next frame are accepted during the last MB of the
@@ -357,8 +370,10 @@ For an MB of a background-refresh frame the mode is intra, ``part8x8`` is 0,
 Bit-count feedback
 ~~~~~~~~~~~~~~~~~~
 
-The entropy coder returns one 32-bit count for every coded MB, in MB order,
-with ``bits_last`` high on the count of a frame's last MB. Counts of a frame
+The entropy coder returns one 32-bit count for every MB result, in MB order,
+with ``bits_first`` high on the count of a frame's first MB. Skipped and intra
+MBs get a count too, which may be 0, so a frame of W x H MBs has exactly W x H
+counts and an all-skip frame still marks its start. Counts of a frame
 are accepted only as fast as rate control needs them (see Rate control in the
 specification): count k of a frame is accepted once MB k + ``RC_LAG`` - 1 of
 that frame has been given its QP, or once every MB of the frame has. A coder
@@ -479,30 +494,43 @@ Core reset alone (``core_rst_n`` low):
   cleared (their contents are no longer used).
 * After the release the core asks the register side for the last committed
   snapshot (the defaults if there has been no commit since the register side's
-  own reset) and admits no MB before it has arrived.
+  own reset) and admits no MB before it has arrived. An MB of a
+  background-refresh frame, which needs no fetch, waits too, so such a frame
+  offered in the first cycle after the reset is coded with the committed
+  settings.
 * The pixel stream accepts and drops beats until a header with
-  ``frame_start`` = 1, which it keeps. The fetch stream accepts and drops beats
-  until one with ``fetch_first`` = 1, which it keeps. The bit-count stream
-  accepts and drops counts up to and including one with ``bits_last`` = 1.
-  The result stream starts with the first MB of the new frame.
-* The sources must resume on the same frame: the first ``fetch_first`` and the
-  first ``frame_start`` header after the reset belong to the same frame, and
-  the coder closes its old frame with a ``bits_last`` count (of any value).
+  ``frame_start`` = 1, and the fetch stream until a beat with ``fetch_first``
+  = 1. A stream that has reached such a beat accepts nothing beyond it until
+  the other stream has reached one too.
+* If the two frame numbers are equal, both streams go on with that frame.
+  Otherwise the stream whose frame is older, its number being 1 to 8 behind
+  the other's modulo 16, drops that whole frame up to its next frame start, and
+  the numbers are compared again. Both streams therefore restart on the same
+  frame, whichever of them was ahead at the reset.
+* The bit-count stream accepts and drops counts until the first MB result after
+  the reset has left (its ``res_last`` beat accepted). From the cycle after
+  that, it drops counts until one with ``bits_first`` = 1, which starts the new
+  frame's accounting. Because the coder sends a count only after the MB's
+  result, every count that arrives before that point belongs to an older frame.
+  The coder must have sent its counts of the results that it received before
+  the reset by the time it receives the first result after it.
+* The result stream starts with the first MB of the restarted frame.
 * ``FRAME_COUNT`` restarts at 0 with the next completed frame.
 
 Register reset alone (``cfg_rst_n`` low):
 
-* The live registers and the snapshot return to their defaults, and
-  ``FRAME_COUNT``, ``ZSAD_P`` and ``ZSAD_B`` read 0 until the core's next
-  frame completes. A commit in progress is abandoned without an acknowledge.
+* The live registers return to their defaults, and ``FRAME_COUNT``,
+  ``ZSAD_P`` and ``ZSAD_B`` read 0 until the core's next frame completes. A
+  commit in progress is abandoned without an acknowledge. If the core had
+  already seen its request, it takes the whole committed set, never a mixture
+  with the defaults.
 * The core keeps its staged settings and its traffic goes on unchanged.
 * If the core asks for a snapshot during or after the reset, it gets the
   defaults.
 
-Both resets together act as power-up: the core loads the defaults. The core
-cannot tell a power-up from a reset of its own, so after every core reset,
-power-up included, the coder sends one ``bits_last`` count (of any value)
-before the counts of the first frame, and the block drops it.
+Both resets together act as power-up: the core loads the defaults. After
+power-up the pixel and fetch sources start on the same frame number, whatever
+its value, and the coder's first count carries ``bits_first``.
 
 Where requests meet
 -------------------
@@ -512,6 +540,10 @@ Where requests meet
 * Commit and core frame start: the core copies the snapshot in one cycle.
   A frame admitted before that cycle uses the old settings, a frame admitted
   after it the new ones.
+* Statistics copy and core reset: the core's held figures have no reset and
+  change only while neither request nor acknowledge is high. A register side
+  that copies them after a core reset has dropped the request copies the
+  complete figures of the last frame, never zeros or a mixture.
 * Statistics update and register read: the three statistics registers change
   together in one ``cfg_clk`` cycle. A read sees the old or the new set,
   never a part of each.

@@ -103,12 +103,26 @@ at (0, 0) of each search for the scene statistics.
 Predicted vector
 ~~~~~~~~~~~~~~~~
 
-The predicted vector of an MB is the component-wise median of the MB vectors of
-its left (A), upper (B) and upper-right (C) neighbours in the same frame,
-median(a, b, c) = max(min(a, b), min(max(a, b), c)). A neighbour outside the
-frame counts as (0, 0). The MB vector that a neighbour leaves is its previous
-16x16 best for mode previous, its predicted vector for skip, and (0, 0) for
-background and intra. The predicted vector always lies inside the previous
+The predicted vector of an MB is the component-wise median of the vectors
+that its left (A), upper (B) and upper-right (C) neighbours leave in the same
+frame, median(a, b, c) = max(min(a, b), min(max(a, b), c)). Only what the
+result stream carries is used, so that the entropy coder and the decoder derive
+the same predictor:
+
+* A is the vector of the left MB's top-right 8x8 block (partition 1), and B and
+  C are the vectors of the bottom-left 8x8 block (partition 2) of the MB above
+  and of the MB above and to the right.
+* For mode previous with ``part8x8`` = 0 every block carries the 16x16 best
+  vector. With ``part8x8`` = 1 each block carries its own partition best.
+* For skip every block carries the MB's predicted vector.
+* For background and intra, and for every MB of a background-refresh frame, the
+  vector is (0, 0), because it does not point into the previous frame.
+* A neighbour outside the frame counts as (0, 0).
+
+For example, a left MB coded as previous with ``part8x8`` = 1 and partition
+vectors (-10, 4), (3, 1), (-9, 4), (2, 1) gives A = (3, 1), whatever its 16x16
+best was. The left neighbour's block is kept in a register and the row above's
+in the MV row memory. The predicted vector always lies inside the previous
 search range, so the skip SAD always exists.
 
 Mode decision
@@ -133,6 +147,8 @@ L = max(``rc_lag``, 2):
 
 * For n < L the deviation is 0.
 * For n >= L the MB waits until count n - L of its own frame has arrived. The
+  counts of a frame are those from the one marked ``bits_first`` up to the
+  next one so marked, and count k of a frame belongs to its MB k. The
   deviation is S - E, where S is the sum of the frame's first n - L + 1 counts,
   each clamped to 2^24 - 1, and E is (n - L + 1) x T.
 * T = min(floor(budget / (W x H)), 2^24 - 1), with the budget ``BUDGET_BG``
@@ -212,8 +228,9 @@ Sequencing
 An MB is admitted to the search when all of these hold:
 
 * its header and 16 rows are in the queue,
-* the core holds staged settings, and for a first MB the frame's settings are
-  taken then,
+* the core holds staged settings, which after a core reset means that the
+  committed snapshot has arrived again (an MB of a background-refresh frame
+  waits for it too), and for a first MB the frame's settings are taken then,
 * mode decision has room for its result (two MB results are buffered),
 * rate control can give its QP.
 
@@ -291,6 +308,13 @@ signal:
    * - statistics request and acknowledge
      - core to cfg, cfg to core
      - frame count and the two sums
+
+The data registers of the settings and statistics crossings have no reset.
+Each is loaded only while its request and acknowledge are both low, so that a
+late copy by the other domain after a reset of either side still takes one
+complete set. After a register reset alone the snapshot keeps its contents, and
+the next transfer loads it with the defaults first if there has been no commit
+since.
 
 Each crossing's data path has a maximum delay of one core period and no hold
 check.
