@@ -1,6 +1,4 @@
-# Clock tree setup, after the scan chains are stitched
-
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# Clock tree setup
 
 # Clock wires run on M5 and above, whose resistance is far below the
 # platform's estimate for clock nets.

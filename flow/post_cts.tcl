@@ -1,4 +1,7 @@
-# After the tree: SRAM clock pins on an early branch, constraints again, then setup and hold repair
+# After the tree: scan chains, SRAM clock pins on an early branch, constraints again, then setup and hold repair
+
+# The chains are stitched once the leaves are known (scan_stitch.tcl).
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -142,6 +145,10 @@ foreach branch $sram_branches {
 report_clock_skew
 report_worst_slack -min
 report_worst_slack -max
+
+# The platform bars the HB delay cells with its other small cells. Hold
+# repair gets them back, since one of them replaces two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 set cells_before [llength [$block getInsts]]
 repair_timing_helper

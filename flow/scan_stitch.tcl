@@ -1,4 +1,4 @@
-# Scan chains by placement: chain 0 on cfg_clk, chains 1 to 7 on core_clk
+# Scan chains by placement and clock leaf: chain 0 on cfg_clk, chains 1 to 7 on core_clk
 
 # Each chain runs up and down columns of its own strip of the core, from its
 # scan input to its scan output. SDFH has only QN, so every chain inverts from
@@ -19,21 +19,54 @@ proc scan_flops {clock} {
 proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 
-# Up the first column, down the next, and so on; an even count of columns
-# brings the chain back to the south edge, where the scan pins are.
-proc serpentine {flops column_width dbu} {
-  set flops [lsort -command by_x $flops]
-  set x0 [lindex [[lindex $flops 0] getLocation] 0]
-  set x1 [lindex [[lindex $flops end] getLocation] 0]
-  set columns [expr {2 * max(1, round(($x1 - $x0) / double($dbu) / $column_width / 2))}]
+# Flops that share a clock leaf are kept together, so that nearly every scan
+# path joins two flops with the same clock arrival and needs no hold buffer. The
+# leaves are visited up the first column, down the next, and so on, by their
+# centre; an even count of columns brings the chain back to the south edge,
+# where the scan pins are. Before the tree every flop of a clock shares one net
+# and the order is by location alone.
+proc leaf_centre {flops} {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
   set count [llength $flops]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc serpentine {flops column_width dbu} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set groups {}
+  dict for {net members} $leaves {
+    if {[llength $members] > 64} {
+      foreach inst $members { lappend groups [list {*}[$inst getLocation] [list $inst]] }
+    } else {
+      lappend groups [list {*}[leaf_centre $members] $members]
+    }
+  }
+
+  set groups [lsort -integer -index 0 $groups]
+  set x0 [lindex $groups 0 0]
+  set x1 [lindex $groups end 0]
+  set columns [expr {2 * max(1, round(($x1 - $x0) / double($dbu) / $column_width / 2))}]
+  set count [llength $groups]
   set order {}
   for {set column 0} {$column < $columns} {incr column} {
     set first [expr {$column * $count / $columns}]
     set last [expr {($column + 1) * $count / $columns - 1}]
-    set part [lsort -command by_y [lrange $flops $first $last]]
+    set part [lsort -integer -index 1 [lrange $groups $first $last]]
     if {$column % 2} { set part [lreverse $part] }
-    lappend order {*}$part
+    foreach group $part {
+      set members [lsort -command by_y [lindex $group 2]]
+      if {$column % 2} { set members [lreverse $members] }
+      lappend order {*}$members
+    }
   }
   return $order
 }
