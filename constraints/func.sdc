@@ -37,7 +37,7 @@ set_output_delay {*}$core_edge -max 550 [get_ports pix_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports pix_ready]
 
 # fetch stream
-set fetch_in [get_ports {fetch_valid fetch_first fetch_data[*]}]
+set fetch_in [get_ports {fetch_valid fetch_first fetch_frame[*] fetch_data[*]}]
 set_input_delay {*}$core_edge -max 400 $fetch_in
 set_input_delay {*}$core_edge -min 0 $fetch_in
 set_output_delay {*}$core_edge -max 400 [get_ports fetch_ready]
@@ -51,7 +51,7 @@ set_output_delay {*}$core_edge -max 400 $res_out
 set_output_delay {*}$core_edge -min 0 $res_out
 
 # bit-count feedback
-set bits_in [get_ports {bits_valid bits_last bits_count[*]}]
+set bits_in [get_ports {bits_valid bits_first bits_count[*]}]
 set_input_delay {*}$core_edge -max 550 $bits_in
 set_input_delay {*}$core_edge -min 0 $bits_in
 set_output_delay {*}$core_edge -max 550 [get_ports bits_ready]
@@ -65,17 +65,23 @@ set_input_delay {*}$cfg_edge -min 0 $cfg_in
 set_output_delay {*}$cfg_edge -max 4500 $cfg_out
 set_output_delay {*}$cfg_edge -min 0 $cfg_out
 
-# scan chains, idle in operation
-set cfg_scan_in [get_ports {scan_in[0]}]
-set cfg_scan_out [get_ports {scan_out[0]}]
-set_input_delay {*}$cfg_edge -max 2000 $cfg_scan_in
-set_input_delay {*}$cfg_edge -min 0 $cfg_scan_in
-set_output_delay {*}$cfg_edge -max 2000 $cfg_scan_out
-set_output_delay {*}$cfg_edge -min 0 $cfg_scan_out
+# scan chains
+# In operation the chains are idle and their ports carry no budget, so sign-off
+# sees them unconstrained here and times them in shift mode. The flow leaves
+# scan_en free and gives them shift-like budgets, so that hold repair reaches
+# the first and last flop of every chain.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set cfg_scan_in [get_ports {scan_in[0]}]
+  set cfg_scan_out [get_ports {scan_out[0]}]
+  set_input_delay {*}$cfg_edge -max 2000 $cfg_scan_in
+  set_input_delay {*}$cfg_edge -min 0 $cfg_scan_in
+  set_output_delay {*}$cfg_edge -max 2000 $cfg_scan_out
+  set_output_delay {*}$cfg_edge -min 0 $cfg_scan_out
 
-set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_edge -max 200 $core_scan_in
-set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 200 $core_scan_out
-set_output_delay {*}$core_edge -min 0 $core_scan_out
+  set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set_input_delay {*}$core_edge -max 200 $core_scan_in
+  set_input_delay {*}$core_edge -min 0 $core_scan_in
+  set_output_delay {*}$core_edge -max 200 $core_scan_out
+  set_output_delay {*}$core_edge -min 0 $core_scan_out
+}

@@ -28,8 +28,8 @@ set_output_delay {*}$cfg_edge -max 2000 $cfg_out
 set_output_delay {*}$cfg_edge -min 0 $cfg_out
 
 # core_clk ports: streams, core reset and scan chains 1 to 7
-set core_in [get_ports {core_rst_n pix_valid pix_first pix_data[*] fetch_valid fetch_first fetch_data[*]
-  res_ready bits_valid bits_last bits_count[*]
+set core_in [get_ports {core_rst_n pix_valid pix_first pix_data[*] fetch_valid fetch_first fetch_frame[*] fetch_data[*]
+  res_ready bits_valid bits_first bits_count[*]
   scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_out [get_ports {pix_ready fetch_ready res_valid res_last res_data[*] bits_ready
   scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

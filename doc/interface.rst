@@ -505,8 +505,13 @@ Core reset alone (``core_rst_n`` low):
 * If the two frame numbers are equal, both streams go on with that frame.
   Otherwise the stream whose frame is older, its number being 1 to 8 behind
   the other's modulo 16, drops that whole frame up to its next frame start, and
-  the numbers are compared again. Both streams therefore restart on the same
-  frame, whichever of them was ahead at the reset.
+  the numbers are compared again. At a difference of exactly 8 the pixel
+  stream drops. Both streams therefore restart on the same frame, whichever of
+  them was ahead at the reset.
+* A background-refresh frame has no fetch, so its frame start is not held and
+  its MBs go on at once. The next ordinary frame start is compared as above.
+* Until the streams have been matched, ``pix_ready`` and ``fetch_ready`` are
+  high at most every other cycle.
 * The bit-count stream accepts and drops counts until the first MB result after
   the reset has left (its ``res_last`` beat accepted). From the cycle after
   that, it drops counts until one with ``bits_first`` = 1, which starts the new
@@ -514,6 +519,9 @@ Core reset alone (``core_rst_n`` low):
   result, every count that arrives before that point belongs to an older frame.
   The coder must have sent its counts of the results that it received before
   the reset by the time it receives the first result after it.
+  While the last beat of that first result waits for ``res_ready``, no count
+  is accepted, so the coder must not hold ``res_ready`` low until a count has
+  been taken.
 * The result stream starts with the first MB of the restarted frame.
 * ``FRAME_COUNT`` restarts at 0 with the next completed frame.
 

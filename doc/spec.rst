@@ -406,6 +406,22 @@ to 7 fill the north half and columns 8 to 15 the south half, each half fed by
 its own copy of the broadcast registers. The placer is guided into these halves
 by a region for each during global placement.
 
+Clock tree
+----------
+
+The ``core_clk`` tree is built from BUFx12 with its wires on M5 and above. The
+19 SRAM clock pins are taken off the tree before it is built and hung on
+buffers of their own, each fed from a branch some levels above the nearest
+flop's leaf, so that the SRAMs see the clock about 30 to 70 ps ahead of the
+flops. That skew covers most of the 50 ps of hold that the SRAM inputs need.
+The scan chains are stitched after the tree, leaf by leaf, so that a shift
+path almost always joins two flops of one leaf and needs no hold buffer.
+
+We hold the tree to a mean insertion delay of at most 450 ps at the slow
+corner and a spread of the flop arrivals of at most 150 ps. The spread comes
+mostly from the clock gates, whose branches the tree builder balances only
+coarsely against the free ones.
+
 Power and layers
 ----------------
 

@@ -219,7 +219,7 @@ module cfg_regs (
   logic settings_finish;
   logic commit_done;
 
-  assign settings_idle = !settings_req & !settings_release;
+  assign settings_idle = !settings_req & !settings_release & !settings_ack_sync;
   assign commit_start = settings_idle & commit_wait & !commit_sent & !commit_check;
   assign settings_start = commit_start | (settings_idle & snapshot_request_sync);
   assign settings_finish = settings_release & !settings_ack_sync;
@@ -261,6 +261,13 @@ module cfg_regs (
   end
 
   // snapshot
+  //
+  // The snapshot has no reset. It is loaded only as a transfer starts, while
+  // the request and the synchronized acknowledge are low, so a core that saw
+  // the request before a register reset still copies one whole set. The first
+  // transfer after a register reset loads the defaults unless it is a commit.
+  logic        defaults_due;
+  logic        snapshot_load;
   logic [7:0]  snapshot_width_m1;
   logic [7:0]  snapshot_height_m1;
   logic [5:0]  snapshot_qp_base;
@@ -273,27 +280,27 @@ module cfg_regs (
   logic [7:0]  snapshot_skip_mult;
   logic        snapshot_clk;
 
+  assign snapshot_load = settings_start & (commit_start | defaults_due) & !cfg_rst;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      defaults_due <= 1'b1;
+    else if (snapshot_load)
+      defaults_due <= 1'b0;
+  end
+
+  // The reset stays out of this gate, so that the group keeps its contents
+  // through a register reset.
   clock_gate u_gate_snapshot (
     .clk         (cfg_clk),
-    .enable      (commit_start),
-    .reset       (cfg_rst),
+    .enable      (snapshot_load),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (cfg_rst) begin
-      snapshot_width_m1 <= DEFAULT_WIDTH_M1;
-      snapshot_height_m1 <= DEFAULT_HEIGHT_M1;
-      snapshot_qp_base <= DEFAULT_QP_BASE;
-      snapshot_qp_min <= DEFAULT_QP_MIN;
-      snapshot_qp_max <= DEFAULT_QP_MAX;
-      snapshot_rc_shift <= DEFAULT_RC_SHIFT;
-      snapshot_rc_lag <= DEFAULT_RC_LAG;
-      snapshot_budget_p <= DEFAULT_BUDGET_P;
-      snapshot_budget_bg <= DEFAULT_BUDGET_BG;
-      snapshot_skip_mult <= DEFAULT_SKIP_MULT;
-    end else begin
+    if (commit_start) begin
       snapshot_width_m1 <= width_m1;
       snapshot_height_m1 <= height_m1;
       snapshot_qp_base <= qp_base;
@@ -304,6 +311,17 @@ module cfg_regs (
       snapshot_budget_p <= budget_p;
       snapshot_budget_bg <= budget_bg;
       snapshot_skip_mult <= skip_mult;
+    end else begin
+      snapshot_width_m1 <= DEFAULT_WIDTH_M1;
+      snapshot_height_m1 <= DEFAULT_HEIGHT_M1;
+      snapshot_qp_base <= DEFAULT_QP_BASE;
+      snapshot_qp_min <= DEFAULT_QP_MIN;
+      snapshot_qp_max <= DEFAULT_QP_MAX;
+      snapshot_rc_shift <= DEFAULT_RC_SHIFT;
+      snapshot_rc_lag <= DEFAULT_RC_LAG;
+      snapshot_budget_p <= DEFAULT_BUDGET_P;
+      snapshot_budget_bg <= DEFAULT_BUDGET_BG;
+      snapshot_skip_mult <= DEFAULT_SKIP_MULT;
     end
   end
 

@@ -2,8 +2,10 @@
 // its header fields in registers and its rows in two register files (left and
 // right half of the row, address 16 x slot + row). The search reads one row a
 // cycle from its MB's slot, and slots are freed in order. Rows of a
-// background-refresh frame are dropped, and so is every beat after a core
-// reset until a header with frame_start.
+// background-refresh frame are dropped. After a core reset we drop beats up to
+// a header with frame_start and hold the first such header of an ordinary
+// frame until the fetch stream has reached a frame start too. That header then
+// enters the queue, or its whole frame is dropped and the next one is held.
 module mb_queue (
   input  logic         clk,
   input  logic         rst,
@@ -12,6 +14,10 @@ module mb_queue (
   output logic         pix_ready,
   input  logic         pix_first,
   input  logic [127:0] pix_data,
+  output logic         frame_held,
+  output logic [3:0]   frame_number,
+  input  logic         frame_go,
+  input  logic         frame_skip,
   output logic         head_valid,
   output logic         head_complete,
   output logic         head_frame_start,
@@ -50,6 +56,8 @@ module mb_queue (
 
   // write side
   logic       dropping;
+  logic       waiting;
+  logic       aligned;
   logic       frame_refresh;
   logic       expect_rows;
   logic [1:0] write_slot;
@@ -60,14 +68,51 @@ module mb_queue (
   logic [1:0] free_slot;
   logic       header_refresh;
   logic       beat;
+  logic       hold_header;
   logic       header_beat;
+  logic       header_write;
+  logic       header_enter;
+  logic       enter_refresh;
   logic       row_beat;
 
+  // A refresh frame needs no fetch, so its frame start is not held.
   assign beat        = in_valid && ready_q;
-  assign header_beat = beat && in_first && (!dropping || in_data[18]);
+  assign hold_header = beat && in_first && in_data[18] && !in_data[19] && !aligned;
+  assign header_beat = beat && in_first && (!dropping || in_data[18]) && !hold_header;
   assign row_beat    = beat && !in_first && !dropping && expect_rows;
 
   assign header_refresh = in_data[18] ? in_data[19] : frame_refresh;
+
+  // A held header has its fields written at once but enters the queue only
+  // with frame_go. Its slot was free when it was taken, and no other header is
+  // taken while it waits.
+  assign header_write  = header_beat || hold_header;
+  assign header_enter  = header_beat || frame_go;
+  assign enter_refresh = header_beat && header_refresh;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+      aligned <= 1'b0;
+    end else begin
+      if (hold_header) begin
+        waiting <= 1'b1;
+      end else if (frame_go || frame_skip) begin
+        waiting <= 1'b0;
+      end
+      if (frame_go) begin
+        aligned <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_header) begin
+      frame_number <= in_data[23:20];
+    end
+  end
+
+  assign frame_held = waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,14 +126,19 @@ module mb_queue (
       admit_slot    <= '0;
       free_slot     <= '0;
     end else begin
-      if (header_beat) begin
+      if (hold_header) begin
+        dropping <= 1'b0;
+      end else if (frame_skip) begin
+        dropping <= 1'b1;
+      end
+      if (header_enter) begin
         dropping                  <= 1'b0;
-        frame_refresh             <= header_refresh;
+        frame_refresh             <= enter_refresh;
         slot_used[write_slot]     <= 1'b1;
-        slot_complete[write_slot] <= header_refresh;
-        expect_rows               <= !header_refresh;
+        slot_complete[write_slot] <= enter_refresh;
+        expect_rows               <= !enter_refresh;
         write_row                 <= '0;
-        if (header_refresh) begin
+        if (enter_refresh) begin
           write_slot <= write_slot + 2'd1;
         end
       end else if (row_beat) begin
@@ -111,15 +161,20 @@ module mb_queue (
   end
 
   // Ready is registered and two beats may already be on their way when it
-  // falls, so it stays high only while the next two beats fit.
-  logic       next_dropping;
+  // falls, so it stays high only while the next two beats fit. Until the
+  // streams are aligned it is high at most every other cycle and only with a
+  // free slot, so that nothing follows a frame start that is to be held.
+  logic       next_waiting;
+  logic       next_aligned;
   logic       next_expect_rows;
   logic [1:0] next_write_slot;
   logic [3:0] next_write_row;
   logic [3:0] next_free;
 
+  assign next_waiting = hold_header || (waiting && !frame_go && !frame_skip);
+  assign next_aligned = aligned || frame_go;
+
   always_comb begin
-    next_dropping    = dropping;
     next_expect_rows = expect_rows;
     next_write_slot  = write_slot;
     next_write_row   = write_row;
@@ -127,12 +182,11 @@ module mb_queue (
     if (release_slot) begin
       next_free[free_slot] = 1'b1;
     end
-    if (header_beat) begin
-      next_dropping         = 1'b0;
-      next_expect_rows      = !header_refresh;
+    if (header_enter) begin
+      next_expect_rows      = !enter_refresh;
       next_write_row        = '0;
       next_free[write_slot] = 1'b0;
-      if (header_refresh) begin
+      if (enter_refresh) begin
         next_write_slot = write_slot + 2'd1;
       end
     end else if (row_beat) begin
@@ -147,8 +201,10 @@ module mb_queue (
   always_ff @(posedge clk) begin
     if (rst) begin
       pix_ready <= 1'b0;
-    end else if (next_dropping) begin
-      pix_ready <= 1'b1;
+    end else if (next_waiting) begin
+      pix_ready <= 1'b0;
+    end else if (!next_aligned) begin
+      pix_ready <= !pix_ready && next_free[next_write_slot];
     end else if (next_expect_rows) begin
       pix_ready <= (next_write_row <= 4'd14) || next_free[next_write_slot + 2'd1];
     end else begin
@@ -166,14 +222,14 @@ module mb_queue (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (header_beat || read_valid || (|read_stage)),
+    .enable      (header_write || read_valid || (|read_stage)),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
 
   always_ff @(posedge queue_clk) begin
-    if (header_beat) begin
+    if (header_write) begin
       slot_intra_cost[write_slot]  <= in_data[17:0];
       slot_frame_start[write_slot] <= in_data[18];
       slot_refresh[write_slot]     <= header_refresh;

@@ -40,7 +40,7 @@ module mode_decision (
   input  logic        res_ready,
   output logic        res_last,
   output logic [63:0] res_data,
-  // MB vector for the predictor
+  // neighbour blocks for the predictor
   output logic        mb_decided,
   output logic [7:0]  mv_mb_x,
   output logic [10:0] mv_vector,
@@ -308,7 +308,28 @@ module mode_decision (
     endcase
   end
 
-  // vector for the predictor
+  // blocks left for the neighbours
+  logic [10:0] left_block;
+  logic [10:0] row_block;
+  logic [10:0] left_block_q;
+
+  always_comb begin
+    case (mode)
+      MODE_PREVIOUS: begin
+        left_block = ref_part8x8[1] ? bests[1].parts[21:11] : bests[1].vector;
+        row_block  = ref_part8x8[1] ? bests[1].parts[32:22] : bests[1].vector;
+      end
+      MODE_SKIP: begin
+        left_block = pred;
+        row_block  = pred;
+      end
+      default: begin
+        left_block = '0;
+        row_block  = '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mb_decided <= 1'b0;
@@ -317,9 +338,18 @@ module mode_decision (
     end
   end
 
+  // mv_vector carries the row block (partition 2) with mb_decided and the
+  // left block (partition 1) in the next cycle. Two decisions in a row only
+  // happen when the second MB is of a background-refresh frame, which needs
+  // no prediction, so losing the first MB's left block is harmless.
   always_ff @(posedge clk) begin
-    mv_mb_x   <= decide_context.mb_x;
-    mv_vector <= (mode == MODE_PREVIOUS || mode == MODE_SKIP) ? decision_in.vector : 11'd0;
+    mv_mb_x <= decide_context.mb_x;
+    if (decide) begin
+      mv_vector    <= row_block;
+      left_block_q <= left_block;
+    end else begin
+      mv_vector <= left_block_q;
+    end
   end
 
   // scene statistics

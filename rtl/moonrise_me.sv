@@ -11,6 +11,7 @@ module moonrise_me (
   input  logic         fetch_valid,
   output logic         fetch_ready,
   input  logic         fetch_first,
+  input  logic [3:0]   fetch_frame,
   input  logic [127:0] fetch_data,
   output logic         res_valid,
   input  logic         res_ready,
@@ -18,7 +19,7 @@ module moonrise_me (
   output logic [63:0]  res_data,
   input  logic         bits_valid,
   output logic         bits_ready,
-  input  logic         bits_last,
+  input  logic         bits_first,
   input  logic [31:0]  bits_count,
   input  logic         cfg_req,
   output logic         cfg_ack,
@@ -117,8 +118,11 @@ module moonrise_me (
     .scan_en        (scan_en),
     .bits_valid     (bits_valid),
     .bits_ready     (bits_ready),
-    .bits_last      (bits_last),
+    .bits_first     (bits_first),
     .bits_count     (bits_count),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_last       (res_last),
     .set_width_m1   (set_width_m1),
     .set_height_m1  (set_height_m1),
     .set_qp_base    (set_qp_base),
@@ -136,6 +140,37 @@ module moonrise_me (
     .lambda         (lambda),
     .mb_admit       (mb_admit)
   );
+
+  // frame alignment after a core reset
+  // Each stream holds a frame start, the pixel stream only that of an ordinary
+  // frame. Equal numbers let both go on, otherwise the stream 1 to 8 frames
+  // behind drops its frame. At exactly 8 both would qualify, and we take the
+  // pixel stream as the older one.
+  logic       pix_frame_held;
+  logic [3:0] pix_frame_number;
+  logic       fetch_frame_held;
+  logic [3:0] fetch_frame_number;
+  logic [3:0] frame_distance;
+  logic       frames_met;
+  logic       frame_go;
+  logic       pix_frame_skip;
+  logic       fetch_frame_skip;
+
+  assign frame_distance = fetch_frame_number - pix_frame_number;
+  assign frames_met     = pix_frame_held && fetch_frame_held &&
+                          !frame_go && !pix_frame_skip && !fetch_frame_skip;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_go         <= 1'b0;
+      pix_frame_skip   <= 1'b0;
+      fetch_frame_skip <= 1'b0;
+    end else begin
+      frame_go         <= frames_met && frame_distance == 4'd0;
+      pix_frame_skip   <= frames_met && frame_distance != 4'd0 && frame_distance <= 4'd8;
+      fetch_frame_skip <= frames_met && frame_distance > 4'd8;
+    end
+  end
 
   // reference windows
   logic [7:0]   frame_width_m1;
@@ -162,7 +197,12 @@ module moonrise_me (
     .fetch_valid        (fetch_valid),
     .fetch_ready        (fetch_ready),
     .fetch_first        (fetch_first),
+    .fetch_frame        (fetch_frame),
     .fetch_data         (fetch_data),
+    .frame_held         (fetch_frame_held),
+    .frame_number       (fetch_frame_number),
+    .frame_go           (frame_go),
+    .frame_skip         (fetch_frame_skip),
     .frame_width_m1     (frame_width_m1),
     .limit_b            (limit_b),
     .limit_p            (limit_p),
@@ -254,6 +294,10 @@ module moonrise_me (
     .pix_ready        (pix_ready),
     .pix_first        (pix_first),
     .pix_data         (pix_data),
+    .frame_held       (pix_frame_held),
+    .frame_number     (pix_frame_number),
+    .frame_go         (frame_go),
+    .frame_skip       (pix_frame_skip),
     .head_valid       (head_valid),
     .head_complete    (head_complete),
     .head_frame_start (head_frame_start),

@@ -1,8 +1,9 @@
-// Predicted vector. The row above's MB vectors are kept in a 256-word memory
-// at address mb_x and the left neighbour's in a register, and the prediction
-// is the component-wise median of left, upper and upper-right, with neighbours
-// outside the frame as (0, 0). The reads wait until every older MB has
-// written its vector, so that in a frame one MB wide the MB below sees it.
+// Predicted vector. Each decided MB leaves the vector of its bottom-left 8x8
+// block in a 256-word memory at address mb_x and that of its top-right block
+// in the left register, and the prediction is the component-wise median of
+// left, upper and upper-right, with neighbours outside the frame as (0, 0).
+// The reads wait until every older MB has written its blocks, so that in a
+// frame one MB wide the MB below sees them.
 module mv_predictor (
   input  logic        clk,
   input  logic        rst,
@@ -24,10 +25,11 @@ module mv_predictor (
   logic predictor_clk;
   logic pending;
   logic median_step;
+  logic left_write;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (request || write || pending || median_step || pred_valid),
+    .enable      (request || write || left_write || pending || median_step || pred_valid),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (predictor_clk)
@@ -49,6 +51,7 @@ module mv_predictor (
       read_upright <= 1'b0;
       median_step  <= 1'b0;
       pred_valid   <= 1'b0;
+      left_write   <= 1'b0;
     end else begin
       if (request) begin
         pending <= 1'b1;
@@ -58,6 +61,7 @@ module mv_predictor (
       read_upright <= read_up;
       median_step  <= read_upright;
       pred_valid   <= median_step;
+      left_write   <= write;
     end
   end
 
@@ -83,10 +87,14 @@ module mv_predictor (
   );
 
   // left neighbour
+  //
+  // write_vector carries the left block one cycle after the row block. The
+  // left register is read no earlier than two cycles after a write, because
+  // read_up waits for the write to end, so the late load is never missed.
   logic [10:0] left_vector;
 
   always_ff @(posedge predictor_clk) begin
-    if (write) begin
+    if (left_write) begin
       left_vector <= write_vector;
     end
   end
@@ -126,5 +134,6 @@ module mv_predictor (
   end
 
   assert property (@(posedge clk) disable iff (rst) !(write && read_upright));
+  assert property (@(posedge clk) disable iff (rst) !(left_write && read_upright));
 
 endmodule

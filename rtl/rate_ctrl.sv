@@ -1,10 +1,10 @@
 // Rate controller. Each waiting MB gets its QP and lambda from the deviation
-// S - E of its frame, where S sums the accepted bit counts and E grows by the
-// per-MB target T at each admission past the lag. T comes from a serial
-// multiplier and divider started at the frame's first admission, and the bit
-// counts are let in no faster than the lag rule allows. The QP arithmetic is a
-// free-running pipeline whose result is marked valid once its inputs have held
-// still for the pipeline's depth.
+// S - E of its frame, where S sums the frame's accepted bit counts from the
+// one marked bits_first and E grows by the per-MB target T at each admission
+// past the lag. T comes from a serial multiplier and divider started at the
+// frame's first admission, and the bit counts are let in no faster than the
+// lag rule allows. The QP arithmetic is a free-running pipeline whose result
+// is marked valid once its inputs have held still for the pipeline's depth.
 module rate_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -12,8 +12,12 @@ module rate_ctrl (
 
   input  logic        bits_valid,
   output logic        bits_ready,
-  input  logic        bits_last,
+  input  logic        bits_first,
   input  logic [31:0] bits_count,
+
+  input  logic        res_valid,
+  input  logic        res_ready,
+  input  logic        res_last,
 
   input  logic [7:0]  set_width_m1,
   input  logic [7:0]  set_height_m1,
@@ -53,13 +57,13 @@ module rate_ctrl (
 
   // bit-count pin registers
   logic        in_valid;
-  logic        in_last;
+  logic        in_first;
   logic [31:0] in_count;
   logic        in_taken;
 
   always_ff @(posedge clk) begin
     in_valid <= bits_valid;
-    in_last <= bits_last;
+    in_first <= bits_first;
     in_count <= bits_count;
   end
 
@@ -70,9 +74,34 @@ module rate_ctrl (
       in_taken <= bits_ready;
   end
 
+  // first result after a core reset
+  // The coder sends a count only after the MB's result, so every count taken
+  // up to the cycle in which the first result's last beat leaves is dropped.
+  // res_ready gets its own pin register and res_valid and res_last are
+  // delayed to match.
+  logic result_end;
+  logic result_taken;
+  logic result_left;
+  logic result_pending;
+
+  always_ff @(posedge clk) begin
+    result_end <= res_valid & res_last;
+    result_taken <= res_ready;
+  end
+
+  assign result_left = result_end & result_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_pending <= 1'b1;
+    else if (result_left)
+      result_pending <= 1'b0;
+  end
+
   // count clamp stage
   logic        count_valid;
-  logic        count_last;
+  logic        count_first;
+  logic        count_late;
   logic [23:0] count_clamped;
 
   always_ff @(posedge clk) begin
@@ -83,47 +112,52 @@ module rate_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    count_last <= in_last;
+    count_first <= in_first;
+    count_late <= !result_pending;
     count_clamped <= (|in_count[31:24]) ? COUNT_MAX : in_count[23:0];
   end
 
   // count bookkeeping
   logic        drop_mode;
   logic        count_accept;
-  logic        count_end;
+  logic        count_start;
   logic [7:0]  frames_ahead;
-  logic        feedback_current;
-  logic        feedback_older;
+  logic        ahead_zero;
+  logic        ahead_one;
+  logic        ahead_many;
   logic        count_of_frame;
   logic        admit_first;
   logic        admit_next;
 
-  assign count_accept = count_valid & !drop_mode;
-  assign count_end = count_accept & count_last;
+  // After a core reset the counts are dropped until the first one marked
+  // bits_first that was taken after the first result had left.
+  assign count_accept = count_valid & (!drop_mode | (count_first & count_late));
+  assign count_start = count_accept & count_first;
   assign admit_first = mb_admit & mb_frame_start;
   assign admit_next = mb_admit & !mb_frame_start;
 
-  // frames_ahead counts admission frames whose feedback has not ended, so the
-  // feedback is in the admission frame at 1 and in an older frame above 1. Only
-  // frames shorter than the lag let admission run ahead, and 8 bits allow a
-  // coder 255 such frames behind.
-  assign feedback_current = (frames_ahead == 8'd1);
-  assign feedback_older = |frames_ahead[7:1];
-  assign count_of_frame = count_accept & feedback_current;
+  // frames_ahead counts the admission frames started minus the feedback frames
+  // started, so the feedback is in the admission frame at 0 and in an older
+  // frame above 0. Only frames shorter than the lag let admission run ahead,
+  // and 8 bits allow a coder 255 such frames behind.
+  assign ahead_zero = frames_ahead == 8'd0;
+  assign ahead_one = frames_ahead == 8'd1;
+  assign ahead_many = |frames_ahead[7:1];
+  assign count_of_frame = count_accept & (count_first ? ahead_one : ahead_zero);
 
   always_ff @(posedge clk) begin
     if (rst)
       drop_mode <= 1'b1;
-    else if (count_valid && count_last)
+    else if (count_start)
       drop_mode <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       frames_ahead <= 8'd0;
-    else if (admit_first && !count_end)
+    else if (admit_first && !count_start)
       frames_ahead <= frames_ahead + 8'd1;
-    else if (count_end && !admit_first)
+    else if (count_start && !admit_first)
       frames_ahead <= frames_ahead - 8'd1;
   end
 
@@ -288,8 +322,8 @@ module rate_ctrl (
   always_ff @(posedge sum_clk) begin
     if (rst)
       sum <= 40'd0;
-    else if (count_last)
-      sum <= 40'd0;
+    else if (count_first)
+      sum <= {16'd0, count_clamped};
     else
       sum <= sum + {16'd0, count_clamped};
   end
@@ -322,13 +356,28 @@ module rate_ctrl (
   end
 
   // count acceptance
+  // Whether a count starts a frame decides which frame it belongs to, so ready
+  // rises only for a count that is already waiting in the pin register. The
+  // sender holds it there until it is taken.
   logic lead_reached;
   logic all_admitted;
+  logic count_older;
+  logic count_current;
+  logic take_any;
   logic accept_allowed;
 
   assign lead_reached = (lead[16:4] != 13'd0) | (lead[3:0] >= frame_lag);
   assign all_admitted = total_known & (admitted == mb_total);
-  assign accept_allowed = drop_mode | feedback_older | (feedback_current & (lead_reached | all_admitted));
+  assign count_older = in_first ? ahead_many : !ahead_zero;
+  assign count_current = in_first ? ahead_one : ahead_zero;
+
+  // Before the first result leaves any count may go, except while its last
+  // beat is offered. A count taken in the cycle after the handshake already
+  // counts as late and must pass the lag rule if it starts a frame.
+  assign take_any = result_pending & !result_left & !(res_valid & res_last);
+
+  assign accept_allowed = take_any | (drop_mode & !in_first) | count_older |
+                          (count_current & (lead_reached | all_admitted));
 
   // A count taken now updates the state three edges later, so ready stays low
   // until then to keep the rule exact.
@@ -336,7 +385,7 @@ module rate_ctrl (
     if (rst)
       bits_ready <= 1'b0;
     else
-      bits_ready <= accept_allowed & !bits_ready & !(in_valid & in_taken) & !count_valid;
+      bits_ready <= accept_allowed & in_valid & !in_taken & !bits_ready & !count_valid;
   end
 
   // QP pipeline inputs
@@ -347,7 +396,7 @@ module rate_ctrl (
 
   assign first = mb_frame_start;
   assign deviation_zero = first | below_lag;
-  assign counts_arrived = target_known & feedback_current & !lead_reached;
+  assign counts_arrived = target_known & ahead_zero & !lead_reached;
   assign qp_allowed = mb_request & (deviation_zero | counts_arrived);
 
   // stage 0: deviation and operands

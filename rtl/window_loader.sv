@@ -2,7 +2,9 @@
 // the fetch order and its index from the window's global stripe counter, and
 // each beat goes as two words into two banks by the bank map. A stripe is
 // taken only while its slot is free (index at most the window's limit + 4),
-// and each window reports how many of its stripes are complete.
+// and each window reports how many of its stripes are complete. After a core
+// reset the first beat with fetch_first is written and then held until the
+// pixel stream has reached a frame start too.
 module window_loader (
   input  logic         clk,
   input  logic         rst,
@@ -10,7 +12,12 @@ module window_loader (
   input  logic         fetch_valid,
   output logic         fetch_ready,
   input  logic         fetch_first,
+  input  logic [3:0]   fetch_frame,
   input  logic [127:0] fetch_data,
+  output logic         frame_held,
+  output logic [3:0]   frame_number,
+  input  logic         frame_go,
+  input  logic         frame_skip,
   input  logic [7:0]   frame_width_m1,
   input  logic [4:0]   limit_b,
   input  logic [4:0]   limit_p,
@@ -26,7 +33,7 @@ module window_loader (
 
   // order of the stripes in a frame
   typedef enum logic [2:0] {
-    DROP,        // after a core reset, until fetch_first
+    DROP,        // after a core reset or a skipped frame, until fetch_first
     START_B,     // stripe 0 of row 0
     START_P,
     TRIPLE_B,    // stripes 1 to 3 at a row start
@@ -39,11 +46,13 @@ module window_loader (
   // pin registers
   logic         in_valid;
   logic         in_first;
+  logic [3:0]   in_frame;
   logic [127:0] in_data;
   logic         ready_q;
 
   always_ff @(posedge clk) begin
     in_first <= fetch_first;
+    in_frame <= fetch_frame;
     in_data  <= fetch_data;
   end
 
@@ -66,6 +75,33 @@ module window_loader (
 
   assign beat = in_valid && ready_q;
   assign keep = beat && (in_first || order != DROP);
+
+  // frame start held after a core reset
+  // Dropping the held frame only has to rewind the order. The held beat went
+  // to row 0 of stripe 0, which the next fetch_first overwrites, and no
+  // stripe has been completed since the reset.
+  logic hold_start;
+  logic waiting;
+  logic next_waiting;
+
+  assign hold_start   = keep && order == DROP;
+  assign next_waiting = hold_start || (waiting && !frame_go && !frame_skip);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= next_waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_start) begin
+      frame_number <= in_frame;
+    end
+  end
+
+  assign frame_held = waiting;
 
   // NEXT_B is resolved by the frame width only once its stripe is in
   // progress. By then the first MB of the frame has finished its background
@@ -178,6 +214,9 @@ module window_loader (
       row          <= '0;
       stripes_b    <= '0;
       stripes_p    <= '0;
+    end else if (frame_skip) begin
+      order <= DROP;
+      row   <= '0;
     end else begin
       order        <= fill_order;
       triple_count <= fill_triple_count;
@@ -190,7 +229,8 @@ module window_loader (
 
   // Ready is registered and two beats may already be on their way when it
   // falls, so it stays high only while the stripe in progress is free and,
-  // on its last row, the stripe after it as well.
+  // on its last row, the stripe after it as well. While dropping it is high
+  // every other cycle, so that no beat follows a frame start.
   function automatic logic stripe_free(input logic [4:0] stripe, input logic [4:0] limit);
     logic [4:0] distance;
     distance = (stripe >= limit) ? stripe - limit : stripe + 5'd20 - limit;
@@ -227,8 +267,10 @@ module window_loader (
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ready <= 1'b0;
-    end else if (fill_order == DROP) begin
-      fetch_ready <= 1'b1;
+    end else if (fill_order == DROP || frame_skip) begin
+      fetch_ready <= !fetch_ready;
+    end else if (next_waiting) begin
+      fetch_ready <= 1'b0;
     end else begin
       fetch_ready <= fill_free && (fill_row <= 6'd46 || follow_free);
     end

@@ -29,7 +29,7 @@ module xcheck_tb;
   logic fetch_valid = 1'b0, fetch_first = 1'b0;
   logic [127:0] fetch_data = '0;
   logic res_ready = 1'b1;
-  logic bits_valid = 1'b0, bits_last = 1'b0;
+  logic bits_valid = 1'b0, bits_first = 1'b0;
   logic [31:0] bits_count = '0;
   logic cfg_req = 1'b0, cfg_write = 1'b0;
   logic [7:0] cfg_addr = '0;
@@ -56,6 +56,7 @@ module xcheck_tb;
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_first (fetch_first),
+    .fetch_frame (4'd0),
     .fetch_data  (fetch_data),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
@@ -63,7 +64,7 @@ module xcheck_tb;
     .res_data    (res_data),
     .bits_valid  (bits_valid),
     .bits_ready  (bits_ready),
-    .bits_last   (bits_last),
+    .bits_first  (bits_first),
     .bits_count  (bits_count),
     .cfg_req     (cfg_req),
     .cfg_ack     (cfg_ack),
