@@ -3,10 +3,11 @@ SIGNOFF_CONFIG := signoff/moonrise_me.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: test model-test cases-check xcheck scan-check function flow-ci signoff clean
+.PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
+	targets-check targets-check-bad views clean
 
 # CI test command
-test: model-test cases-check xcheck function flow-ci
+test: model-test cases-check xcheck crossing-check function flow-ci
 
 # reference model unit tests and bank-map check
 model-test:
@@ -22,8 +23,24 @@ cases-check:
 xcheck:
 	tests/xcheck/run.sh
 
+# full run: a clean build to GDS, then sign-off and the project's own checks
+RUN ?= final
+RESULTS := build/flow/results/asap7/moonrise_me/$(RUN)
+
+# settings crossing across each reset, with a 1.5 ns register clock
+crossing-check:
+	tests/crossing/run.sh
+
+# the crossing check must reject a snapshot that takes the defaults under a register reset
+crossing-check-bad:
+	rm -rf build/crossing_bad && mkdir -p build/crossing_bad && cp rtl/*.sv build/crossing_bad/
+	sed -i 's/  assign snapshot_load = settings_start & (commit_start | defaults_due) & !cfg_rst;/  assign snapshot_load = (settings_start \& (commit_start | defaults_due)) | cfg_rst;/' \
+		build/crossing_bad/cfg_regs.sv
+	! cmp -s rtl/cfg_regs.sv build/crossing_bad/cfg_regs.sv
+	! tests/crossing/run.sh build/crossing_bad
+
 # scan shift through every chain of a stitched database (run after the clock tree)
-SCAN_DATABASE ?=
+SCAN_DATABASE ?= $(RESULTS)/6_final.odb
 scan-check:
 	$(PYTHON) tests/scan/run.py $(SCAN_DATABASE)
 
@@ -34,6 +51,51 @@ function:
 # synthesis through global placement, early sign-off and floorplan check
 flow-ci:
 	$(MAKE) -C flow ci
+
+# Every check runs even after one fails, and the target fails at the end.
+signoff: layout
+	status=0; \
+	$(MAKE) sign-off-run || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) crossing-check crossing-check-bad || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) targets-check || status=1; \
+	$(MAKE) targets-check-bad || status=1; \
+	exit $$status
+
+layout:
+	$(MAKE) -C flow all RUN=$(RUN)
+
+sign-off-run:
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(JOBS) --out build/signoff/moonrise_me
+
+# outline, pins, utilization, SLVT share, clock insertion and spread of the routed design
+targets-check:
+	SYNTH_ODB=$(RESULTS)/1_synth.odb PLACED_ODB=$(RESULTS)/6_final.odb \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+	FINAL_ODB=$(RESULTS)/6_final.odb openroad -no_splash -threads 4 -exit scripts/check_layout.tcl
+
+# the layout check must reject a design with too many SLVT cells
+targets-check-bad:
+	FINAL_ODB=$(RESULTS)/6_final.odb BAD_ODB=build/slvt_heavy.odb \
+		openroad -no_splash -exit scripts/make_slvt_heavy.tcl
+	! FINAL_ODB=build/slvt_heavy.odb openroad -no_splash -threads 4 -exit scripts/check_layout.tcl
+
+# hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
+VIEWS := build/views
+views:
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/moonrise_me.gds
+	VIEW=layout FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+		openroad -no_splash -threads 4 -exit flow/views.tcl
+	for mode in func shift; do \
+		VIEW=sdc MODE=$$mode FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+			openroad -no_splash -exit flow/views.tcl || exit 1; \
+	done
+	for corner in SS TT FF; do \
+		VIEW=liberty CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+			openroad -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

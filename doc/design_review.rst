@@ -39,8 +39,8 @@ been made yet, the entry says so.
      - ``clock_gate`` ORs its domain's synchronized reset into the enable, and
        reset is held for the synchronizer depth plus two cycles.
      - Bench runs ``core_reset`` and ``cfg_reset`` (register defaults after a
-       register reset). The four-state simulation of the control outputs
-       after reset is not written yet.
+       register reset), and the four-state simulation of the control outputs
+       after each reset (``make xcheck``).
    * - R3
      - With MB n + 1 starting right after MB n's last pass, MB n + 1's first
        candidate reaches the cost stage before the median predictor is ready.
@@ -122,6 +122,66 @@ been made yet, the entry says so.
        byte stage is generated only for column counts that need it.
      - The synthesis cell report by unit at 16 columns, and every bench run
        at 16 columns.
+   * - R11
+     - Frame N has three MBs left and the fourth queue slot already holds
+       frame N + 1's first header, while the fetch stream is still in N. A
+       core reset then makes the pixel side wait for N + 2 and the fetch side
+       restart at N + 1, so every later frame is searched against the
+       references of the frame before.
+     - high
+     - A 4-bit frame number in the header and on ``fetch_frame``. After a
+       core reset each stream stops at its first frame start, and the older
+       one drops whole frames until the numbers match.
+     - Bench run ``restart``, with a reset while each stream is a frame
+       ahead of the other.
+   * - R12
+     - A left MB coded as background with (3, 1) whose previous 16x16 best is
+       (-10, 4): the block predicts from (-10, 4), while the coder and
+       decoder, which see only coded vectors, derive another predictor. The
+       same gap exists for 8x8 partitions, intra MBs and picture edges.
+     - high
+     - The neighbour vectors are defined per block from what the result
+       stream carries (partition 1 of the left MB, partition 2 of the MBs
+       above, the predicted vector for skip, zero for background and intra).
+     - Every bench run compares each MB's predicted vector with the model.
+       The case generator asserts that its cases hold MBs whose prediction
+       differs between the old and the new rule.
+   * - R13
+     - A background-refresh frame offered in the first cycle after a core
+       reset needs no fetch or search, so its first MB could take its QP
+       before the committed settings have crossed back from the register
+       side, and the whole frame would be coded with the defaults.
+     - medium
+     - No MB, a refresh MB included, is admitted before the committed
+       snapshot has arrived again after a core reset. The design already
+       did this.
+     - Bench run ``restart`` offers a refresh frame in the first cycle after
+       a core reset with committed settings other than the defaults.
+   * - R14
+     - A core reset in the middle of frame 7 drops its last MBs, so the coder
+       never sends the ``bits_last`` count that the block waits for, and a
+       coder that sends no count for a skipped MB leaves an all-skip frame
+       without one. The counts of the next frame are then charged to the
+       wrong frame.
+     - high
+     - ``bits_first`` marks a frame's first count in place of its last, every
+       MB result gets one count, skipped MBs included, and after a core reset
+       counts are dropped until the first new result has left and a
+       ``bits_first`` count follows.
+     - Bench runs ``core_reset`` and ``rate``, with old counts arriving after
+       the reset and an all-skip frame.
+   * - R15
+     - A core reset within the two or three ``cfg_clk`` cycles in which the
+       register side copies the statistics could clear the figures under the
+       copy. In the other direction a register reset cleared the settings
+       snapshot while the core could be copying it, giving a mixture of
+       committed and default values.
+     - medium
+     - The data registers of both crossings have no reset and load only while
+       request and acknowledge are both low. After a register reset the next
+       transfer loads the defaults into the snapshot first. The statistics
+       side already worked this way.
+     - Bench runs ``statcopy`` and ``cfg_race``.
 
 The first MB of a frame after an idle stream has no prefetched stripes and takes
 about 1,930 cycles. This is not a fault, because the throughput target applies

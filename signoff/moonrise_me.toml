@@ -10,10 +10,14 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
-# databases of the base run
+# databases of a flow run (make signoff RUN=NAME passes -D run=NAME)
+[vars]
+run = "final"
+
 [files]
-synth = "build/flow/results/asap7/moonrise_me/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/moonrise_me/base/placed.odb"
+synth = "build/flow/results/asap7/moonrise_me/$run/1_2_yosys.v"
+odb = "build/flow/results/asap7/moonrise_me/$run/6_final.odb"
+gds = "build/flow/results/asap7/moonrise_me/$run/6_final.gds"
 
 # modes
 [[mode]]

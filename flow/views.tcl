@@ -1,0 +1,52 @@
+# Hand-off views of a routed Moonrise-ME
+# VIEW=layout writes LEF, netlist and SPEF, VIEW=sdc MODE=func|shift the
+# constraints, and VIEW=liberty CORNER=SS|TT|FF one timing model. Each corner
+# runs in a session of its own, because a session with several corners gave
+# the fast model the slow clock-to-output.
+
+set final_odb $::env(FINAL_ODB)
+set out $::env(VIEWS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach flavour {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] {
+      read_liberty $library
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_db $final_odb
+source $platform/setRC.tcl
+
+# Parasitics from the platform's extraction rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+switch $::env(VIEW) {
+  layout {
+    write_abstract_lef -bloat_occupied_layers $out/moonrise_me.lef
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/moonrise_me.v
+    write_spef $out/moonrise_me.spef
+  }
+  sdc {
+    set ::clock_tree_built 1
+    source constraints/$::env(MODE).sdc
+    write_sdc -no_timestamp $out/moonrise_me_$::env(MODE).sdc
+  }
+  liberty {
+    # Clocks only: the port budgets stay out of the model, and so does a
+    # driving cell on the clock ports, which it would count into every arc.
+    create_clock -name core_clk -period 1000 [get_ports core_clk]
+    create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name moonrise_me_$corner $out/moonrise_me_$corner.lib
+  }
+  default {
+    error "VIEW must be layout, sdc or liberty"
+  }
+}
