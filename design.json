@@ -33,7 +33,7 @@
     "files": ["tb/moonrise_me_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 7,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -46,7 +46,8 @@
       "+test=refresh",
       "+test=extremes",
       "+test=rate",
-      "+test=chain +seed=2"
+      "+test=chain +seed=2",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

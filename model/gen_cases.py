@@ -32,6 +32,7 @@ class Case:
     seed: int
     expected: list = field(default_factory=list)
     conditions: list = field(default_factory=list)
+    first_number: int = 0
 
 
 # register writes
@@ -140,7 +141,7 @@ def listed_coder(counts):
     return lambda frame_index, n, result: counts[frame_index][n]
 
 
-def scene_case(seed, writes, refresh=(), flashes=(), objects=3, speed=(14, 9)):
+def scene_case(seed, writes, refresh=(), flashes=(), objects=3, speed=(14, 9), first_number=0):
     settings = settings_per_frame(writes)
     width = MB_SIZE * max(s.width for s in settings)
     height = MB_SIZE * max(s.height for s in settings)
@@ -157,7 +158,35 @@ def scene_case(seed, writes, refresh=(), flashes=(), objects=3, speed=(14, 9)):
         else:
             frames.append(Frame(s, cur, scene.render(index - 1)[:h, :w], background[:h, :w],
                                 intra_estimate(cur, rng)))
-    return Case(frames, writes, natural_coder(seed + 200), seed)
+    return Case(frames, writes, natural_coder(seed + 200), seed, first_number=first_number)
+
+
+# predictor coverage
+def whole_mb_vector(result):
+    if result.bg_refresh or result.mode in (BACKGROUND, INTRA):
+        return (0, 0)
+    return result.vector
+
+
+def partition_predictions(frames, outcomes):
+    """MBs whose predictor differs from the median of whole-MB vectors, so that neighbour blocks matter."""
+    found = []
+    for index, (frame, outcome) in enumerate(zip(frames, outcomes)):
+        if frame.bg_refresh:
+            continue
+        whole = {(r.mb_x, r.mb_y): (whole_mb_vector(r),) * 4 for r in outcome.results}
+        for n, result in enumerate(outcome.results):
+            if model.predicted_vector(whole, result.mb_x, result.mb_y, frame.settings.width) != result.pred:
+                found.append((index, n))
+    return found
+
+
+def with_partition_predictions(case):
+    def partition_neighbours(outcomes):
+        return len(partition_predictions(case.frames, outcomes)) > 0
+
+    case.conditions.append(partition_neighbours)
+    return case
 
 
 # cases
@@ -165,14 +194,15 @@ def case_workload():
     first = Settings(width=4, height=2, qp_base=26, qp_min=10, qp_max=45, rc_shift=5, rc_lag=3,
                      budget_p=8 * 260, budget_bg=0x200000, skip_mult=16)
     writes = [all_settings(first), [(REG_SKIP_MULT, 20)]]
-    return scene_case(11, writes, flashes=[(0, 40, 2, 16, 14, 60), (1, 8, 18, 22, 12, 200)])
+    return with_partition_predictions(
+        scene_case(11, writes, flashes=[(0, 40, 2, 16, 14, 60), (1, 8, 18, 22, 12, 200)]))
 
 
 def case_stalls():
     first = Settings(width=2, height=2, qp_base=24, qp_min=8, qp_max=40, rc_shift=4, rc_lag=3,
                      budget_p=4 * 300, budget_bg=0x40000, skip_mult=16)
     writes = [all_settings(first), []]
-    return scene_case(12, writes, flashes=[(1, 0, 16, 16, 16, 30)])
+    return scene_case(12, writes, flashes=[(1, 0, 16, 16, 16, 30)], first_number=6)
 
 
 RESET_SETTINGS = Settings(width=3, height=2, qp_base=27, qp_min=10, qp_max=48, rc_shift=5, rc_lag=4,
@@ -180,11 +210,11 @@ RESET_SETTINGS = Settings(width=3, height=2, qp_base=27, qp_min=10, qp_max=48, r
 
 
 def case_reset_a():
-    return scene_case(13, [all_settings(RESET_SETTINGS)], flashes=[(0, 16, 16, 16, 16, 80)])
+    return scene_case(13, [all_settings(RESET_SETTINGS)], flashes=[(0, 16, 16, 16, 16, 80)], first_number=3)
 
 
 def case_reset_b():
-    return scene_case(14, [all_settings(RESET_SETTINGS), []], flashes=[(1, 32, 0, 16, 16, 220)])
+    return scene_case(14, [all_settings(RESET_SETTINGS), []], flashes=[(1, 32, 0, 16, 16, 220)], first_number=4)
 
 
 def case_commit():
@@ -209,7 +239,8 @@ def case_commit():
             (REG_SKIP_MULT, 40),
         ],
     ]
-    return scene_case(15, writes, flashes=[(1, 20, 4, 16, 16, 40), (2, 48, 16, 16, 16, 190)])
+    return with_partition_predictions(
+        scene_case(15, writes, flashes=[(1, 20, 4, 16, 16, 40), (2, 48, 16, 16, 16, 190)], first_number=9))
 
 
 def case_widths():
@@ -229,7 +260,8 @@ def case_refresh():
     first = Settings(width=3, height=2, qp_base=26, qp_min=10, qp_max=45, rc_shift=5, rc_lag=2,
                      budget_p=6 * 300, budget_bg=6 * 1500, skip_mult=16)
     writes = [all_settings(first), [(REG_QP_CTRL, qp_ctrl(22, 10, 45, 6))], [(REG_SKIP_MULT, 12)]]
-    return scene_case(17, writes, refresh=(1,), flashes=[(2, 0, 16, 16, 16, 70)])
+    return with_partition_predictions(
+        scene_case(17, writes, refresh=(1,), flashes=[(2, 0, 16, 16, 16, 70)], first_number=5))
 
 
 def case_rate():
@@ -250,7 +282,7 @@ def case_rate():
         [int(c) for c in rng.integers(0, 20, 6)],
         [3, 7, 1, 2],
     ]
-    case = scene_case(18, writes, refresh=(2,), flashes=[(1, 40, 20, 16, 16, 60)])
+    case = scene_case(18, writes, refresh=(2,), flashes=[(1, 40, 20, 16, 16, 60)], first_number=12)
     case.coder = listed_coder(counts)
     return case
 
@@ -371,10 +403,134 @@ def case_extremes():
         return (r.pred == (0, 0) and prev.sad_at((4, 0)) == prev.sad_at((-4, 0)) == 0
                 and bg.sad_at((4, 0)) == 0 and r.cost_prev == r.cost_bg)
 
-    case = Case(frames, writes, natural_coder(21), 20)
+    case = Case(frames, writes, natural_coder(21), 20, first_number=8)
     case.expected = expected
     case.conditions = [pixel_extremes, three_way_tie, background_intra_tie, skip_threshold, candidate_tie,
                        large_costs]
+    return case
+
+
+# Frames 0 to 7 are numbered 14, 15, 0 to 5, so the pixel-ahead restart on frame 2
+# compares across the wrap. Frame 5 is cut by a reset while its large counts are
+# still on their way, frame 6 codes as skip throughout and frame 7 is a refresh
+# frame whose settings are committed just before a core reset.
+RESTART_SETTINGS = Settings(width=2, height=2, qp_base=30, qp_min=8, qp_max=48, rc_shift=3, rc_lag=2,
+                            budget_p=4 * 400, budget_bg=4 * 3000, skip_mult=16)
+RESTART_SKIP_COUNTS = [0, 3, 0, 1]
+
+
+def case_restart():
+    writes = [all_settings(RESTART_SETTINGS), [], [], [], [], [], [],
+              [(REG_QP_CTRL, qp_ctrl(40, 35, 45, 4)), (REG_BUDGET_BG, 4 * 2500), (REG_SKIP_MULT, 20)]]
+    case = scene_case(22, writes, refresh=(7,), flashes=[(2, 16, 0, 16, 16, 90), (4, 0, 16, 16, 16, 170)],
+                      first_number=14)
+    skip_frame = case.frames[6]
+    case.frames[6] = Frame(skip_frame.settings, skip_frame.cur, skip_frame.cur.copy(), skip_frame.ref_b,
+                           skip_frame.intra)
+    natural = case.coder
+
+    def coder(frame_index, n, result):
+        if frame_index == 5:
+            return 0x00C00000 + 1000 * n
+        if frame_index == 6:
+            return RESTART_SKIP_COUNTS[n]
+        return natural(frame_index, n, result)
+
+    def numbers_wrap(outcomes):
+        return frame_numbers(case)[1:3] == [15, 0]
+
+    def all_skip(outcomes):
+        return all(r.mode == SKIP for r in outcomes[6].results)
+
+    def old_counts_visible(outcomes):
+        # the QPs of frame 6 change if frame 5's counts are charged to it
+        settings = case.frames[6].settings
+        wrong = outcomes[5].counts
+        return any(model.rate_qp(settings, n, wrong, False) != r.qp for n, r in enumerate(outcomes[6].results))
+
+    def refresh_settings_visible(outcomes):
+        qp = outcomes[7].results[0].qp
+        others = (Settings(), case.frames[6].settings)
+        return all(model.rate_qp(s, 0, [], True) != qp for s in others)
+
+    case.coder = coder
+    case.conditions = [numbers_wrap, all_skip, old_counts_visible, refresh_settings_visible]
+    return case
+
+
+# Frames 0 to 2 serve the statistics copy, whose figures must tell them apart.
+# Frames 2 and 10 are 8 numbers apart.
+def case_statcopy():
+    settings = Settings(width=1, height=1, qp_base=26, qp_min=10, qp_max=45, rc_shift=5, rc_lag=2,
+                        budget_p=600, budget_bg=0x10000, skip_mult=4)
+    case = scene_case(23, [all_settings(settings)] + [[]] * 10, first_number=7)
+
+    def distinct_figures(outcomes):
+        sums_p = [o.zsad_p for o in outcomes[:3]]
+        sums_b = [o.zsad_b for o in outcomes[:3]]
+        return 0 not in sums_p + sums_b and len(set(sums_p)) == len(set(sums_b)) == 3
+
+    case.conditions = [distinct_figures]
+    return case
+
+
+# One picture coded under two settings sets, so that a run can accept either set
+# and nothing else. A mixture that takes one register from the other set or from
+# the defaults changes the results, except for BUDGET_BG, which only a refresh
+# frame reads. MB 0's skip SAD of 55 lies between the two sets' skip thresholds.
+RACE_SETTINGS = (
+    Settings(width=4, height=1, qp_base=34, qp_min=30, qp_max=40, rc_shift=4, rc_lag=2,
+             budget_p=4 * 300, budget_bg=0x30000, skip_mult=3),
+    Settings(width=4, height=1, qp_base=18, qp_min=14, qp_max=24, rc_shift=5, rc_lag=3,
+             budget_p=4 * 700, budget_bg=0x8000, skip_mult=40),
+)
+RACE_COUNTS = [760, 150, 900, 400]
+RACE_SKIP_SAD = 55
+
+
+def race_frame(settings):
+    scene = Scene(24, 4 * MB_SIZE, MB_SIZE, objects=2, speed=(10, 6))
+    cur, ref_p = scene.render(1), scene.render(0)
+    cur[:, :MB_SIZE] = ref_p[:, :MB_SIZE]
+    rng = np.random.default_rng(124)
+    for index in rng.choice(MB_SIZE * MB_SIZE, RACE_SKIP_SAD, replace=False):
+        y, x = divmod(int(index), MB_SIZE)
+        cur[y, x] = cur[y, x] + 1 if cur[y, x] < 255 else 254
+    intra = intra_estimate(cur, rng)
+    return Frame(settings, cur, ref_p, scene.coded_background(), intra)
+
+
+def race_results(settings):
+    return model.run_frame(race_frame(settings), lambda n, result: RACE_COUNTS[n]).results
+
+
+def case_cfg_race():
+    frames = [race_frame(s) for s in RACE_SETTINGS]
+    writes = [all_settings(s) for s in RACE_SETTINGS]
+    case = Case(frames, writes, listed_coder([RACE_COUNTS, RACE_COUNTS]), 24, first_number=11)
+
+    def sets_apart(outcomes):
+        first, second = (o.results for o in outcomes)
+        default_qp = model.rate_qp(Settings(), 0, [], False)
+        return (len({first[0].qp, second[0].qp, default_qp}) == 3
+                and outcomes[0].searches[0][0].sad_at((0, 0)) == RACE_SKIP_SAD)
+
+    def mixtures_visible(outcomes):
+        whole = [o.results for o in outcomes]
+        registers = [s.registers() for s in RACE_SETTINGS]
+        defaults = Settings().registers()
+        for own, other in ((0, 1), (1, 0)):
+            for address in registers[own]:
+                if address in (REG_FRAME_SIZE, REG_BUDGET_BG):
+                    continue
+                for source in (registers[other], defaults):
+                    mixed = dict(registers[own])
+                    mixed[address] = source[address]
+                    if race_results(Settings.from_registers(mixed)) in whole:
+                        return False
+        return True
+
+    case.conditions = [sets_apart, mixtures_visible]
     return case
 
 
@@ -388,14 +544,23 @@ CASES = {
     "refresh": case_refresh,
     "extremes": case_extremes,
     "rate": case_rate,
+    "restart": case_restart,
+    "statcopy": case_statcopy,
+    "cfg_race": case_cfg_race,
 }
 
 
 # case files
-def header_word(frame, n, intra, rng):
+def header_word(frame, n, intra, number, rng):
     ignored = int.from_bytes(rng.bytes(14), "little") & ((1 << 108) - 1)
     refresh = frame.bg_refresh if n == 0 else bool(rng.integers(0, 2))
+    if n == 0:
+        ignored = ignored & ~0xF | number
     return intra | int(n == 0) << 18 | int(refresh) << 19 | ignored << 20
+
+
+def frame_numbers(case):
+    return [(case.first_number + index) % 16 for index in range(len(case.frames))]
 
 
 def run_case(case):
@@ -428,19 +593,23 @@ def write_case(name, case, root):
     os.makedirs(folder, exist_ok=True)
     header_rng = np.random.default_rng(case.seed + 300)
 
+    # fetch_frame is read only with fetch_first, so the other beats carry noise there
+    fetch_rng = np.random.default_rng(case.seed + 400)
+    numbers = frame_numbers(case)
     pix, fetch, bits, res, cfg = [], [], [], [], []
     for index, (frame, outcome) in enumerate(zip(case.frames, outcomes)):
         for n, result in enumerate(outcome.results):
             intra = result.cost_intra
-            pix.append(f"1{header_word(frame, n, intra, header_rng):032x}")
+            pix.append(f"1{header_word(frame, n, intra, numbers[index], header_rng):032x}")
             rows = frame.cur[MB_SIZE * result.mb_y:MB_SIZE * (result.mb_y + 1),
                              MB_SIZE * result.mb_x:MB_SIZE * (result.mb_x + 1)]
             pix += [f"0{model.pixels_word(row):032x}" for row in rows]
-            last = n == len(outcome.results) - 1
-            bits.append(f"{int(last)}{outcome.counts[n] & 0xFFFFFFFF:08x}")
+            bits.append(f"{int(n == 0)}{outcome.counts[n] & 0xFFFFFFFF:08x}")
             beats = result.beats()
             res += [f"{int(k == 3)}{beat:016x}" for k, beat in enumerate(beats)]
-        fetch += [f"{int(first)}{data:032x}" for first, data in model.fetch_beats(frame)]
+        for first, data in model.fetch_beats(frame):
+            number = numbers[index] if first else int(fetch_rng.integers(0, 16))
+            fetch.append(f"{number:x}{int(first)}{data:032x}")
         cfg += [f"{index:04x}{address:02x}{value & 0xFFFFFFFF:08x}" for address, value in case.writes[index]]
 
     stats = [f"{count:04x}{zsad_p:08x}{zsad_b:08x}" for count, zsad_p, zsad_b in model.frame_statistics(outcomes)]
@@ -498,16 +667,21 @@ def main():
     names = args.cases or list(CASES)
     total_modes = collections.Counter()
     part_values = [0, 0]
+    partition_mbs = 0
     for name in names:
-        outcomes = write_case(name, CASES[name](), args.out)
+        case = CASES[name]()
+        outcomes = write_case(name, case, args.out)
         modes, with_parts, without_parts = summarize(name, outcomes)
         total_modes.update(modes)
         part_values[0] += without_parts
         part_values[1] += with_parts
+        partition_mbs += len(partition_predictions(case.frames, outcomes))
+    print(f"{partition_mbs} MBs whose predictor depends on a neighbour's 8x8 block")
     if not args.cases:
         missing = [MODE_NAMES[m] for m in range(4) if total_modes[m] == 0]
         assert not missing, f"no case covers mode {', '.join(missing)}"
         assert all(part_values), "part8x8 does not take both values"
+        assert partition_mbs >= 8, "too few MBs whose predictor depends on a neighbour's 8x8 block"
 
 
 if __name__ == "__main__":

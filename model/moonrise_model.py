@@ -325,11 +325,23 @@ def pad_reference(image):
     return np.pad(image, ((PAD_Y, PAD_Y), (PAD_X, PAD_X)), mode="edge")
 
 
-def predicted_vector(vectors, mb_x, mb_y, width):
-    def neighbour(x, y):
-        return vectors.get((x, y), (0, 0)) if 0 <= x < width and y >= 0 else (0, 0)
+def block_vectors(result):
+    """Vectors that an MB leaves to its neighbours' predictor, one for each 8x8 block."""
+    if result.bg_refresh or result.mode in (BACKGROUND, INTRA):
+        return ((0, 0),) * 4
+    if result.mode == SKIP:
+        return (result.pred,) * 4
+    if result.part8x8:
+        return tuple(result.part_vectors)
+    return (result.vector,) * 4
 
-    a, b, c = neighbour(mb_x - 1, mb_y), neighbour(mb_x, mb_y - 1), neighbour(mb_x + 1, mb_y - 1)
+
+def predicted_vector(blocks, mb_x, mb_y, width):
+    """Median of the left MB's block 1 and block 2 of the MBs above and above right."""
+    def block(x, y, k):
+        return blocks.get((x, y), ((0, 0),) * 4)[k] if 0 <= x < width and y >= 0 else (0, 0)
+
+    a, b, c = block(mb_x - 1, mb_y, 1), block(mb_x, mb_y - 1, 2), block(mb_x + 1, mb_y - 1, 2)
     return (median3(a[0], b[0], c[0]), median3(a[1], b[1], c[1]))
 
 
@@ -342,7 +354,7 @@ def run_frame(frame, coder):
         padded_p = pad_reference(frame.ref_p)
         padded_b = pad_reference(frame.ref_b)
     outcome = FrameOutcome()
-    vectors = {}
+    blocks = {}
 
     for n in range(width * height):
         mb_x, mb_y = n % width, n // width
@@ -358,7 +370,7 @@ def run_frame(frame, coder):
             outcome.searches.append(None)
         else:
             cur_mb = frame.cur[MB_SIZE * mb_y:MB_SIZE * (mb_y + 1), MB_SIZE * mb_x:MB_SIZE * (mb_x + 1)]
-            pred = predicted_vector(vectors, mb_x, mb_y, width)
+            pred = predicted_vector(blocks, mb_x, mb_y, width)
             bg = search(cur_mb, padded_b, mb_x, mb_y, BACKGROUND_RANGE, (0, 0), lam)
             prev = search(cur_mb, padded_p, mb_x, mb_y, PREVIOUS_RANGE, pred, lam)
             skip_sad = prev.sad_at(pred)
@@ -369,7 +381,7 @@ def run_frame(frame, coder):
             outcome.zsad_p = min(outcome.zsad_p + prev.sad_at((0, 0)), SUM_MAX)
             outcome.zsad_b = min(outcome.zsad_b + bg.sad_at((0, 0)), SUM_MAX)
 
-        vectors[(mb_x, mb_y)] = result.vector if result.mode in (PREVIOUS, SKIP) else (0, 0)
+        blocks[(mb_x, mb_y)] = block_vectors(result)
         outcome.results.append(result)
         outcome.counts.append(coder(n, result))
     return outcome

@@ -221,7 +221,10 @@ module cfg_regs (
 
   assign settings_idle = !settings_req & !settings_release & !settings_ack_sync;
   assign commit_start = settings_idle & commit_wait & !commit_sent & !commit_check;
-  assign settings_start = commit_start | (settings_idle & snapshot_request_sync);
+  // The core's request for the snapshot is served only once the core is out of
+  // reset, so that a commit written during the reset goes first and reaches
+  // the first frame after it.
+  assign settings_start = commit_start | (settings_idle & snapshot_request_sync & !core_reset_sync);
   assign settings_finish = settings_release & !settings_ack_sync;
 
   // A core reset also drops the core's acknowledge, so a handshake can finish

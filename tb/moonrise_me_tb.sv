@@ -49,9 +49,10 @@ module moonrise_me_tb;
   logic pix_valid = 1'b0, pix_first = 1'b0;
   logic [127:0] pix_data = '0;
   logic fetch_valid = 1'b0, fetch_first = 1'b0;
+  logic [3:0] fetch_frame = '0;
   logic [127:0] fetch_data = '0;
   logic res_ready = 1'b0;
-  logic bits_valid = 1'b0, bits_last = 1'b0;
+  logic bits_valid = 1'b0, bits_first = 1'b0;
   logic [31:0] bits_count = '0;
   logic cfg_req = 1'b0, cfg_write = 1'b0;
   logic [7:0] cfg_addr = '0;
@@ -66,16 +67,16 @@ module moonrise_me_tb;
   moonrise_me dut (
     .core_clk, .core_rst_n, .cfg_clk, .cfg_rst_n,
     .pix_valid, .pix_ready, .pix_first, .pix_data,
-    .fetch_valid, .fetch_ready, .fetch_first, .fetch_data,
+    .fetch_valid, .fetch_ready, .fetch_first, .fetch_frame, .fetch_data,
     .res_valid, .res_ready, .res_last, .res_data,
-    .bits_valid, .bits_ready, .bits_last, .bits_count,
+    .bits_valid, .bits_ready, .bits_first, .bits_count,
     .cfg_req, .cfg_ack, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_rdata,
     .scan_en, .test_mode, .scan_in, .scan_out
   );
 
   // case memories, one hex digit wider than the files so that a missing line shows
   logic [131:0] pix_mem [PixMax];
-  logic [131:0] fetch_mem [FetchMax];
+  logic [139:0] fetch_mem [FetchMax];
   logic [35:0] bits_mem [MbMax];
   logic [67:0] res_mem [ResMax];
   logic [59:0] cfg_mem [CfgMax];
@@ -90,6 +91,7 @@ module moonrise_me_tb;
   int frame_case [FrameMax + 1];
   int cfg_frame [CfgMax];
   logic [31:0] shadow_at [FrameMax][1:6];
+  logic [31:0] frame_regs [FrameMax][1:6];
 
   int n_pix = 0, n_fetch = 0, n_mb = 0, n_cfg = 0, n_frames = 0, n_cases = 0;
   int case_frame0 [CaseMax];
@@ -109,6 +111,8 @@ module moonrise_me_tb;
   int res_ready_percent = 100;
   int coder_delay_min = 3, coder_delay_max = 6;
   int pix_pause_at = -1;
+  int fetch_pause_at = -1;
+  int number_shift = 0;
   int hold_beats [$];
   int hold_lengths [$];
   bit hold_done = 1'b0;
@@ -124,7 +128,9 @@ module moonrise_me_tb;
   bit res_pend = 1'b0;
   logic [64:0] res_pend_beat;
   int bits_index = 0, bits_end = 0;
-  bit bits_stale = 1'b0, bits_fire = 1'b0, bits_is_flush = 1'b0, flush_pending = 1'b0;
+  bit bits_stale = 1'b0, bits_fire = 1'b0;
+  int bits_old_end = -1, bits_resume = -1;
+  int res_alt_beats = 0, res_alt_choice = -1;
   bit mb_done [MbMax];
   longint mb_ready_at [MbMax];
   longint mb_first_cycle [MbMax];
@@ -136,6 +142,12 @@ module moonrise_me_tb;
   bit core_was_reset = 1'b0, cfg_was_reset = 1'b0;
   bit core_quiet, cfg_quiet;
   int core_reset_recent = 0;
+
+  // frame starts reached by each stream since the last core reset
+  bit restart_armed = 1'b0;
+  int pix_reach = -1, fetch_reach = -1, pix_seen = -1, fetch_seen = -1;
+  bit pix_reach_refresh = 1'b0, pix_seen_refresh = 1'b0;
+  bit pix_ready_before = 1'b0, fetch_ready_before = 1'b0;
 
   // register side state
   logic [31:0] shadow [1:6];
@@ -227,7 +239,7 @@ module moonrise_me_tb;
 
     // every file, with a marker above the data bits
     for (int i = n_pix; i < PixMax; i++) pix_mem[i] = {4'hF, 128'h0};
-    for (int i = n_fetch; i < FetchMax; i++) fetch_mem[i] = {4'hF, 128'h0};
+    for (int i = n_fetch; i < FetchMax; i++) fetch_mem[i] = {4'hF, 136'h0};
     for (int i = n_mb; i < MbMax; i++) bits_mem[i] = {4'hF, 32'h0};
     for (int i = 4 * n_mb; i < ResMax; i++) res_mem[i] = {4'hF, 64'h0};
     for (int i = n_cfg; i < CfgMax; i++) cfg_mem[i] = {4'hF, 56'h0};
@@ -242,7 +254,7 @@ module moonrise_me_tb;
     for (int i = n_pix; i < PixMax && pix_mem[i][131:129] == 0; i++) loaded++;
     load_file_check({dir, "pix.hex"}, loaded, pix_lines);
     loaded = 0;
-    for (int i = n_fetch; i < FetchMax && fetch_mem[i][131:129] == 0; i++) loaded++;
+    for (int i = n_fetch; i < FetchMax && fetch_mem[i][139:136] == 0 && fetch_mem[i][131:129] == 0; i++) loaded++;
     load_file_check({dir, "fetch.hex"}, loaded, fetch_lines);
     loaded = 0;
     for (int i = n_mb; i < MbMax && bits_mem[i][35:33] == 0; i++) loaded++;
@@ -316,14 +328,27 @@ module moonrise_me_tb;
           if (res_mem[4 * m + b][64] != (b == 3)) fail($sformatf("case %s: res_last misplaced at MB %0d", name, m - n_mb));
         if (res_mem[4 * m][25] != (m == frame_mb[f]) || res_mem[4 * m][26] != frame_refresh[f])
           fail($sformatf("case %s: result framing of MB %0d disagrees with pix.hex", name, m - n_mb));
-        if (bits_mem[m][32] != (m == frame_mb[f + 1] - 1))
-          fail($sformatf("case %s: bits_last misplaced at MB %0d", name, m - n_mb));
+        if (bits_mem[m][32] != (m == frame_mb[f]))
+          fail($sformatf("case %s: bits_first misplaced at MB %0d", name, m - n_mb));
       end
+      if (frame_fetch[f] >= 0 && fetch_mem[frame_fetch[f]][135:132] != pix_mem[frame_pix[f]][23:20])
+        fail($sformatf("case %s: frame %0d has numbers %0d and %0d on the two streams", name, f - n_frames,
+                       pix_mem[frame_pix[f]][23:20], fetch_mem[frame_fetch[f]][135:132]));
     end
 
     for (int i = n_cfg; i < n_cfg + cfg_lines; i++) begin
       cfg_frame[i] = int'(cfg_mem[i][55:40]) + n_frames;
       if (cfg_frame[i] >= n_frames + frame_lines) fail($sformatf("case %s: cfg.hex names frame %0d", name, cfg_mem[i][55:40]));
+    end
+
+    // settings in force for each frame, starting from the defaults
+    for (int a = 1; a <= 6; a++) frame_regs[n_frames][a] = reg_default(a[7:0]);
+    for (int f = n_frames; f < n_frames + frame_lines; f++) begin
+      if (f > n_frames)
+        for (int a = 1; a <= 6; a++) frame_regs[f][a] = frame_regs[f - 1][a];
+      for (int i = n_cfg; i < n_cfg + cfg_lines; i++)
+        if (cfg_frame[i] == f && cfg_mem[i][39:32] >= 1 && cfg_mem[i][39:32] <= 6)
+          frame_regs[f][cfg_mem[i][39:32]] = cfg_mem[i][31:0];
     end
 
     case_frame0[n_cases] = n_frames;
@@ -389,6 +414,7 @@ module moonrise_me_tb;
         pix_valid = 1'b1;
         pix_first = pix_mem[pix_index][128];
         pix_data = pix_mem[pix_index][127:0];
+        if (pix_first && pix_data[18]) pix_data[23:20] = pix_data[23:20] + 4'(number_shift);
       end
     end
     pix_fire = pix_valid && pix_ready;
@@ -402,33 +428,43 @@ module moonrise_me_tb;
     end
     if (!fetch_valid && core_was_reset) begin
       if (fetch_gap > 0) fetch_gap--;
-      else if (fetch_index < fetch_limit) begin
+      else if (fetch_index < fetch_limit && fetch_index != fetch_pause_at) begin
         fetch_valid = 1'b1;
         fetch_first = fetch_mem[fetch_index][128];
+        fetch_frame = fetch_mem[fetch_index][135:132];
+        if (fetch_first) fetch_frame = fetch_frame + 4'(number_shift);
         fetch_data = fetch_mem[fetch_index][127:0];
       end
     end
     fetch_fire = fetch_valid && fetch_ready;
 
+    if (!core_rst_n) begin
+      restart_armed = 1'b1;
+      pix_reach = -1;
+      fetch_reach = -1;
+      pix_seen = -1;
+      fetch_seen = -1;
+      pix_reach_refresh = 1'b0;
+      pix_seen_refresh = 1'b0;
+      pix_ready_before = 1'b0;
+      fetch_ready_before = 1'b0;
+    end else if (restart_armed) check_frame_starts();
+
     // coder: count i goes out only after MB i's last result beat
     if (bits_fire) begin
       if (bits_stale) bits_stale = 1'b0;
-      else if (bits_is_flush) flush_pending = 1'b0;
       else bits_index++;
       bits_valid = 1'b0;
     end
-    if (!bits_valid && core_was_reset) begin
-      if (flush_pending) begin
-        bits_valid = 1'b1;
-        bits_is_flush = 1'b1;
-        bits_last = 1'b1;
-        bits_count = $urandom;
-      end else if (!coder_hold && bits_index < bits_end && mb_done[bits_index] && cycle >= mb_ready_at[bits_index]) begin
-        bits_valid = 1'b1;
-        bits_is_flush = 1'b0;
-        bits_last = bits_mem[bits_index][32];
-        bits_count = bits_mem[bits_index][31:0];
-      end
+    if (!bits_valid && bits_resume >= 0 && bits_index >= bits_old_end) begin
+      bits_index = bits_resume;
+      bits_resume = -1;
+    end
+    if (!bits_valid && core_was_reset && !coder_hold && bits_index < bits_end && mb_done[bits_index] &&
+        cycle >= mb_ready_at[bits_index]) begin
+      bits_valid = 1'b1;
+      bits_first = bits_mem[bits_index][32];
+      bits_count = bits_mem[bits_index][31:0];
     end
     bits_fire = bits_valid && bits_ready;
 
@@ -466,21 +502,75 @@ module moonrise_me_tb;
     got = {res_last, res_data};
     if (mb >= n_mb) fail($sformatf("result beat %017h after the last MB", got));
     want = res_mem[res_index][64:0];
+    if (res_alt_beats != 0) begin
+      if (res_alt_choice < 0) res_alt_choice = got === want ? 0 : 1;
+      if (res_alt_choice == 1) want = res_mem[res_index + res_alt_beats][64:0];
+    end
     if (got !== want) begin
       $display("result mismatch at MB %0d (frame %0d, MB %0d of case %s), beat %0d",
                mb, frame_of_mb(mb), mb - frame_mb[case_frame0[frame_case[frame_of_mb(mb)]]],
                case_name[frame_case[frame_of_mb(mb)]], beat);
+      if (res_alt_beats != 0) $display("  results of settings set %0d expected", res_alt_choice);
       $display("  expected %017h  %s", want, beat_text(beat, want));
       $display("  got      %017h  %s", got, beat_text(beat, got));
       fail($sformatf("result mismatch at MB %0d beat %0d", mb, beat));
     end
     if (beat == 0) mb_first_cycle[mb] = cycle;
+    if (beat == 3 && bits_resume >= 0 && (bits_index < bits_old_end || bits_valid))
+      fail($sformatf("the first result after the core reset left before the older counts were taken (%0d of %0d sent)",
+                     bits_index, bits_old_end));
     if (beat == 3) begin
       mb_done[mb] = 1'b1;
       mb_ready_at[mb] = cycle + $urandom_range(coder_delay_max, coder_delay_min);
       mb_accepted++;
     end
     res_index++;
+  endtask
+
+  // After a core reset each stream stops at a frame start until the other
+  // stream has shown one too. Only the stream that is 1 to 8 frames behind may
+  // then go on, to drop its frame, unless the numbers are equal, and at exactly
+  // 8 apart only the pixel stream. A refresh frame's rows need no fetch, so the
+  // pixel stream may pass its header. Until the streams match, each ready is
+  // high at most every other cycle, except for the rows of a refresh frame.
+  function automatic bit not_ahead(input int mine, input int other, input int most);
+    return other >= 0 && ((other - mine) & 15) <= most;
+  endfunction
+
+  task automatic check_frame_starts();
+    bit pix_start, fetch_start;
+    if (pix_ready && pix_ready_before && !pix_reach_refresh)
+      fail("pix_ready high in two cycles running before the streams matched");
+    if (fetch_ready && fetch_ready_before)
+      fail("fetch_ready high in two cycles running before the streams matched");
+    pix_ready_before = pix_ready;
+    fetch_ready_before = fetch_ready;
+
+    pix_start = pix_valid && pix_first && pix_data[18];
+    fetch_start = fetch_valid && fetch_first;
+    if (pix_start) begin
+      pix_seen = pix_data[23:20];
+      pix_seen_refresh = pix_data[19];
+    end
+    if (fetch_start) fetch_seen = fetch_frame;
+
+    if (pix_fire) begin
+      if (pix_reach >= 0 && !pix_reach_refresh && !not_ahead(pix_reach, fetch_seen, 8))
+        fail($sformatf("pixel beat %0d accepted beyond the start of frame number %0d while the fetch stream shows %0d",
+                       pix_index, pix_reach, fetch_seen));
+      if (pix_start) begin
+        pix_reach = pix_data[23:20];
+        pix_reach_refresh = pix_data[19];
+      end
+    end
+    if (fetch_fire) begin
+      if (fetch_reach >= 0 && !not_ahead(fetch_reach, pix_seen, 7))
+        fail($sformatf("fetch beat %0d accepted beyond the start of frame number %0d while the pixel stream shows %0d",
+                       fetch_index, fetch_reach, pix_seen));
+      if (fetch_start) fetch_reach = fetch_frame;
+    end
+
+    if (pix_seen >= 0 && !pix_seen_refresh && pix_seen == fetch_seen) restart_armed = 1'b0;
   endtask
 
   // register side checks
@@ -724,8 +814,6 @@ module moonrise_me_tb;
   task automatic power_up(input bit release_core);
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    // the coder's closing count, owed after every core reset, power-up included
-    flush_pending = 1'b1;
     repeat (12) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     repeat (2) @(negedge cfg_clk);
@@ -746,14 +834,22 @@ module moonrise_me_tb;
   endtask
 
   task automatic rewind_results(input int f);
+    rewind_sink(f);
+    if (bits_valid) bits_stale = 1'b1;
+    bits_index = frame_mb[f];
+    bits_resume = -1;
+  endtask
+
+  task automatic rewind_sink(input int f);
     res_index = 4 * frame_mb[f];
     res_pend = 1'b0;
     for (int m = frame_mb[f]; m < MbMax; m++) mb_done[m] = 1'b0;
-    if (bits_valid && !bits_is_flush) bits_stale = 1'b1;
-    bits_index = frame_mb[f];
-    flush_pending = 1'b1;
     stats_exact = 1'b1;
   endtask
+
+  function automatic int fetch_start_of(input int f);
+    return frame_fetch[f] >= 0 ? frame_fetch[f] : frame_fetch_end[f];
+  endfunction
 
   task automatic core_reset_low();
     @(negedge core_clk);
@@ -1007,7 +1103,7 @@ module moonrise_me_tb;
     wait_core_cycles(60);
     reg_expect(AddrStatus, 32'h1, "STATUS during a core reset");
     wait_core_cycles(20);
-    if (!(pix_valid && fetch_valid && bits_valid)) fail("a source is idle at the end of the core reset");
+    if (!(pix_valid && fetch_valid)) fail("a source is idle at the end of the core reset");
     core_reset_release();
     finish_frame(f);
     wait_counts_done(f);
@@ -1018,8 +1114,9 @@ module moonrise_me_tb;
     int last;
     set_profile("light");
     start_case("commit");
-    if (n_frames < 3) fail("case commit needs three frames for this run");
-    last = n_frames - 1;
+    load_case("cfg_race");
+    last = case_frame0[1] - 1;
+    if (last < 2) fail("case commit needs three frames for this run");
 
     // frame 0: committed while the core is still in reset
     power_up(1'b0);
@@ -1077,7 +1174,306 @@ module moonrise_me_tb;
     // core reset alone after one commit, then after two
     replay_after_core_reset(0, 1'b0);
     replay_after_core_reset(1, 1'b1);
-    finish_run(1);
+
+    // register reset alone while a commit crosses to the core
+    settings_race(case_frame0[1]);
+    finish_run(case_frame0[1]);
+  endtask
+
+  // commit, with a register reset falling k cycles after the request; 1 if the commit was acknowledged first
+  task automatic commit_across_cfg_reset(input int k, output bit acked);
+    int n;
+    @(negedge cfg_clk);
+    n = 0;
+    while (cfg_ack) begin
+      @(negedge cfg_clk);
+      if (++n > AckLimit) fail("cfg_ack stuck high before a commit");
+    end
+    cfg_write = 1'b1;
+    cfg_addr = AddrCommit;
+    cfg_wdata = 32'h1;
+    cfg_req = 1'b1;
+    acked = 1'b0;
+    for (int i = 0; i < k && !acked; i++) begin
+      @(negedge cfg_clk);
+      acked = cfg_ack;
+    end
+    if (acked) begin
+      cfg_req = 1'b0;
+      n = 0;
+      while (cfg_ack) begin
+        @(negedge cfg_clk);
+        if (++n > AckLimit) fail("cfg_ack stays high after a commit");
+      end
+    end
+
+    // the request goes down only once the register side is in reset
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    live_lost = 1'b1;
+    repeat (6) @(negedge cfg_clk);
+    last_progress = cycle;
+  endtask
+
+  // one picture again, whose results under the first or the second set of its case are both accepted
+  task automatic race_replay(input int f, output int choice);
+    if (pix_valid || fetch_valid) fail("a source is busy before a replay");
+    pix_index = frame_pix[f];
+    pix_limit = frame_pix[f + 1];
+    fetch_index = frame_fetch[f];
+    fetch_limit = frame_fetch_end[f];
+    rewind_results(f);
+    res_alt_beats = 4 * (frame_mb[f + 1] - frame_mb[f]);
+    res_alt_choice = -1;
+    wait_frame_done(f);
+    wait_counts_done(f);
+    choice = res_alt_choice;
+    res_alt_beats = 0;
+    number_shift++;
+  endtask
+
+  task automatic settings_race(input int f);
+    int held, got, taken, kept;
+    bit acked;
+    if (frame_fetch[f] < 0 || frame_mb[f + 2] - frame_mb[f + 1] != frame_mb[f + 1] - frame_mb[f])
+      fail("the race case needs two codings of one ordinary frame");
+    for (int a = 1; a <= 6; a++) write_setting(a[7:0], frame_regs[f][a]);
+    commit();
+    race_replay(f, got);
+    if (got != 0) fail("the race frame does not code under the first set after a plain commit");
+    held = 0;
+    taken = 0;
+    kept = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int a = 1; a <= 6; a++) write_setting(a[7:0], frame_regs[f + 1 - held][a]);
+      commit_across_cfg_reset(k, acked);
+      race_replay(f, got);
+      if (acked && got == held) fail($sformatf("commit acknowledged before a register reset, but the core kept its old set (k = %0d)", k));
+      if (got == held) kept++;
+      else taken++;
+      held = got;
+    end
+    $display("settings race: %0d commits taken whole, %0d abandoned", taken, kept);
+  endtask
+
+  task automatic test_settings_race();
+    set_profile("light");
+    start_case("cfg_race");
+    fetch_limit = 0;
+    power_up(1'b1);
+    settings_race(0);
+    finish_run(0);
+  endtask
+
+  // restarts after a core reset
+
+  // power-up with the sources idle, then the settings of frame s committed and every stream at frame f
+  task automatic fresh_start(input int f, input int s);
+    if (pix_valid || fetch_valid || bits_valid) fail("a source is busy before a power-up");
+    pix_limit = 0;
+    fetch_limit = 0;
+    power_up(1'b1);
+    for (int a = 1; a <= 6; a++) begin
+      write_setting(a[7:0], frame_regs[s][a]);
+      shadow[a] = frame_regs[s][a];
+    end
+    live_lost = 1'b0;
+    commit();
+    pix_index = frame_pix[f];
+    pix_limit = pix_index;
+    fetch_index = fetch_start_of(f);
+    fetch_limit = fetch_index;
+    rewind_results(f);
+    count_base = int'(stats_mem[f][79:64]) - 1;
+  endtask
+
+  // Frame 1's first MB is queued while the fetch is held in frame 0. Both
+  // streams must then drop to frame 2, the fetch stream through frame 1 whose
+  // number is one behind across the wrap.
+  task automatic restart_pixel_ahead();
+    int n;
+    fresh_start(0, 0);
+    // the fetch stops before frame 0's row 1 B1 stripe, so MBs 0 and 1 finish and MB 2 waits
+    fetch_pause_at = frame_fetch[0] + 48 * 12;
+    fetch_limit = frame_fetch_end[2];
+    pix_limit = frame_pix[3];
+    n = 0;
+    while (!(pix_index > frame_pix[1] && fetch_index == fetch_pause_at)) begin
+      @(negedge core_clk);
+      if (++n > 20000) fail("frame 1's header never entered the queue");
+    end
+    wait_core_cycles(20);
+    $display("core reset with the pixel stream in frame 1 (beat %0d) and the fetch stream in frame 0 (beat %0d)",
+             pix_index - frame_pix[1], fetch_index - frame_fetch[0]);
+    core_reset_low();
+    fetch_pause_at = -1;
+    rewind_results(2);
+    count_base = int'(stats_mem[2][79:64]) - 1;
+    core_reset_release();
+    finish_frame(2);
+    wait_counts_done(2);
+  endtask
+
+  // Frame 3's first stripes are taken while the pixel stream waits before
+  // frame 3. After the reset the pixel stream drops frame 3 and both go on
+  // with frame 4.
+  task automatic restart_fetch_ahead();
+    int n;
+    fresh_start(2, 2);
+    pix_limit = frame_pix[3];
+    fetch_limit = frame_fetch_end[3];
+    finish_frame(2);
+    n = 0;
+    while (fetch_index <= frame_fetch[3] + 48) begin
+      @(negedge core_clk);
+      if (++n > 5000) fail("the fetch stream did not run into frame 3");
+    end
+    $display("core reset with the fetch stream in frame 3 (beat %0d) and the pixel stream before frame 3",
+             fetch_index - frame_fetch[3]);
+    core_reset_low();
+    rewind_results(4);
+    count_base = int'(stats_mem[4][79:64]) - 1;
+    pix_limit = frame_pix[5];
+    fetch_limit = frame_fetch_end[4];
+    core_reset_release();
+    finish_frame(4);
+    wait_counts_done(4);
+  endtask
+
+  // The fetch stream waits at a frame start 8 numbers ahead of the pixel
+  // stream's, so the pixel stream drops the 8 frames between them.
+  task automatic restart_eight_apart(input int f);
+    fresh_start(f, f);
+    core_reset_low();
+    fetch_index = frame_fetch[f + 8];
+    fetch_limit = frame_fetch_end[f + 8];
+    pix_limit = frame_pix[f + 9];
+    rewind_results(f + 8);
+    count_base = int'(stats_mem[f + 8][79:64]) - 1;
+    $display("core reset with the fetch stream at frame number %0d and the pixel stream at %0d",
+             fetch_mem[fetch_index][135:132], pix_mem[pix_index][23:20]);
+    core_reset_release();
+    finish_frame(f + 8);
+    wait_counts_done(f + 8);
+  endtask
+
+  // Frame 5 is cut with two of its counts still held by the coder, the first
+  // of them with bits_first. They reach the block after the reset and before
+  // the first result of frame 6, which codes as skip throughout.
+  task automatic restart_counts();
+    int old_end;
+    fresh_start(5, 5);
+    pix_limit = frame_pix[7];
+    fetch_limit = frame_fetch_end[6];
+    pix_pause_at = frame_pix[5] + 3 * 17 + 9;
+    coder_hold = 1'b1;
+    while (!(mb_done[frame_mb[5] + 1] && pix_index == pix_pause_at)) @(negedge core_clk);
+    if (fetch_index >= frame_fetch[6]) fail("the fetch stream left frame 5 before the reset");
+    core_reset_low();
+    old_end = frame_mb[5];
+    while (mb_done[old_end]) old_end++;
+    $display("core reset in frame 5 with %0d counts held, pixel beat %0d, fetch beat %0d",
+             old_end - frame_mb[5], pix_index - frame_pix[5], fetch_index - frame_fetch[5]);
+    rewind_sink(6);
+    bits_old_end = old_end;
+    bits_resume = frame_mb[6];
+    count_base = int'(stats_mem[6][79:64]) - 1;
+    pix_pause_at = -1;
+    coder_hold = 1'b0;
+    core_reset_release();
+    finish_frame(6);
+    wait_counts_done(6);
+  endtask
+
+  // A refresh frame's header is offered from inside a core reset. The core
+  // has staged frame 6's settings, and frame 7's are committed while it is in
+  // reset, so the frame shows whether its MBs waited for the snapshot.
+  task automatic restart_refresh();
+    fresh_start(7, 6);
+    core_reset_low();
+    pix_limit = frame_pix[8];
+    apply_settings(7);
+    fork
+      commit();
+      begin
+        repeat (10) @(negedge cfg_clk);
+        if (!(pix_valid && pix_index == frame_pix[7] && frame_refresh[7]))
+          fail("the refresh frame's header is not offered during the core reset");
+        core_reset_release();
+      end
+    join
+    finish_frame(7);
+    wait_counts_done(7);
+  endtask
+
+  // Core reset in the window in which the register side copies a frame's
+  // statistics. Each trial runs two frames from a reset and resets again 0 to
+  // 36 cycles into the second frame's result, in steps of one cycle where the
+  // copy is expected. The registers must then hold the second frame's figures
+  // or the first's, whole. Trials take frames 0 and 1 or 1 and 2 in turn, so
+  // no trial can pass on its predecessor's figures.
+  task automatic restart_stats_copy(input int f);
+    int first, second, copied, missed, delay;
+    logic [31:0] count, zsad_p, zsad_b;
+    fresh_start(f, f);
+    core_reset_low();
+    copied = 0;
+    missed = 0;
+    for (int t = 0; t < 16; t++) begin
+      first = f + t % 2;
+      second = first + 1;
+      rewind(first);
+      pix_limit = frame_pix[second + 1];
+      fetch_limit = frame_fetch_end[second];
+      core_reset_release();
+      while (res_index <= 4 * frame_mb[second]) @(negedge core_clk);
+      delay = t < 12 ? t : 12 + 8 * (t - 12);
+      wait_core_cycles(delay);
+      core_rst_n = 1'b0;
+      repeat (12) @(negedge cfg_clk);
+      reg_read(AddrFrameCount, count);
+      reg_read(AddrZsadP, zsad_p);
+      reg_read(AddrZsadB, zsad_b);
+      if (count == 2 && zsad_p == stats_mem[second][63:32] && zsad_b == stats_mem[second][31:0]) copied++;
+      else if (count == 1 && zsad_p == stats_mem[first][63:32] && zsad_b == stats_mem[first][31:0]) missed++;
+      else
+        fail($sformatf("statistics after a core reset %0d cycles into frame %0d's result: %08h %08h %08h, expected 2 %08h %08h or 1 %08h %08h",
+                       delay, second - f, count, zsad_p, zsad_b, stats_mem[second][63:32], stats_mem[second][31:0],
+                       stats_mem[first][63:32], stats_mem[first][31:0]));
+      wait_core_cycles(8);
+    end
+    $display("statistics copy: %0d resets after the copy, %0d before it", copied, missed);
+
+    // one clean frame to end on
+    rewind(f);
+    count_base = int'(stats_mem[f][79:64]) - 1;
+    pix_limit = frame_pix[f + 1];
+    fetch_limit = frame_fetch_end[f];
+    core_reset_release();
+    finish_frame(f);
+    wait_counts_done(f);
+  endtask
+
+  task automatic test_restart(input string part);
+    int last;
+    set_profile("continuous");
+    start_case("restart");
+    load_case("statcopy");
+    fetch_limit = 0;
+    if (case_frame0[1] != 8 || frame_mb[8] != 32 || !frame_refresh[7] || n_frames != 19)
+      fail("cases restart and statcopy are not the ones this run is written for");
+    last = -1;
+    if (part == "all" || part == "pixel_ahead") begin restart_pixel_ahead(); last = 2; end
+    if (part == "all" || part == "fetch_ahead") begin restart_fetch_ahead(); last = 4; end
+    if (part == "all" || part == "eight_apart") begin restart_eight_apart(10); last = 18; end
+    if (part == "all" || part == "count_restart") begin restart_counts(); last = 6; end
+    if (part == "all" || part == "stats_copy") begin restart_stats_copy(8); last = 8; end
+    if (part == "all" || part == "refresh_restart") begin restart_refresh(); last = 7; end
+    if (last < 0) fail({"unknown part ", part});
+    finish_run(last);
   endtask
 
   // cases back to back on one core, so FRAME_COUNT runs on across them
@@ -1122,6 +1518,10 @@ module moonrise_me_tb;
       "extremes": test_plain("extremes", "light");
       "rate": test_plain("rate", "heavy");
       "chain": test_chain();
+      "restart": test_restart("all");
+      "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy":
+        test_restart(test_name);
+      "settings_race": test_settings_race();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d MBs checked in %0d core cycles", mb_accepted, cycle);

@@ -32,10 +32,42 @@ def test_median():
     for a, b, c in itertools.permutations((-5, 0, 9)):
         assert model.median3(a, b, c) == 0
     assert model.median3(4, 4, -1) == 4
-    vectors = {(0, 0): (3, 2), (1, 0): (4, 1)}
-    assert model.predicted_vector(vectors, 0, 1, 2) == (3, 1)
-    assert model.predicted_vector(vectors, 1, 0, 2) == (0, 0)
-    assert model.predicted_vector({(0, 0): (7, -5)}, 0, 1, 1) == (0, 0)
+    blocks = {(0, 0): ((3, 2),) * 4, (1, 0): ((4, 1),) * 4}
+    assert model.predicted_vector(blocks, 0, 1, 2) == (3, 1)
+    assert model.predicted_vector(blocks, 1, 0, 2) == (0, 0)
+    assert model.predicted_vector({(0, 0): ((7, -5),) * 4}, 0, 1, 1) == (0, 0)
+
+
+def mb_result(mode, part8x8=False, vector=(0, 0), pred=(0, 0), parts=((0, 0),) * 4, bg_refresh=False):
+    return model.MBResult(mb_x=0, mb_y=0, frame_start=False, bg_refresh=bg_refresh, qp=30, lam=7, mode=mode,
+                          part8x8=part8x8, cost=0, vector=vector, pred=pred, sad=0, part_vectors=parts,
+                          cost_prev=0, cost_bg=0, cost_intra=0)
+
+
+def test_neighbour_blocks():
+    parts = ((-10, 4), (3, 1), (-9, 4), (2, 1))
+    assert model.block_vectors(mb_result(PREVIOUS, True, (-7, 3), (1, 1), parts)) == parts
+    assert model.block_vectors(mb_result(PREVIOUS, False, (-7, 3), (1, 1), parts)) == ((-7, 3),) * 4
+    assert model.block_vectors(mb_result(SKIP, False, (5, -2), (5, -2), ((5, -2),) * 4)) == ((5, -2),) * 4
+    assert model.block_vectors(mb_result(BACKGROUND, True, (6, 2), (1, 1), parts)) == ((0, 0),) * 4
+    assert model.block_vectors(mb_result(INTRA, pred=(4, 4))) == ((0, 0),) * 4
+    assert model.block_vectors(mb_result(INTRA, bg_refresh=True)) == ((0, 0),) * 4
+
+
+def test_predictor_uses_partition_blocks():
+    # the left MB gives its block 1, whatever its 16x16 best was
+    parts = ((-10, 4), (3, 1), (-9, 4), (2, 1))
+    left = model.block_vectors(mb_result(PREVIOUS, True, (-10, 4), (0, 0), parts))
+    upper = ((10, 10), (10, 10), (10, 10), (10, 10))
+    upper_right = ((-10, -10), (-10, -10), (-10, -10), (-10, -10))
+    assert model.predicted_vector({(0, 1): left, (1, 0): upper, (2, 0): upper_right}, 1, 1, 4) == (3, 1)
+
+    # the MBs above give their block 2
+    upper = ((1, 1), (2, 2), (6, -3), (7, 7))
+    upper_right = ((1, 1), (2, 2), (8, -1), (7, 7))
+    blocks = {(0, 1): left, (1, 0): upper, (2, 0): upper_right}
+    assert model.predicted_vector(blocks, 1, 1, 4) == (6, -1)
+    assert model.predicted_vector(blocks, 1, 1, 2) == (3, 0)
 
 
 def periodic_search(lam):
@@ -122,7 +154,7 @@ def test_bank_map_broken_fails():
     assert "FAIL" in run.stdout
 
 
-@pytest.mark.parametrize("name", ["extremes"])
+@pytest.mark.parametrize("name", ["extremes", "restart", "cfg_race"])
 def test_case_self_checks(name, tmp_path):
     sys.path.insert(0, os.path.join(REPOSITORY, "model"))
     import gen_cases
@@ -132,4 +164,24 @@ def test_case_self_checks(name, tmp_path):
     for kind in ("meta", "pix", "fetch", "bits", "res", "cfg", "stats"):
         with open(tmp_path / name / f"{kind}.hex") as fresh, open(os.path.join(committed, f"{kind}.hex")) as old:
             assert fresh.read() == old.read(), f"{kind}.hex differs from the committed case"
-    assert len(outcomes) == 4
+    assert len(outcomes) == len(gen_cases.CASES[name]().frames)
+
+
+def read_case(name, kind):
+    with open(os.path.join(REPOSITORY, "tests", "cases", name, f"{kind}.hex")) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+
+
+def test_case_framing():
+    # bits_first on the first count of every frame, frame numbers on both streams in step
+    for name in ("workload", "rate", "restart"):
+        pix, fetch, bits = read_case(name, "pix"), read_case(name, "fetch"), read_case(name, "bits")
+        headers = [int(line, 16) for line in pix if line[0] == "1"]
+        starts = [h for h in headers if h >> 18 & 1]
+        assert [int(line[0], 16) for line in bits] == [h >> 18 & 1 for h in headers]
+        numbers = [h >> 20 & 0xF for h in starts]
+        assert all((b - a) % 16 == 1 for a, b in zip(numbers, numbers[1:]))
+        fetch_numbers = [int(line[0], 16) for line in fetch if line[1] == "1"]
+        ordinary = [n for h, n in zip(starts, numbers) if not h >> 19 & 1]
+        assert fetch_numbers == ordinary
+    assert [int(line[0], 16) for line in read_case("restart", "fetch") if line[1] == "1"][:3] == [14, 15, 0]
