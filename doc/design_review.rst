@@ -132,8 +132,9 @@ been made yet, the entry says so.
      - A 4-bit frame number in the header and on ``fetch_frame``. After a
        core reset each stream stops at its first frame start, and the older
        one drops whole frames until the numbers match.
-     - Bench run ``restart``, with a reset while each stream is a frame
-       ahead of the other.
+     - Bench run ``restart`` (steps ``pixel_ahead``, ``fetch_ahead`` and
+       ``eight_apart``), and a checker in every run that no beat past a
+       waiting frame start is accepted.
    * - R12
      - A left MB coded as background with (3, 1) whose previous 16x16 best is
        (-10, 4): the block predicts from (-10, 4), while the coder and
@@ -154,9 +155,13 @@ been made yet, the entry says so.
      - medium
      - No MB, a refresh MB included, is admitted before the committed
        snapshot has arrived again after a core reset. The design already
-       did this.
-     - Bench run ``restart`` offers a refresh frame in the first cycle after
-       a core reset with committed settings other than the defaults.
+       did this for a commit made before the reset. A commit written during
+       the reset lost the race to the core's request for the old snapshot,
+       so the register side now serves that request only after the core has
+       left reset.
+     - Bench run ``restart`` (step ``refresh_restart``) offers a refresh
+       frame from inside a core reset, with a commit written during the
+       reset.
    * - R14
      - A core reset in the middle of frame 7 drops its last MBs, so the coder
        never sends the ``bits_last`` count that the block waits for, and a
@@ -168,8 +173,9 @@ been made yet, the entry says so.
        MB result gets one count, skipped MBs included, and after a core reset
        counts are dropped until the first new result has left and a
        ``bits_first`` count follows.
-     - Bench runs ``core_reset`` and ``rate``, with old counts arriving after
-       the reset and an all-skip frame.
+     - Bench run ``restart`` (step ``count_restart``), with old counts, one
+       of them marked ``bits_first``, arriving after the reset and an
+       all-skip frame after it. Every run starts without a closing count.
    * - R15
      - A core reset within the two or three ``cfg_clk`` cycles in which the
        register side copies the statistics could clear the figures under the
@@ -181,7 +187,12 @@ been made yet, the entry says so.
        request and acknowledge are both low. After a register reset the next
        transfer loads the defaults into the snapshot first. The statistics
        side already worked this way.
-     - Bench runs ``statcopy`` and ``cfg_race``.
+     - Bench run ``restart`` (step ``stats_copy``, 16 resets across the copy
+       window) and the settings race at the end of run ``commit``. Neither
+       can show a mixture in a zero-delay simulation at the design's clock
+       ratio, so ``make crossing-check`` runs ``cfg_regs`` with a 1.5 ns
+       register clock, where a register reset meets the core's copy; it
+       fails on the previous design.
 
 The first MB of a frame after an idle stream has no prefetched stripes and takes
 about 1,930 cycles. This is not a fault, because the throughput target applies
