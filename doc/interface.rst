@@ -498,6 +498,9 @@ Core reset alone (``core_rst_n`` low):
   background-refresh frame, which needs no fetch, waits too, so such a frame
   offered in the first cycle after the reset is coded with the committed
   settings.
+* The register side serves that request only once it has seen the core leave
+  reset. A commit written during the reset is therefore sent first, and the
+  first frame after the reset uses it.
 * The pixel stream accepts and drops beats until a header with
   ``frame_start`` = 1, and the fetch stream until a beat with ``fetch_first``
   = 1. A stream that has reached such a beat accepts nothing beyond it until
