@@ -57,11 +57,20 @@ Records of the runs are in the folders named after them.
      - 10,333
      - the committed RTL at commit 49dda05
    * - r4
-     - detailed route, out of memory in its first pass
+     - detailed route, second pass (stopped)
      - +2.8 (global route, tree built)
      - 0
      - +10.0
      - 0
-     - not finished
+     - 10,993 at 60% of the second pass
      - 11,785
      - scan chains stitched, clock tree with early SRAM branches, 13,283 hold buffers
+   * - r4h
+     - clock tree
+     - +6.7 (tree built)
+     - 0
+     - +10.0
+     -
+     - not run
+     - 11,088
+     - r4's placement, chains stitched by leaf after the tree, HB delay cells: 2,675 hold buffers

@@ -301,3 +301,66 @@ database::
    scan: chain 2 core_clk  1980 flops, 0 inverters, non-inverting pass, 2236 bits after 1980 cycles
    scan: PASS, 8 chains, 14262 of 14262 scan flops on the chains, 4216 shift cycles, 73 s
 
+
+Second routing attempt
+----------------------
+
+Detailed routing was started again from the global-route database, with
+8 threads and the machine otherwise idle but for simulations. Pin access took
+9 minutes. The first pass ended after 40 minutes with 20,315 violations and
+24.9 GB at its peak. The second pass was at 60% with 10,993 violations after a
+further 25 minutes when we stopped it, because the run with the current RTL
+(r5) needed the memory and this database's RTL had since changed.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 20315.
+   [INFO DRT-0267] cpu time = 05:03:11, elapsed time = 00:39:48, memory = 23492.90 (MB), peak = 24931.53 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 60% with 10993 violations.
+
+Chains by leaf and delay cells (r4h)
+------------------------------------
+
+To test the cure for the hold buffers, the placed files of r4 were copied into
+a variant ``r4h`` and only its clock tree stage was run again, with two
+changes. The chains are now stitched after the tree (``flow/post_cts.tcl``
+sources ``flow/scan_stitch.tcl``), and ``serpentine`` visits the flops leaf by
+leaf, so that neighbours in a chain share a leaf buffer. Hold repair may also
+use the HB delay cells, which the platform bars with its other small cells
+(``unset_dont_use`` before the repair). The SDC was a copy of the func SDC with
+the port names of that RTL.
+
+::
+
+   [INFO RSZ-0046] Found 2547 endpoints with hold violations.
+       final |       0 |    2675 |            0 |    +1.8% |  10.012 |   0.000 | u_sad/g_column[7].u_column/ref_q[126]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 2675 hold buffers.
+   Repair: 2675 hold buffers, 0 of them in front of SRAM inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r4 after the tree
+     - r4h after the tree
+   * - Endpoints with hold violations before repair
+     - 5,258
+     - 2,547
+   * - Hold buffers
+     - 12,591
+     - 2,675
+   * - Area added by the repair
+     - 5.9%
+     - 1.8%
+   * - Cells after the stage
+     - 76,460
+     - 66,545
+   * - Setup WNS after the repair (ps)
+     - +0.7
+     - +6.7
+
+The worst hold endpoints before repair were the loader's input registers
+(-139 ps), which see the fetch port at a minimum delay of 0. The tree itself is
+unchanged (the same mean arrivals and spread). r4h was not routed; the
+changes went into the next runs.
