@@ -66,11 +66,20 @@ set_output_delay {*}$cfg_edge -max 4500 $cfg_out
 set_output_delay {*}$cfg_edge -min 0 $cfg_out
 
 # scan chains
-# In operation the chains are idle and their ports carry no budget, so sign-off
-# sees them unconstrained here and times them in shift mode. The flow leaves
-# scan_en free and gives them shift-like budgets, so that hold repair reaches
-# the first and last flop of every chain.
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
+# In operation the chains are idle: scan_en holds every flop on its data input,
+# so no register samples scan_in and scan_out carries no data. The limits give
+# the scan ports budgets only in shift mode, so once the chains are stitched
+# the ports get the one-period bound of an asynchronous port instead, without a
+# hold check. Before the stitch they connect to nothing, and the flow leaves
+# scan_en free; both get shift-like budgets, so that the flow's hold repair
+# reaches the first and last flop of every chain.
+set scan_stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[1]}]]]
+if {$scan_stitched && ![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+} else {
   set cfg_scan_in [get_ports {scan_in[0]}]
   set cfg_scan_out [get_ports {scan_out[0]}]
   set_input_delay {*}$cfg_edge -max 2000 $cfg_scan_in
