@@ -1,4 +1,4 @@
-# Outline from the synthesized area: 48% utilization, 1.5 tall to 1 wide
+# Outline fixed at RTL freeze: 48% starting utilization, 1.5 tall to 1 wide
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,14 +15,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Widths step by 8 sites and heights by 2 rows, so that the power rails and
-# the macro band stay symmetric. The margin is a whole number of rows and sites.
-set width [expr {round(sqrt($core_area / $aspect) / 0.432) * 0.432}]
-set height [expr {round($width * $aspect / 0.54) * 0.54}]
+# The outline was fixed at RTL freeze, from the frozen RTL's synthesized area
+# at 48% utilization and 1.5 tall to 1 wide, with widths in steps of 8 sites
+# and heights in steps of 2 rows so that the power rails and the macro band
+# stay symmetric. The margin is a whole number of rows and sites.
+set width 138.672
+set height 207.900
 set margin 2.16
 
 initialize_floorplan -site $::env(PLACE_SITE) \

@@ -72,3 +72,14 @@ reason = "the snapshot holds still from request to acknowledge, and the staging 
 scheme = "qualified"
 from = ["u_cfg/stat_hold_*"]
 reason = "the held figures stay still from request to acknowledge, and the statistics gate opens on the synchronized request"
+
+# outline, fixed at RTL freeze (core 138.672 x 207.900 um, 2.16 um margin)
+[[goal]]
+figure = "die_width_um"
+min = 142.99
+max = 143.0
+
+[[goal]]
+figure = "die_height_um"
+min = 212.21
+max = 212.23
