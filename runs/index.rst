@@ -1,9 +1,11 @@
 Layout runs
 ===========
 
-Each run goes through ``make -C flow place report RUN=<name>`` and is judged at
-placement and global route, in func mode at the slow corner with ideal clocks,
-scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs r2 and r3
+Runs up to ``base`` went through ``make -C flow place report RUN=<name>`` and
+were judged at placement and global route, in func mode at the slow corner with
+ideal clocks, scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty.
+From r4 on, the slacks after the tree are the flow's own, with both corners in
+one session, and those of a routed run are sign-off's. Runs r2 and r3
 used a working copy of ``rtl/`` from before its first commit, and run base the
 committed RTL. Slacks are in ps, areas are the placed standard cells in um2.
 Records of the runs are in the folders named after them.
@@ -74,3 +76,12 @@ Records of the runs are in the folders named after them.
      - not run
      - 11,088
      - r4's placement, chains stitched by leaf after the tree, HB delay cells: 2,675 hold buffers
+   * - r5
+     - detailed route, first pass (stopped)
+     - +6.0 (global route)
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 11,357
+     - RTL c3bcb7a with the review fixes, chains by leaf, 2,741 hold buffers
