@@ -34,8 +34,9 @@ Testbench runs
      - workload
      - Register reset alone in mid-traffic, defaults read back, results unchanged
    * - ``commit``
-     - commit
-     - The commit cases of design review R1
+     - commit, cfg_race
+     - The commit cases of design review R1, then register resets 0 to 7
+       ``cfg_clk`` cycles into a commit, each ending with one whole set
    * - ``widths``
      - widths
      - Frame widths 1 to 5, so (W + 3) mod 5 takes every value
@@ -56,9 +57,25 @@ Testbench runs
      - 
      - STATUS read in the first cycle after a register reset while the core is
        in reset
+   * - ``restart``
+     - restart, statcopy
+     - Core resets with the pixel stream a frame ahead (``pixel_ahead``), the
+       fetch stream a frame ahead (``fetch_ahead``) and eight frames ahead
+       (``eight_apart``), old bit counts arriving after a reset and an
+       all-skip frame (``count_restart``), 16 resets across the statistics
+       copy (``stats_copy``), a refresh frame offered from inside a core reset
+       with a commit written during it (``refresh_restart``), and a refresh
+       frame longer than the queue before the streams are matched
+       (``queue_fill``). Each step also runs alone with ``+part=NAME``.
 
 Every run also checks the handshake rules at the ports, that no port accepts a
-transfer in reset, and that ``cfg_ack`` never rises without a request. The
+transfer in reset, and that ``cfg_ack`` never rises without a request. After
+every core reset, power-up included, it checks that no beat beyond a waiting
+frame start is accepted unless that stream is the older one, and that
+``pix_ready`` and ``fetch_ready`` are high at most every other cycle until the
+streams are matched. Every MB's predicted vector is compared with the model,
+and the case generator asserts that its cases hold MBs whose prediction
+differs between the partition rule and the former MB-vector rule (11 in all). The
 register-file model stops a run on a read and a write of one address in one
 cycle (design review R6). The model's bank-map check writes every stripe of
 every width from 1 to 256 MBs through the bank map and checks every read
@@ -68,40 +85,60 @@ Results
 -------
 
 Figures from ``signoff run signoff/moonrise_me.toml --only
-lock,design,bench,coverage,mutants`` at commit 49dda05:
+lock,design,bench,coverage,mutants`` at commit 7370a2c:
 
-* bench: 11 runs, BENCH PASS each, about 7 s of simulation in all,
-  ``bench_mb_cycles`` 1,683 (limit 1,920),
-* coverage: 100% of lines and 100% of branches (90% required),
-* mutants: 28 of 30 caught over all modules and 19 of 20 in control logic
-  (26 and 14 required).
+* bench: 12 runs and 16 items, BENCH PASS each, about 7.7 s of simulation in
+  all, ``bench_mb_cycles`` 1,683 (limit 1,920),
+* coverage: 100% of lines (1,139) and 100% of branches (515), against 90%,
+* mutants: 28 of 30 caught over all modules and 18 of 20 in control logic
+  (26 and 14 required). One more was set aside by the tool.
 
-Three mutants of the default draw survive. Each was read against the RTL, and
-none can change a port in functional operation:
+Three survivors of the default draw are the same as before the review fixes,
+and each was read against the RTL. None can change a port in functional
+operation:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it changes no port
-   * - ``window_loader.sv`` line 196, bit 3 of the P limit stuck at 0 in
+   * - 5, ``window_loader.sv`` line 236, bit 3 of the P limit stuck at 0 in
        ``stripe >= limit``
      - All 1,024 pairs of 5-bit stripe and limit values give the same free
        decision, because where the mutated compare differs both branches give
        distances beyond the slot rule's 4.
-   * - ``mb_queue.sv`` line 169, a read stage bit inverted in the queue's
+   * - 10, ``mb_queue.sv`` line 225, a read stage bit inverted in the queue's
        clock-gate enable
      - It changes the gate's enable only after a one-cycle read burst, which
        cannot occur because reads come in passes of 16 cycles or more. The
        extra enabled cycles reload registers with the values they hold.
-   * - ``mb_queue.sv`` line 201, reset of the read stage register lost
+   * - 91, ``mb_queue.sv`` line 257, reset of the read stage register lost
      - The read request has its own reset and clears on the first reset edge,
        so the read stage can at most hold the clock gate open for two more
        cycles, which reloads the same values.
 
-With ``--seed 2`` the draw leaves two survivors, 1 and 27. Mutant 27 needs a
-frame wider than 128 MBs, which is too long for a bench run. Mutant 1, in the
-B window's look-ahead in ``window_loader``, has not been analysed yet.
+The fourth, 93 in control logic (``mb_queue.sv`` line 207, the free-slot term
+of ``pix_ready`` stuck at 1 before the streams are matched), is new with the
+frame matching. It lets a refresh MB into a queue slot in use when a refresh
+frame passes before the streams are matched and the queue is full, which no
+run did. Step ``queue_fill`` of run ``restart`` was added for it.
+
+With ``--seed 2`` the earlier draw left two survivors, 1 and 27. Mutant 27
+needs a frame wider than 128 MBs, which is too long for a bench run. Mutant 1,
+in the B window's look-ahead in ``window_loader``, has not been analysed.
+
+Bench steps that cannot show their fault
+----------------------------------------
+
+``stats_copy`` and the settings race in ``commit`` check the outcome of a reset
+during a crossing, but a zero-delay simulation at the design's 10 to 1 clock
+ratio cannot show a mixture, and both passed on the RTL before the fix too.
+``make crossing-check`` (``tests/crossing/run.sh``) therefore runs
+``cfg_regs`` alone with a 1.5 ns register clock, at which a register reset
+lands between the request and the core's copy of the snapshot. It fails on
+the ``cfg_regs`` from before the review fixes (commit 9d9bab1) and on a copy
+whose snapshot is reloaded with the defaults under reset (``make
+crossing-check-bad``), and passes on the current one. It does not cover the statistics direction.
 
 Own checks
 ----------
