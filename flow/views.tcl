@@ -30,11 +30,13 @@ switch $::env(VIEW) {
     write_abstract_lef -bloat_occupied_layers $out/moonrise_me.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/moonrise_me.v
     write_spef $out/moonrise_me.spef
+    set written [list $out/moonrise_me.lef $out/moonrise_me.v $out/moonrise_me.spef]
   }
   sdc {
     set ::clock_tree_built 1
     source constraints/$::env(MODE).sdc
     write_sdc -no_timestamp $out/moonrise_me_$::env(MODE).sdc
+    set written [list $out/moonrise_me_$::env(MODE).sdc]
   }
   liberty {
     # Clocks only: the port budgets stay out of the model, and so does a
@@ -45,8 +47,16 @@ switch $::env(VIEW) {
     set_case_analysis 0 [get_ports scan_en]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name moonrise_me_$corner $out/moonrise_me_$corner.lib
+    set written [list $out/moonrise_me_$corner.lib]
   }
   default {
     error "VIEW must be layout, sdc or liberty"
+  }
+}
+
+# Some writers only warn when they have nothing to write.
+foreach file $written {
+  if {![file exists $file] || [file size $file] == 0} {
+    error "views: $file was not written"
   }
 }
