@@ -35,16 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after the floorplan, and the chains are stitched in the layout"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "the scan outputs stand tied low in the RTL until the chains are stitched in the layout"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "the scan inputs are read only once the chains are stitched in the layout"
-
 # resets and clock-domain crossings
 [[crossing]]
 scheme = "reset"
