@@ -33,7 +33,7 @@
     "files": ["tb/moonrise_me_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

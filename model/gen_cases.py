@@ -474,6 +474,22 @@ def case_statcopy():
     return case
 
 
+# A refresh frame of more MBs than the queue and the result buffer hold
+# together, for a restart in which it arrives before the streams are matched.
+# Every MB has its own intra cost, so a header written over a waiting MB shows.
+def case_queue_fill():
+    settings = Settings(width=4, height=2, qp_base=28, qp_min=10, qp_max=46, rc_shift=4, rc_lag=2,
+                        budget_p=8 * 300, budget_bg=8 * 1200, skip_mult=16)
+    case = scene_case(25, [all_settings(settings)], refresh=(0,), first_number=3)
+
+    def distinct_intra(outcomes):
+        costs = [r.cost_intra for r in outcomes[0].results]
+        return len(costs) == 8 and len(set(costs)) == 8
+
+    case.conditions = [distinct_intra]
+    return case
+
+
 # One picture coded under two settings sets, so that a run can accept either set
 # and nothing else. A mixture that takes one register from the other set or from
 # the defaults changes the results, except for BUDGET_BG, which only a refresh
@@ -546,6 +562,7 @@ CASES = {
     "rate": case_rate,
     "restart": case_restart,
     "statcopy": case_statcopy,
+    "queue_fill": case_queue_fill,
     "cfg_race": case_cfg_race,
 }
 

@@ -149,6 +149,11 @@ module moonrise_me_tb;
   bit pix_reach_refresh = 1'b0, pix_seen_refresh = 1'b0;
   bit pix_ready_before = 1'b0, fetch_ready_before = 1'b0;
 
+  // refresh MBs taken and not yet out, against two result entries and four queue slots
+  localparam int FillDepth = 6;
+  bit fill_watch = 1'b0;
+  int fill_first = 0, fill_taken = 0, fill_full_cycles = 0;
+
   // register side state
   logic [31:0] shadow [1:6];
   bit live_lost = 1'b0;
@@ -401,6 +406,8 @@ module moonrise_me_tb;
       fail($sformatf("port active during core reset: pix_ready=%0d fetch_ready=%0d bits_ready=%0d res_valid=%0d",
                      pix_ready, fetch_ready, bits_ready, res_valid));
 
+    if (fill_watch) check_queue_fill();
+
     // pixel source
     if (pix_fire) begin
       if (pix_stale) pix_stale = 1'b0;
@@ -571,6 +578,21 @@ module moonrise_me_tb;
     end
 
     if (pix_seen >= 0 && !pix_seen_refresh && pix_seen == fetch_seen) restart_armed = 1'b0;
+  endtask
+
+  // With every MB of a refresh frame, an MB that has been taken and whose last
+  // result beat has not left holds a result entry or a queue slot. Six of them
+  // leave no slot free, so no further beat may be taken.
+  task automatic check_queue_fill();
+    int out;
+    if (pix_fire && pix_first) fill_taken++;
+    out = res_index / 4 - fill_first;
+    if (fill_taken - out >= FillDepth) begin
+      if (pix_valid) fill_full_cycles++;
+      if (pix_ready)
+        fail($sformatf("pix_ready high with %0d refresh MBs taken and %0d results out, so no queue slot is free",
+                       fill_taken, out));
+    end
   endtask
 
   // register side checks
@@ -1457,14 +1479,37 @@ module moonrise_me_tb;
     wait_counts_done(f);
   endtask
 
+  // A refresh frame of eight MBs arrives after a core reset, before the
+  // streams are matched, while results are held back. Two MBs take the result
+  // entries and four fill the queue, and the rest must wait until results leave.
+  task automatic restart_queue_fill(input int f);
+    fresh_start(f, f);
+    core_reset_low();
+    pix_limit = frame_pix[f + 1];
+    add_hold(4 * frame_mb[f], 800);
+    fill_first = frame_mb[f];
+    fill_taken = 0;
+    fill_full_cycles = 0;
+    fill_watch = 1'b1;
+    core_reset_release();
+    finish_frame(f);
+    wait_counts_done(f);
+    fill_watch = 1'b0;
+    if (!hold_done) fail("the result stall of the queue fill never happened");
+    $display("queue fill: a beat waited %0d cycles with no queue slot free", fill_full_cycles);
+    if (fill_full_cycles < 200) fail("the queue never stayed full for 200 cycles");
+  endtask
+
   task automatic test_restart(input string part);
     int last;
     set_profile("continuous");
     start_case("restart");
     load_case("statcopy");
+    load_case("queue_fill");
     fetch_limit = 0;
-    if (case_frame0[1] != 8 || frame_mb[8] != 32 || !frame_refresh[7] || n_frames != 19)
-      fail("cases restart and statcopy are not the ones this run is written for");
+    if (case_frame0[1] != 8 || frame_mb[8] != 32 || !frame_refresh[7] || case_frame0[2] != 19 ||
+        !frame_refresh[19] || frame_mb[20] - frame_mb[19] != 8 || n_frames != 20)
+      fail("cases restart, statcopy and queue_fill are not the ones this run is written for");
     last = -1;
     if (part == "all" || part == "pixel_ahead") begin restart_pixel_ahead(); last = 2; end
     if (part == "all" || part == "fetch_ahead") begin restart_fetch_ahead(); last = 4; end
@@ -1472,6 +1517,7 @@ module moonrise_me_tb;
     if (part == "all" || part == "count_restart") begin restart_counts(); last = 6; end
     if (part == "all" || part == "stats_copy") begin restart_stats_copy(8); last = 8; end
     if (part == "all" || part == "refresh_restart") begin restart_refresh(); last = 7; end
+    if (part == "all" || part == "queue_fill") begin restart_queue_fill(19); last = 19; end
     if (last < 0) fail({"unknown part ", part});
     finish_run(last);
   endtask
@@ -1519,7 +1565,7 @@ module moonrise_me_tb;
       "rate": test_plain("rate", "heavy");
       "chain": test_chain();
       "restart": test_restart("all");
-      "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy":
+      "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy", "queue_fill":
         test_restart(test_name);
       "settings_race": test_settings_race();
       default: fail({"unknown test ", test_name});
