@@ -27,8 +27,18 @@ module fakeregfile_64x64 (
 
   // The macro gives no defined data when one word is read and written on one
   // edge. The design ties rclk and wclk together, so wclk is high on that edge.
+  // The check starts at the first edge with neither enable set, because before
+  // the design's reset has acted its enables and addresses hold whatever the
+  // flops powered up with, and any read then is discarded.
+  logic armed = 1'b0;
+
   always @(posedge rclk) begin
-    assert (!(ren_in && wen_in && wclk && raddr_in == waddr_in))
+    if (!ren_in && !wen_in)
+      armed <= 1'b1;
+  end
+
+  always @(posedge rclk) begin
+    assert (!(armed && ren_in && wen_in && wclk && raddr_in == waddr_in))
       else $error("fakeregfile_64x64: read and write of address %0d on one edge", raddr_in);
   end
 
