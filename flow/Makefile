@@ -19,7 +19,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish ci checks check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts route finish picture ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
 all: place
@@ -59,6 +59,10 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# pictures of the routed design
+picture: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture OR_ARGS=-gui
 
 # timing and congestion figures of the placed design
 report: place
