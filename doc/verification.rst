@@ -85,12 +85,15 @@ Results
 -------
 
 Figures from ``signoff run signoff/moonrise_me.toml --only
-lock,design,bench,coverage,mutants`` at commit 7370a2c:
+lock,design,bench,coverage,mutants`` at commit fe72eeb (the register-file
+model's change of ec367b6, which only affects the cycles before reset, was made
+while it ran):
 
-* bench: 12 runs and 16 items, BENCH PASS each, about 7.7 s of simulation in
-  all, ``bench_mb_cycles`` 1,683 (limit 1,920),
+* bench: 12 runs, 16 items, BENCH PASS each, 7.7 to 9 s of simulation in
+  all on a loaded machine (budget 12 s), ``bench_mb_cycles`` 1,683 (limit
+  1,920),
 * coverage: 100% of lines (1,139) and 100% of branches (515), against 90%,
-* mutants: 28 of 30 caught over all modules and 18 of 20 in control logic
+* mutants: 28 of 30 caught over all modules and 19 of 20 in control logic
   (26 and 14 required). One more was set aside by the tool.
 
 Three survivors of the default draw are the same as before the review fixes,
@@ -117,11 +120,14 @@ operation:
        so the read stage can at most hold the clock gate open for two more
        cycles, which reloads the same values.
 
-The fourth, 93 in control logic (``mb_queue.sv`` line 207, the free-slot term
-of ``pix_ready`` stuck at 1 before the streams are matched), is new with the
-frame matching. It lets a refresh MB into a queue slot in use when a refresh
-frame passes before the streams are matched and the queue is full, which no
-run did. Step ``queue_fill`` of run ``restart`` was added for it.
+Control mutant 93 (``mb_queue.sv`` line 207, the free-slot term of
+``pix_ready`` stuck at 1 before the streams are matched) survived the first
+draw after the frame matching went in. It lets a refresh MB into a queue slot in
+use when a refresh frame passes before the streams are matched and the queue
+is full, which no run did. Step ``queue_fill`` of run ``restart`` does that and
+now catches it: the bench stops with ``pix_ready`` high while six refresh MBs
+wait and no slot is free, and without that check MB 6's header overwrites MB 2
+and the results differ.
 
 With ``--seed 2`` the earlier draw left two survivors, 1 and 27. Mutant 27
 needs a frame wider than 128 MBs, which is too long for a bench run. Mutant 1,
