@@ -24,18 +24,22 @@ source $platform/setRC.tcl
 
 # Parasitics from the platform's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The timer sees the extracted values only once they are read back as SPEF.
+write_spef $out/moonrise_me_$corner.spef
+read_spef $out/moonrise_me_$corner.spef
 
 switch $::env(VIEW) {
   layout {
     write_abstract_lef -bloat_occupied_layers $out/moonrise_me.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/moonrise_me.v
-    write_spef $out/moonrise_me.spef
+    file rename -force $out/moonrise_me_$corner.spef $out/moonrise_me.spef
     set written [list $out/moonrise_me.lef $out/moonrise_me.v $out/moonrise_me.spef]
   }
   sdc {
     set ::clock_tree_built 1
     source constraints/$::env(MODE).sdc
     write_sdc -no_timestamp $out/moonrise_me_$::env(MODE).sdc
+    file delete $out/moonrise_me_$corner.spef
     set written [list $out/moonrise_me_$::env(MODE).sdc]
   }
   liberty {
@@ -47,6 +51,7 @@ switch $::env(VIEW) {
     set_case_analysis 0 [get_ports scan_en]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name moonrise_me_$corner $out/moonrise_me_$corner.lib
+    file delete $out/moonrise_me_$corner.spef
     set written [list $out/moonrise_me_$corner.lib]
   }
   default {

@@ -78,6 +78,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The timer sees the extracted values only once they are read back as SPEF.
+set spef [file join [file dirname $::env(FINAL_ODB)] check_layout.spef]
+write_spef $spef
+read_spef $spef
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure core_clk] name pins means
 set arrivals {}
