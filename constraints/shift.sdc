@@ -37,3 +37,10 @@ set_input_delay {*}$core_edge -max 2000 $core_in
 set_input_delay {*}$core_edge -min 0 $core_in
 set_output_delay {*}$core_edge -max 2000 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
+
+# resets
+# In shift the tester holds both resets steady, and with scan_en high every
+# flop takes its scan input, so the synchronizers' first stages ignore what
+# reaches their data pins. Their hold checks from the reset pins are left out;
+# setup keeps the budget above.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

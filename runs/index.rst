@@ -85,3 +85,12 @@ Records of the runs are in the folders named after them.
      - not run
      - 11,357
      - RTL c3bcb7a with the review fixes, chains by leaf, 2,741 hold buffers
+   * - r6
+     - GDS and a whole sign-off run, router cut at three passes
+     - +59.6 (sign-off, func SS)
+     - 0
+     - +0.8 (func FF), -127.5 (shift SS)
+     - 0
+     - 948 router markers, 11 deck markers, 25 shorts
+     - 11,209 (global route)
+     - frozen RTL 7370a2c, 2,955 hold buffers, IR drop 3.2%

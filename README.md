@@ -7,86 +7,113 @@ array, keeps the best vector for the whole macroblock and its four 8x8
 partitions, and picks previous, background, skip or intra. A rate controller
 sets each macroblock's QP and lambda from the bit-count feedback. The block is
 one flat level, `moonrise_me`, in ASAP7 at 1.0 GHz, with 19 SRAM macros and
-about 61,000 cells.
+about 62,000 cells at synthesis.
 
-![Placed layout, run base](runs/base/units.png)
+![Routed layout, run r6](runs/r6/layout.png)
 
-The layout picture shows the placed design: the 16 window banks in the middle
-band, SAD columns 0 to 7 north of it and 8 to 15 south of it, the queue at the
-west end, and the MV row memory, tracker and mode decision at the east end.
+The picture shows run r6: the 16 window banks in the middle band, SAD columns
+0 to 7 north of it and 8 to 15 south of it, the queue at the west end, and the
+MV row memory, tracker and mode decision at the east end.
 
 ## Status
 
-The design is placed at full size and its slow-corner setup timing is met at
-placement and global route. Scan chains are stitched and the clock tree is
-built in run r4, which met setup and hold at global route in the flow's own
-timing. It is **not signed off**: detailed routing has not completed, and no
-GDS or whole `signoff` run exists yet. The RTL is not frozen yet.
+The RTL is frozen at commit 7370a2c (the RTL files have not changed since).
+From here on an RTL change needs a reason from a report, a review or a failing
+test. The outline is fixed with it: core 138.672 x 207.900 um, die 142.992 x
+212.220 um.
+
+The design is **not signed off**. Run r6 took the frozen RTL through every
+stage to GDS, and a whole `signoff` run judged it. Setup is met in both modes
+at every corner and hold in func mode. What fails is listed in
+`signoff/pending` and below: the router was cut after three passes to reach
+that run in time (948 markers, 25 shorts), the port registers' clock skew, the
+clock slew on one leaf, the IR drop (3.2% against 2%), one reset pin's slew,
+the scan outputs' missing buffers, and hold from `core_rst_n` in shift mode,
+which the shift SDC now leaves out with its reason.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +20.8 ps at placement, +15.6 ps at global route, TNS 0 (ideal clocks) | run `base` |
-| Hold at FF | >= 0 | +10.0 ps after the tree and at global route, 13,283 hold buffers (flow timing, both corners in one session) | run `r4` |
-| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | `signoff --only bench` |
-| Outline | 1.5 tall to 1 wide at 48% | core 138.240 x 207.360 um, die 142.6 x 211.7 um, 48.1% | run `base` |
-| Utilization after placement | | 52.0% | run `base` |
-| Planned size | 51,000 cells (ceiling 102,000) | 60,088 at synthesis, 61,138 placed | run `base` |
-| SLVT share | <= 28% of cells | 14.0% | run `base` |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, checked by `scripts/check_floorplan.tcl` | |
-| Global-route overflow | 0 | 0 | run `base` |
-| Static IR drop | <= 2% per rail | not measured | |
-| Testbench | BENCH PASS on every run | 11 runs pass | `signoff --only bench` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +59.6 ps (TT +213.3, FF +260.7) | r6, `signoff` |
+| Hold, func | >= 0 at every corner | +12.6 ps SS, +11.3 TT, +0.8 FF | r6, `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +840.8 ps; hold -127.5 ps SS, only from `core_rst_n` (exception added since) | r6, `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 83 ps at SS, 371 of 371 over | r6, `signoff` |
+| Clock slew at TT | <= 60 ps | 74.1 ps on 4 of 14,297 pins | r6, `signoff` |
+| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | `signoff` bench |
+| Outline | 1.5 tall to 1 wide at 48% | core 138.672 x 207.900 um (1.499), die 142.992 x 212.220 um, 48.1% | r6, `scripts/check_floorplan.tcl` |
+| Final utilization | | 55.3% | r6, `scripts/check_layout.tcl` |
+| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,557 routed | r6 |
+| SLVT share | <= 28% of cells | 13.1% | r6, `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 338.9 ps, 140.8 ps at SS | r6, `scripts/check_layout.tcl` |
+| Hold buffers | | 2,955 (none at SRAM inputs after the tree) | r6 |
+| Routing | M1 to M7 signals, M8 and M9 power, no violation | 948 router markers after three passes, 25 shorts | r6, `signoff` |
+| DRC | no class beyond a stock block's | 11 spacing markers on M4, V4, V5 | r6, `signoff` |
+| Static IR drop | <= 2% per rail | 3.20% VDD, 2.96% VSS | r6, `signoff` |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | r6, `signoff` |
+| Testbench | BENCH PASS on every run | 12 runs pass | `signoff` bench |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff` mutants |
 
-Figures of run base and of the function checks come from commit 49dda05,
-those of run r4 from commit b745fc7 (the same RTL). The run records in `runs/` give the
-tool output behind each layout figure.
+The layout figures come from run r6, started at commit 7370a2c (the outline
+has since been fixed in the floorplan script at the sizes that run computed),
+and from its sign-off run, made at commit 76e8302. The function figures come
+from commit fe72eeb. The layout check's clock figures were made with the
+script of commit dc30009, which reads the extracted parasitics back. `runs/r6/record.rst` gives the tool output
+behind each figure, and `runs/index.rst` the table of all runs.
 
 ## What is open
 
-- Scan chains are stitched by placement at the start of the clock tree stage
-  (run r4: chain 0 with 403 cfg_clk flops, chains 1 to 7 with 1,979 or 1,980
-  core_clk flops each). `make scan-check` flushes every chain of r4's global
-  route database in simulation and passes. The base placement and the CI flow
-  stop before stitching, so CI does not run it.
-- Detailed routing of run r4 was stopped by the out-of-memory killer at 80%
-  of its first pass, so DRC, LVS, GDS, power and IR drop have not been run.
-- The tree needs 13,283 hold buffers, about 7,300 of them on scan paths,
-  because gated and free branches arrive up to 142 ps apart.
-- With the chains stitched, `signoff --early` fails `sdc` in func mode: the
-  scan ports carry port delays in func mode that no limit entry covers.
-- A whole `signoff` run has not been made, so timing, layout and deck checks
-  stand unjudged. Gate-level simulation and equivalence have not run.
-- Our own checks of utilization, clock skew and insertion delay, SLVT share,
-  outline and pin sides on the final layout are not written yet (the CI
-  floorplan check covers utilization, outline, pin sides and scan flops on the
-  placed design).
+Each failing sign-off item stands in `signoff/pending` with its figure.
+
+- Detailed routing of run r6 was cut after three passes of the router to reach
+  a whole sign-off run in time, so 948 router markers, 25 shorts and 11 deck
+  markers remain. A run that lets the router converge (up to 64 passes, as
+  `make signoff` does) is the next step. At 8 threads the first pass alone
+  takes 40 minutes and about 24 GB.
+- The 371 port registers are clocked up to 83 ps from the mean arrival at SS
+  (limit 50 ps), and one leaf behind the loader's clock gate has 74 ps of
+  clock slew at TT (limit 60 ps). The tree needs leaves of its own for the
+  port registers and a shorter leaf there.
+- Static IR drop is 3.20% on VDD and 2.96% on VSS in the middle of the macro
+  band (limit 2%). The straps over the band need a closer pitch.
+- `cfg_rst_n` reaches its synchronizer with 0.332 ns of slew (limit 0.32 ns),
+  and the scan outputs share the last flop's output net with logic, with no
+  buffer in front of the port.
+- Hold from `core_rst_n` to the first stage of its synchronizer missed by up to
+  128 ps in shift mode. The shift SDC now leaves these checks out, with its
+  reason; sign-off has not yet been run again with it.
 - The register block sits at the north-east corner, about 40 um east of its
   pins, because the northern SAD region covers the north edge's centre.
 - `res_ready` drives the load enable of the result output register directly
   instead of through a register next to the pin, because a registered copy
   would need a skid buffer of two beats.
+- The acknowledge synchronizers of the settings and statistics crossings are
+  reset by their own domain, so right after that reset they read low whatever
+  the other side holds. This cannot be reached at the design's clock ratio, but
+  it rests on that margin rather than on the handshake.
+- No bit count is accepted while the last beat of the first result after a
+  core reset waits for `res_ready`, so a coder that holds `res_ready` low until
+  a count is taken would deadlock. The interface forbids that behaviour.
 - Three mutants of the default draw survive, each judged unable to change a
   port in functional operation (`doc/verification.rst` gives the reasons). One
   survivor of another draw (`--seed 2`) has not been analysed.
-- The worst setup path (+20.8 ps) runs from the queue at the west end to rate
-  control at the east end, through the admit decision. The clock tree may take
-  that margin.
+- `make signoff` has not yet been run as one command from a clean checkout.
+  Its stages were run one by one for run r6, and `make views` has not been run
+  on a routed database.
+- CI takes about 25 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, design review table, verification |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the two kit SRAM macros |
 | `model/` | Python reference model, case generator, bank-map check |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | model unit tests and the generated cases in `tests/cases/` |
+| `tests/` | model unit tests, generated cases in `tests/cases/`, four-state, crossing and scan shift checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, macro, pin, grid, scan, placement and clock scripts on OpenROAD-flow-scripts |
-| `scripts/` | our own floorplan and scan target check |
+| `flow/` | synthesis, floorplan, macro, pin, grid, scan, placement, clock and view scripts on OpenROAD-flow-scripts |
+| `scripts/` | our own floorplan, scan and layout target checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of layout runs and a record of each |
 
@@ -94,9 +121,9 @@ tool output behind each layout figure.
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang reader, Verilator,
-Python 3 with NumPy and pytest, and the `signoff` command, which is the
-project's sign-off. Only a `signoff` verdict of SIGNOFF PASS signs the design
-off.
+Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the `signoff`
+command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF
+PASS signs the design off.
 
 ## Commands
 
@@ -105,10 +132,13 @@ make test                        # the CI test command
 make model-test                  # model unit tests and the bank-map check
 make cases-check                 # the committed cases equal a fresh generator run
 make xcheck                      # four-state check of the control outputs after each reset
-make scan-check SCAN_DATABASE=...  # scan shift through every chain of a stitched database
+make crossing-check              # settings crossing across each reset, 1.5 ns register clock
 make function                    # signoff: lock, design, bench, coverage, mutants
 make -C flow ci                  # synthesis to legalized placement, checks, early sign-off
-make -C flow place report RUN=base   # the full placement run with global route
+make signoff RUN=final           # clean build to GDS, whole sign-off and our own checks
+make views RUN=final             # GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
+make scan-check SCAN_DATABASE=...  # scan shift through every chain of a stitched database
+make targets-check RUN=final     # outline, pins, utilization, SLVT share, clock insertion and spread
 ```
 
 `build/` holds every built file and is never committed.
