@@ -217,8 +217,15 @@ The worst setup path at SS is still the admit decision:
 rate controller's multiplicand (+70.1 ps). The worst hold at FF (+0.8 ps) runs
 from ``u_mode/res_data[50]`` to ``u_mode/entry_context[113]``, inside mode
 decision. The hold misses in shift are all from
-``core_rst_n`` to the first stage of its synchronizer, which the shift SDC did
-not yet leave out (see below).
+``core_rst_n`` to the first stage of its synchronizer. With scan_en high that
+flop takes its scan input, so the shift SDC now leaves out hold from the reset
+pins, with that reason. ``signoff run ... --only slack`` at commit 5bc1744
+then met hold in shift too (+12.6 ps SS, +11.3 TT, +0.8 FF, the same
+endpoints as in func).
+
+The run ended SIGNOFF FAIL rather than OPEN, because ``signoff/pending`` was
+written while it ran. Every failing item is listed there now; the whole run
+was not repeated.
 
 Other failing items, word for word:
 
