@@ -288,4 +288,7 @@ Our own checks on this run
 
 ``make scan-check`` passed on the global-route database (8 chains, 14,297
 flops), and ``make xcheck`` and ``make crossing-check`` pass on the frozen RTL.
-The hand-off views (``make views``) were not built for this run.
+``make views RUN=r6`` built the hand-off views in 14 minutes: the GDS (100 MB),
+LEF, netlist, SPEF, the func and shift SDC, and a Liberty model at SS, TT and
+FF, each corner in its own session. They were not read back by another
+tool.

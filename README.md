@@ -99,8 +99,10 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
   port in functional operation (`doc/verification.rst` gives the reasons). One
   survivor of another draw (`--seed 2`) has not been analysed.
 - `make signoff` has not yet been run as one command from a clean checkout.
-  Its stages were run one by one for run r6, and `make views` has not been run
-  on a routed database.
+  Its stages were run one by one for run r6. `make views RUN=r6` built the
+  hand-off views of that run in 14 minutes (GDS, LEF, netlist, SPEF, both
+  SDCs, Liberty at SS, TT and FF), which have not been read back by another
+  tool.
 - CI takes about 25 minutes against the 20-minute aim.
 
 ## Layout of the repository
