@@ -19,16 +19,16 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
-# cfg_clk ports: register port, its reset and scan chain 0
-set cfg_in [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[0]}]
+# cfg_clk ports: register port and scan chain 0
+set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[0]}]
 set cfg_out [get_ports {cfg_ack cfg_rdata[*] scan_out[0]}]
 set_input_delay {*}$cfg_edge -max 2000 $cfg_in
 set_input_delay {*}$cfg_edge -min 0 $cfg_in
 set_output_delay {*}$cfg_edge -max 2000 $cfg_out
 set_output_delay {*}$cfg_edge -min 0 $cfg_out
 
-# core_clk ports: streams, core reset and scan chains 1 to 7
-set core_in [get_ports {core_rst_n pix_valid pix_first pix_data[*] fetch_valid fetch_first fetch_frame[*] fetch_data[*]
+# core_clk ports: streams and scan chains 1 to 7
+set core_in [get_ports {pix_valid pix_first pix_data[*] fetch_valid fetch_first fetch_frame[*] fetch_data[*]
   res_ready bits_valid bits_first bits_count[*]
   scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_out [get_ports {pix_ready fetch_ready res_valid res_last res_data[*] bits_ready
@@ -41,6 +41,7 @@ set_output_delay {*}$core_edge -min 0 $core_out
 # resets
 # In shift the tester holds both resets steady, and with scan_en high every
 # flop takes its scan input, so the synchronizers' first stages ignore what
-# reaches their data pins. Their hold checks from the reset pins are left out;
-# setup keeps the budget above.
+# reaches their data pins. The reset pins are therefore timed as asynchronous
+# inputs, as in operation: bounded to one core period, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -218,10 +218,15 @@ rate controller's multiplicand (+70.1 ps). The worst hold at FF (+0.8 ps) runs
 from ``u_mode/res_data[50]`` to ``u_mode/entry_context[113]``, inside mode
 decision. The hold misses in shift are all from
 ``core_rst_n`` to the first stage of its synchronizer. With scan_en high that
-flop takes its scan input, so the shift SDC now leaves out hold from the reset
-pins, with that reason. ``signoff run ... --only slack`` at commit 5bc1744
-then met hold in shift too (+12.6 ps SS, +11.3 TT, +0.8 FF, the same
-endpoints as in func).
+flop takes its scan input, and the tester holds the resets steady, so the
+shift SDC now times both reset pins as asynchronous inputs, as the func SDC
+does: a maximum delay of one core period and no hold check. (A first version
+that only cut their hold check failed CI's early run, item port_hold, which
+asks for the maximum delay.) ``signoff run ... --only
+slack,constrained,exceptions,sdc`` with it met setup and hold in both modes at
+every corner: shift hold at +12.6 ps SS, +11.3 TT and +0.8 FF, the same
+endpoints as in func, and shift setup at +424.5 ps SS, now on the reset pins'
+one-period bound.
 
 The run ended SIGNOFF FAIL rather than OPEN, because ``signoff/pending`` was
 written while it ran. Every failing item is listed there now; the whole run

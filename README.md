@@ -29,14 +29,15 @@ at every corner and hold in func mode. What fails is listed in
 that run in time (948 markers, 25 shorts), the port registers' clock skew, the
 clock slew on one leaf, the IR drop (3.2% against 2%), one reset pin's slew,
 and the scan outputs' missing buffers. Hold from `core_rst_n` in shift mode
-missed in that run; with the shift SDC now leaving those checks out (with its
-reason), a second run of the slack check met hold in both modes.
+missed in that run. The shift SDC now times the reset pins as asynchronous
+inputs, as the func SDC does, and a second run of the slack check met setup
+and hold in both modes at every corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +59.6 ps (TT +213.3, FF +260.7) | r6, `signoff` |
 | Hold, func | >= 0 at every corner | +12.6 ps SS, +11.3 TT, +0.8 FF | r6, `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +840.8 ps SS; hold +12.6 SS, +11.3 TT, +0.8 FF (-127.5 before the reset pins' exception) | r6, `signoff` and its slack rerun |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS (the reset pins' one-period bound); hold +12.6 SS, +11.3 TT, +0.8 FF (-127.5 before the reset pins were timed as asynchronous) | r6, `signoff` and its slack rerun |
 | Port registers' clock | within 5% or 30 ps of the mean | 83 ps at SS, 371 of 371 over | r6, `signoff` |
 | Clock slew at TT | <= 60 ps | 74.1 ps on 4 of 14,297 pins | r6, `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | `signoff` bench |
@@ -57,7 +58,7 @@ reason), a second run of the slack check met hold in both modes.
 The layout figures come from run r6, started at commit 7370a2c (the outline
 has since been fixed in the floorplan script at the sizes that run computed),
 and from its sign-off run, made at commit 76e8302, with the slack check run
-again at commit 5bc1744. The function figures come
+again with the shift SDC of the final commit. The function figures come
 from commit fe72eeb. The layout check's clock figures were made with the
 script of commit dc30009, which reads the extracted parasitics back. `runs/r6/record.rst` gives the tool output
 behind each figure, and `runs/index.rst` the table of all runs.
