@@ -226,7 +226,9 @@ asks for the maximum delay.) ``signoff run ... --only
 slack,constrained,exceptions,sdc`` with it met setup and hold in both modes at
 every corner: shift hold at +12.6 ps SS, +11.3 TT and +0.8 FF, the same
 endpoints as in func, and shift setup at +424.5 ps SS, now on the reset pins'
-one-period bound.
+one-period bound. The run's constrained, exceptions and sdc checks had not
+finished when this record was written; CI's early run passes them on its
+placed design with this SDC.
 
 The run ended SIGNOFF FAIL rather than OPEN, because ``signoff/pending`` was
 written while it ran. Every failing item is listed there now; the whole run
