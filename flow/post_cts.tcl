@@ -1,29 +1,15 @@
-# After the tree: scan chains, SRAM clock pins on an early branch, constraints again, then setup and hold repair
-
-# The chains are stitched once the leaves are known (scan_stitch.tcl).
-source [file join [file dirname [info script]] scan_stitch.tcl]
+# After the tree: port registers and SRAM clock pins on early branches, scan chains, constraints again, then setup and hold repair
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
-# branch of the nearest flop that shared its clock net before the tree, some
-# levels above the flop's leaf. The SRAMs then see the clock ahead of the flops
-# around them, so that the skew covers most of the 50 ps hold that their
-# inputs ask for. The branch is the lowest one whose buffer switches at least
-# sram_early plus sram_buffer_delay ahead of the flops' mean arrival at the
-# fast corner, where hold binds. sram_buffer_delay also covers the load that
-# the new buffers add to their branch. Hung straight on a branch, the SRAM
-# pins' load and wire made the branch and every flop below it late.
-set sram_early 30.0
-set sram_buffer_delay 30.0
 set block [ord::get_db_block]
-set fast_mean [mean_clock_arrival core_clk fast]
 
-proc fast_arrival {pin_name} {
+set clock_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc clock_arrival_at {pin_name corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals core_clk fast]]
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
 }
 
 proc clock_buffer_driver {net} {
@@ -37,6 +23,204 @@ proc clock_buffer_driver {net} {
   return ""
 }
 
+# Far registers
+# The tree builder places some leaf buffers at the centre of a cluster that
+# holds dummy loads, up to 60 um from the registers they clock, and the clock
+# slew on that wire broke the limit at the registers. Registers more than
+# leaf_reach from their leaf's driver get a buffer beside them.
+set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+set far_registers 0
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master far_clock_buffer_$far_buffers]
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block far_clock_$far_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr far_buffers
+  incr far_registers [llength $far]
+}
+global_connect
+puts "Clock: $far_registers registers on $far_buffers far leaves moved to buffers beside them"
+
+# Port registers
+# The registers behind the stream ports sit on the free-running tree at the
+# die's edges, 80 to 130 ps after the mean arrival of all registers, and the
+# port budgets count from that mean. The port registers of each leaf get a
+# buffer of their own, fed from the lowest branch of their leaf's path that
+# lets them see the clock at the mean. Their scan chains are stitched after
+# this, by the new leaves.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(pix|fetch|res|bits)_} [$bterm getName]] || [$bterm getNet] == "NULL"} continue
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set todo [list [$bterm getNet]]
+  set seen {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[$inst findITerm CLK] != "NULL"} {
+        dict set port_registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] != "NULL"} {
+          lappend todo [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+set port_groups {}
+dict for {name inst} $port_registers {
+  dict lappend port_groups [[$inst findITerm CLK] getNet] $inst
+}
+
+# Each group keeps the path from its old leaf up to the root, so that a later
+# pass can move its buffer a level up or down.
+set port_buffer_delay 35.0
+set port_window 15.0
+set slow_mean [mean_clock_arrival core_clk slow]
+set port_branches {}
+set index 0
+dict for {leaf members} $port_groups {
+  set path [list $leaf]
+  set net $leaf
+  while {[set driver [clock_buffer_driver $net]] ne ""} {
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} break
+    lappend path $parent
+    set net $parent
+  }
+  set level 0
+  while {$level < [llength $path] - 1} {
+    set driver [clock_buffer_driver [lindex $path $level]]
+    if {[clock_arrival_at [$driver getName]/Y slow] <= $slow_mean - $port_buffer_delay} break
+    incr level
+  }
+  if {$level == 0} continue
+
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master port_clock_buffer_$index]
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block port_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $path $level]
+  [$buffer findITerm Y] connect $branch
+  foreach inst $members {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+  }
+  lappend port_branches [list $buffer $members $path $level]
+  incr index
+}
+global_connect
+
+proc port_arrivals {port_branches corner} {
+  set times {}
+  foreach branch $port_branches {
+    foreach inst [lindex $branch 1] {
+      lappend times [clock_arrival_at [$inst getName]/CLK $corner]
+    }
+  }
+  return $times
+}
+
+# The buffers load the branches and move the mean, so a group that landed
+# outside the window moves one level up or down.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set slow_mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  set updated {}
+  foreach branch $port_branches {
+    lassign $branch buffer members path level
+    set times [lmap inst $members {clock_arrival_at [$inst getName]/CLK slow}]
+    set late [expr {[tcl::mathfunc::max {*}$times] - $slow_mean}]
+    set early [expr {$slow_mean - [tcl::mathfunc::min {*}$times]}]
+    set step 0
+    if {$late > $port_window && $early < $port_window && $level < [llength $path] - 1} { set step 1 }
+    if {$early > $port_window && $late < $port_window && $level > 1} { set step -1 }
+    if {$step} {
+      incr level $step
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $path $level]
+      incr moved
+    }
+    lappend updated [list $buffer $members $path $level]
+  }
+  set port_branches $updated
+  puts "Clock: $moved port register buffers moved one level"
+  if {!$moved} break
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set times [port_arrivals $port_branches $corner]
+  puts [format "Clock: %d port registers on %d buffers at %s, %.1f to %.1f ps from the mean" \
+    [llength $times] [llength $port_branches] $corner \
+    [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+}
+
+# The chains are stitched once the leaves are known (scan_stitch.tcl).
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
+# branch of the nearest flop that shared its clock net before the tree, some
+# levels above the flop's leaf. The SRAMs then see the clock ahead of the flops
+# around them, so that the skew covers most of the 50 ps hold that their
+# inputs ask for. The branch is the lowest one whose buffer switches at least
+# sram_early plus sram_buffer_delay ahead of the flops' mean arrival at the
+# fast corner, where hold binds. sram_buffer_delay also covers the load that
+# the new buffers add to their branch. Hung straight on a branch, the SRAM
+# pins' load and wire made the branch and every flop below it late.
+set sram_early 30.0
+set sram_buffer_delay 30.0
+set fast_mean [mean_clock_arrival core_clk fast]
+
 set leaves {}
 dict for {name unused} $::sram_clock_flops {
   set inst [$block findInst $name]
@@ -47,7 +231,6 @@ foreach entry $::sram_clock_pins {
   dict lappend sram_pins {*}$entry
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_branches {}
 set index 0
 dict for {inst_name pin_names} $sram_pins {
@@ -67,14 +250,14 @@ dict for {inst_name pin_names} $sram_pins {
   while {$levels < 5} {
     set driver [clock_buffer_driver $net]
     if {$driver eq ""} break
-    if {[fast_arrival [$driver getName]/Y] <= $fast_mean - $sram_early - $sram_buffer_delay} break
+    if {[clock_arrival_at [$driver getName]/Y fast] <= $fast_mean - $sram_early - $sram_buffer_delay} break
     set parent [[$driver findITerm A] getNet]
     if {[llength [$parent getBTerms]]} break
     set net $parent
     incr levels
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block $clock_buffer_master sram_clock_buffer_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block sram_clock_$index]
@@ -100,7 +283,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     lassign $branch inst_name pin_names buffer levels
     set net [[$buffer findITerm A] getNet]
     set driver [clock_buffer_driver $net]
-    if {[fast_arrival $inst_name/[lindex $pin_names 0]] > $fast_mean - $sram_early && $driver ne ""} {
+    if {[clock_arrival_at $inst_name/[lindex $pin_names 0] fast] > $fast_mean - $sram_early && $driver ne ""} {
       set parent [[$driver findITerm A] getNet]
       if {![llength [$parent getBTerms]]} {
         [$buffer findITerm A] disconnect

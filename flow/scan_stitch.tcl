@@ -128,6 +128,12 @@ foreach index $pin_order strip {0 1 2 3 4 5 6} {
 }
 
 # stitch
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
 set report {}
 for {set index 0} {$index < 8} {incr index} {
   set chain [lindex $ordered $index]
@@ -146,7 +152,8 @@ for {set index 0} {$index < 8} {incr index} {
     set previous [output_net $inst $index]
   }
 
-  # The scan output's tie cell goes, and the port joins the last flop's output.
+  # The scan output's tie cell goes. The port gets a buffer of its own beside
+  # its pin, since the last flop's output net also feeds logic.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   foreach iterm [$tied getITerms] {
@@ -157,7 +164,17 @@ for {set index 0} {$index < 8} {incr index} {
   }
   $port disconnect
   odb::dbNet_destroy $tied
-  $port connect $previous
+
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, $core_x0), $core_x1 - [$port_buffer_master getWidth])}]
+  set y [expr {min(max($pin_y, $core_y0), $core_y1 - [$port_buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
 
   set clock [expr {$index == 0 ? "cfg_clk" : "core_clk"}]
   lappend report [format "%d %s %d %s %s" $index $clock [llength $chain] \
