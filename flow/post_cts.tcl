@@ -27,7 +27,8 @@ proc clock_buffer_driver {net} {
 # The tree builder places some leaf buffers at the centre of a cluster that
 # holds dummy loads, up to 60 um from the registers they clock, and the clock
 # slew on that wire broke the limit at the registers. Registers more than
-# leaf_reach from their leaf's driver get a buffer beside them.
+# leaf_reach from their leaf's driver get a buffer beside them, fed from the
+# leaf buffer's input, so that they are not clocked a buffer later.
 set leaf_reach [expr {30 * [$block getDbUnitsPerMicron]}]
 set far_buffers 0
 set far_registers 0
@@ -58,7 +59,9 @@ foreach net [$block getNets] {
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block far_clock_$far_buffers]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  set feed $net
+  if {[string match BUF* [[$driver getMaster] getName]]} { set feed [[$driver findITerm A] getNet] }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $branch
   foreach iterm $far {
     $iterm disconnect
