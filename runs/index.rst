@@ -94,3 +94,21 @@ Records of the runs are in the folders named after them.
      - 948 router markers, 11 deck markers, 25 shorts
      - 11,209 (global route)
      - frozen RTL 7370a2c, 2,955 hold buffers, IR drop 3.2%
+   * - c1
+     - ``make signoff`` from a clean checkout, whole sign-off run
+     - +59.3 (sign-off, func SS)
+     - 0
+     - +0.9 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,209 (global route)
+     - commit a24af33, same flow as r6, router converged in 6 passes; port skew, clock slew, IR drop, test_mode slew, scan output buffers open
+   * - r7
+     - global route (trial)
+     - +0.6 (global route, flow)
+     - 0
+     - +10.0 (flow)
+     -
+     - not run
+     -
+     - c1's placement with port registers and far registers on own clock buffers, scan output and test_mode buffers; 2,896 hold buffers
