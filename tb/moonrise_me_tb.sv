@@ -149,6 +149,13 @@ module moonrise_me_tb;
   bit pix_reach_refresh = 1'b0, pix_seen_refresh = 1'b0;
   bit pix_ready_before = 1'b0, fetch_ready_before = 1'b0;
 
+  // static frame of run widths, checked by rule rather than against res_mem
+  // Its size is held in variables so that Verilator does not unroll the loops that build it.
+  localparam logic [17:0] StaticIntra = 18'h3FFFF;
+  int static_width = 129;
+  int static_height = 2;
+  int static_first = MbMax;
+
   // refresh MBs taken and not yet out, against two result entries and four queue slots
   localparam int FillDepth = 6;
   bit fill_watch = 1'b0;
@@ -508,15 +515,19 @@ module moonrise_me_tb;
     beat = res_index % 4;
     got = {res_last, res_data};
     if (mb >= n_mb) fail($sformatf("result beat %017h after the last MB", got));
-    want = res_mem[res_index][64:0];
+    want = mb >= static_first ? static_beat(mb - static_first, beat, got) : res_mem[res_index][64:0];
     if (res_alt_beats != 0) begin
       if (res_alt_choice < 0) res_alt_choice = got === want ? 0 : 1;
       if (res_alt_choice == 1) want = res_mem[res_index + res_alt_beats][64:0];
     end
     if (got !== want) begin
-      $display("result mismatch at MB %0d (frame %0d, MB %0d of case %s), beat %0d",
-               mb, frame_of_mb(mb), mb - frame_mb[case_frame0[frame_case[frame_of_mb(mb)]]],
-               case_name[frame_case[frame_of_mb(mb)]], beat);
+      if (mb >= static_first)
+        $display("result mismatch at MB (%0d,%0d) of the static frame, beat %0d", (mb - static_first) % static_width,
+                 (mb - static_first) / static_width, beat);
+      else
+        $display("result mismatch at MB %0d (frame %0d, MB %0d of case %s), beat %0d",
+                 mb, frame_of_mb(mb), mb - frame_mb[case_frame0[frame_case[frame_of_mb(mb)]]],
+                 case_name[frame_case[frame_of_mb(mb)]], beat);
       if (res_alt_beats != 0) $display("  results of settings set %0d expected", res_alt_choice);
       $display("  expected %017h  %s", want, beat_text(beat, want));
       $display("  got      %017h  %s", got, beat_text(beat, got));
@@ -1522,6 +1533,114 @@ module moonrise_me_tb;
     finish_run(last);
   endtask
 
+  // static frame
+  // The current picture equals the P reference and every B pixel differs from
+  // it (XOR 5A), so every MB must be skip at the zero vector with SAD 0,
+  // whatever QP rate control gives it. Rows and columns outside the picture
+  // carry the same texture, which stands in for the fetch source's padding.
+  function automatic logic [7:0] static_pixel(input int x, input int y);
+    int h;
+    h = x * 73 + y * 151;
+    return 8'((h ^ (h >>> 3) ^ (x * y)) & 255);
+  endfunction
+
+  function automatic logic [127:0] static_row(input int x0, input int y, input bit background);
+    logic [127:0] row;
+    for (int x = 0; x < 16; x++) row[8 * x +: 8] = static_pixel(x0 + x, y) ^ (background ? 8'h5A : 8'h00);
+    return row;
+  endfunction
+
+  // expected beat of MB n, taking QP and lambda from the beat itself
+  function automatic logic [64:0] static_beat(input int n, input int beat, input logic [64:0] got);
+    logic [7:0] mb_x, mb_y;
+    mb_x = 8'(n % static_width);
+    mb_y = 8'(n / static_width);
+    case (beat)
+      0: return {1'b0, 12'h0, got[51:45], 18'h0, 1'b0, n == 0, mb_y, mb_x, got[8:3], 1'b0, 2'd2};
+      3: return {1'b1, 10'h0, StaticIntra, got[35:0]};
+      default: return 65'h0;
+    endcase
+  endfunction
+
+  // pixel, fetch and count streams of the static frame, in stream order
+  task automatic add_static_frame();
+    int mb;
+    int stripes [$];
+    if (n_pix + 17 * static_width * static_height > PixMax || n_mb + static_width * static_height > MbMax)
+      fail("the static frame does not fit the case memories");
+    static_first = n_mb;
+    mb = 0;
+    for (int my = 0; my < static_height; my++)
+      for (int mx = 0; mx < static_width; mx++) begin
+        pix_mem[n_pix] = {3'b000, 1'b1, 104'h0, 4'h0, 1'b0, mb == 0, StaticIntra};
+        for (int y = 0; y < 16; y++) pix_mem[n_pix + 1 + y] = {3'b000, 1'b0, static_row(16 * mx, 16 * my + y, 1'b0)};
+        bits_mem[n_mb] = {3'b000, mb == 0, 32'd180};
+        n_pix += 17;
+        n_mb++;
+        mb++;
+      end
+    bits_end = n_mb;
+
+    // stripe order, each entry 1024 x MB row + 2 x stripe + 1 for B
+    stripes.push_back(1);
+    stripes.push_back(0);
+    for (int my = 0; my < static_height; my++) begin
+      for (int s = 1; s <= 3; s++) stripes.push_back(1024 * my + 2 * s + 1);
+      for (int s = 1; s <= 3; s++) stripes.push_back(1024 * my + 2 * s);
+      for (int mx = 0; mx < static_width - 1; mx++) begin
+        stripes.push_back(1024 * my + 2 * (mx + 4) + 1);
+        stripes.push_back(1024 * my + 2 * (mx + 4));
+      end
+      if (my < static_height - 1) begin
+        stripes.push_back(1024 * (my + 1) + 1);
+        stripes.push_back(1024 * (my + 1));
+      end
+    end
+    if (n_fetch + 48 * stripes.size() > FetchMax) fail("the static frame does not fit the fetch memory");
+    foreach (stripes[i])
+      for (int r = 0; r < 48; r++) begin
+        fetch_mem[n_fetch] = {4'h0, 4'h0, 3'b000, i == 0 && r == 0,
+                              static_row(16 * (stripes[i] % 1024 / 2) - 24, 16 * (stripes[i] / 1024) - 16 + r,
+                                         stripes[i][0])};
+        n_fetch++;
+      end
+  endtask
+
+  // Only a width above 128 MBs uses the top bit of the loader's pair count.
+  // The frame runs up to MB 3 of row 1, whose windows begin with the stripes
+  // after the row end, and a core reset then cuts it short, because the rest
+  // of the frame would only add time.
+  task automatic widths_wide();
+    int pix_start, fetch_start;
+    set_profile("continuous");
+    pix_start = n_pix;
+    fetch_start = n_fetch;
+    add_static_frame();
+    // Test mode ends only once the synchronizers hold the resets too.
+    repeat (4) @(negedge cfg_clk);
+    test_mode = 1'b0;
+    power_up(1'b1);
+    write_setting(AddrFrameSize, {16'h0, 8'(static_height - 1), 8'(static_width - 1)});
+    commit();
+    pix_index = pix_start;
+    pix_limit = n_pix;
+    fetch_index = fetch_start;
+    fetch_limit = n_fetch;
+    res_index = 4 * static_first;
+    bits_index = static_first;
+    cycle_limit = cycle + 200_000 + 8_000 * longint'(static_width + 4);
+    while (res_index < 4 * (static_first + static_width + 4)) @(negedge core_clk);
+    $display("static frame %0dx%0d: %0d MBs checked, up to MB 3 of row 1", static_width, static_height,
+             res_index / 4 - static_first);
+    core_reset_low();
+    test_mode_reset();
+  endtask
+
+  task automatic test_widths();
+    test_plain("widths", "light");
+    widths_wide();
+  endtask
+
   // cases back to back on one core, so FRAME_COUNT runs on across them
   task automatic test_chain();
     set_profile("heavy");
@@ -1559,7 +1678,7 @@ module moonrise_me_tb;
       "cfg_reset": test_cfg_reset();
       "commit": test_commit();
       "status": test_status();
-      "widths": test_plain("widths", "light");
+      "widths": test_widths();
       "refresh": test_plain("refresh", "light");
       "extremes": test_plain("extremes", "light");
       "rate": test_plain("rate", "heavy");
