@@ -6,8 +6,15 @@ JOBS ?= 8
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
 	targets-check targets-check-bad views clean
 
-# CI test command
-test: model-test cases-check xcheck crossing-check function flow-ci
+# CI test command. The sign-off function run and the flow's early run take
+# most of the time and share nothing, so they run side by side.
+test: model-test cases-check xcheck crossing-check
+	mkdir -p build
+	$(MAKE) function > build/function.log 2>&1 & function=$$!; \
+	$(MAKE) flow-ci; flow_status=$$?; \
+	wait $$function; function_status=$$?; \
+	cat build/function.log; \
+	test $$function_status -eq 0 -a $$flow_status -eq 0
 
 # reference model unit tests and bank-map check
 model-test:
