@@ -2,6 +2,7 @@
 SIGNOFF_CONFIG := signoff/moonrise_me.toml
 PYTHON ?= python3
 JOBS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
 	targets-check targets-check-bad views clean
