@@ -112,3 +112,12 @@ Records of the runs are in the folders named after them.
      - not run
      -
      - c1's placement with port registers and far registers on own clock buffers, scan output and test_mode buffers; 2,896 hold buffers
+   * - r8
+     - GDS and a whole sign-off run
+     - +1.1 (sign-off, func SS)
+     - 0
+     - -0.35 (FF, one scan path)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,225 (routed)
+     - flow 7af9ac4: port and far registers on own buffers, port buffers, denser grid; IR 1.70%, clock slew met, port skew 110 ps at SS

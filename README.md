@@ -9,9 +9,9 @@ sets each macroblock's QP and lambda from the bit-count feedback. The block is
 one flat level, `moonrise_me`, in ASAP7 at 1.0 GHz, with 19 SRAM macros and
 about 62,000 cells at synthesis.
 
-![Routed layout, run r6](runs/r6/layout.png)
+![Routed layout, run r8](runs/r8/layout.png)
 
-The picture shows run r6: the 16 window banks in the middle band, SAD columns
+The picture shows run r8: the 16 window banks in the middle band, SAD columns
 0 to 7 north of it and 8 to 15 south of it, the queue at the west end, and the
 MV row memory, tracker and mode decision at the east end.
 
@@ -22,73 +22,65 @@ From here on an RTL change needs a reason from a report, a review or a failing
 test. The outline is fixed with it: core 138.672 x 207.900 um, die 142.992 x
 212.220 um.
 
-The design is **not signed off**. Run r6 took the frozen RTL through every
-stage to GDS, and a whole `signoff` run judged it. Setup is met in both modes
-at every corner and hold in func mode. What fails is listed in
-`signoff/pending` and below: the router was cut after three passes to reach
-that run in time (948 markers, 25 shorts), the port registers' clock skew, the
-clock slew on one leaf, the IR drop (3.2% against 2%), one reset pin's slew,
-and the scan outputs' missing buffers. Hold from `core_rst_n` in shift mode
-missed in that run. The shift SDC now times the reset pins as asynchronous
-inputs, as the func SDC does, and a second run of the slack check met setup
-and hold in both modes at every corner.
+The design is **not signed off**. `make signoff` has been run as one command
+from a clean checkout (run c1, commit a24af33, 1 hour 33 minutes). Its router
+converged to no violation, and sign-off found the layout clean (routing, deck,
+traced shorts and opens). Run r8 then took the flow's fixes for c1's open items
+to GDS and a whole `signoff` run. In r8 every check passes except two: one
+scan path misses hold at FF by 0.35 ps, and the port registers' clock skew is
+over its limit at every corner. Both stand in `signoff/pending`, with our own
+clock-spread bound that r8 also misses.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +59.6 ps (TT +213.3, FF +260.7) | r6, `signoff` |
-| Hold, func | >= 0 at every corner | +12.6 ps SS, +11.3 TT, +0.8 FF | r6, `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS (the reset pins' one-period bound); hold +12.6 SS, +11.3 TT, +0.8 FF (-127.5 before the reset pins were timed as asynchronous) | r6, `signoff` and its slack rerun |
-| Port registers' clock | within 5% or 30 ps of the mean | 83 ps at SS, 371 of 371 over | r6, `signoff` |
-| Clock slew at TT | <= 60 ps | 74.1 ps on 4 of 14,297 pins | r6, `signoff` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +1.1 ps (TT +170.0, FF +250.5); c1 +59.3 | r8, `signoff` |
+| Hold, func | >= 0 at every corner | +17.8 ps SS, +8.6 TT, -0.35 FF (one scan path) | r8, `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +386.4 ps SS; hold as in func | r8, `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 110 ps at SS (165 of 371 over), 81 TT (12), 64 FF (1); c1 84 ps SS, all over | r8, `signoff` |
+| Clock slew at TT | <= 60 ps | 45.6 ps (c1 74.1) | r8, `signoff` |
+| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass (c1: `test_mode` 0.332 ns, 6 scan outputs unbuffered) | r8, `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | `signoff` bench |
-| Outline | 1.5 tall to 1 wide at 48% | core 138.672 x 207.900 um (1.499), die 142.992 x 212.220 um, 48.1% | r6, `scripts/check_floorplan.tcl` |
-| Final utilization | | 55.3% | r6, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,557 routed | r6 |
-| SLVT share | <= 28% of cells | 13.1% | r6, `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 338.9 ps, 140.8 ps at SS | r6, `scripts/check_layout.tcl` |
-| Hold buffers | | 2,955 (none at SRAM inputs after the tree) | r6 |
-| Routing | M1 to M7 signals, M8 and M9 power, no violation | 948 router markers after three passes, 25 shorts | r6, `signoff` |
-| DRC | no class beyond a stock block's | 11 spacing markers on M4, V4, V5 | r6, `signoff` |
-| Static IR drop | <= 2% per rail | 3.20% VDD, 2.96% VSS | r6, `signoff` |
-| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | r6, `signoff` |
-| Testbench | BENCH PASS on every run | 12 runs pass | `signoff` bench |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff` mutants |
+| Outline | 1.5 tall to 1 wide at 48% | core 138.672 x 207.900 um (1.499), die 142.992 x 212.220 um, 48.1% | r8, `scripts/check_floorplan.tcl` |
+| Final utilization | | 55.4% | r8, `scripts/check_layout.tcl` |
+| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,672 routed | r8 |
+| SLVT share | <= 28% of cells | 13.1% | r8, `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 337.7 ps, 156.2 ps at SS (c1 338.7, 140.9) | r8, `scripts/check_layout.tcl` |
+| Hold buffers | | 2,977 (none at SRAM inputs) | r8 |
+| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | r8 and c1, `signoff` |
+| DRC | no class beyond a stock block's | none outside the stock rules | r8 and c1, `signoff` |
+| Static IR drop | <= 2% per rail | 1.70% (c1 3.20%) | r8, `signoff` |
+| Power | | 191.2 mW (estimate: the SRAMs have typical views only) | r8, `signoff` |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | r8, `signoff` |
+| Testbench | BENCH PASS on every run | 12 runs pass | r8, `signoff` bench |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | r8, `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r8, `signoff` mutants |
 
-The layout figures come from run r6, started at commit 7370a2c (the outline
-has since been fixed in the floorplan script at the sizes that run computed),
-and from its sign-off run, made at commit 76e8302, with the slack check run
-again with the shift SDC of the final commit. The function figures come
-from commit fe72eeb. The layout check's clock figures were made with the
-script of commit dc30009, which reads the extracted parasitics back. `runs/r6/record.rst` gives the tool output
-behind each figure, and `runs/index.rst` the table of all runs.
+The r8 figures come from the flow of commit 7af9ac4 and its sign-off run on
+the working tree of commit aca8954, whose figures are in `runs/signoff.csv`.
+The c1 figures come from commit a24af33. `runs/r8/record.rst` and
+`runs/c1/record.rst` give the tool output behind each figure, and
+`runs/index.rst` the table of all runs. CI's `make test` took 15.6 minutes
+in a fresh clone of commit aca8954 with an empty home directory, with a layout
+run beside it.
 
 ## What is open
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- Detailed routing of run r6 was cut after three passes of the router to reach
-  a whole sign-off run in time, so 948 router markers, 25 shorts and 11 deck
-  markers remain. A run that lets the router converge (up to 64 passes, as
-  `make signoff` does) is the next step. At 8 threads the first pass alone
-  takes 40 minutes and about 24 GB.
-- The 371 port registers are clocked up to 83 ps from the mean arrival at SS
-  (limit 50 ps), and one leaf behind the loader's clock gate has 74 ps of
-  clock slew at TT (limit 60 ps). The tree needs leaves of its own for the
-  port registers and a shorter leaf there.
-- Static IR drop is 3.20% on VDD and 2.96% on VSS in the middle of the macro
-  band (limit 2%). The straps over the band need a closer pitch.
-- `cfg_rst_n` reaches its synchronizer with 0.332 ns of slew (limit 0.32 ns),
-  and the scan outputs share the last flop's output net with logic, with no
-  buffer in front of the port.
-- The whole sign-off run ended SIGNOFF FAIL, because `signoff/pending` was
-  written while it ran. Every item that failed is now listed there, but the
-  whole run has not been repeated to show SIGNOFF OPEN.
+- The port registers are clocked up to 110 ps from the mean arrival at SS
+  (limit 50 ps). The flow hangs them on buffers of their own, fed from upper
+  branches of the free-running tree, and those branches took the load and
+  wire (`runs/r8/record.rst`). The same load pushes the register spread to
+  156.2 ps against our own 150 ps bound. A port tree of its own, built by the
+  tree builder and tapped once at the mean, is the next change.
+- One scan path misses hold at FF by 0.35 ps in both modes. It needs a delay
+  cell, placed by a scripted ECO on the routed database.
+- Setup at SS is +1.1 ps, on `res_ready` into the result register's load
+  enable. `res_ready` drives that enable directly instead of through a
+  register next to the pin, because a registered copy would need a skid
+  buffer of two beats.
 - The register block sits at the north-east corner, about 40 um east of its
   pins, because the northern SAD region covers the north edge's centre.
-- `res_ready` drives the load enable of the result output register directly
-  instead of through a register next to the pin, because a registered copy
-  would need a skid buffer of two beats.
 - The acknowledge synchronizers of the settings and statistics crossings are
   reset by their own domain, so right after that reset they read low whatever
   the other side holds. This cannot be reached at the design's clock ratio, but
@@ -96,15 +88,11 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
 - No bit count is accepted while the last beat of the first result after a
   core reset waits for `res_ready`, so a coder that holds `res_ready` low until
   a count is taken would deadlock. The interface forbids that behaviour.
-- Three mutants of the default draw survive, each judged unable to change a
-  port in functional operation (`doc/verification.rst` gives the reasons). One
-  survivor of another draw (`--seed 2`) has not been analysed.
-- `make signoff` has not yet been run as one command from a clean checkout.
-  Its stages were run one by one for run r6. `make views RUN=r6` built the
-  hand-off views of that run in 14 minutes (GDS, LEF, netlist, SPEF, both
-  SDCs, Liberty at SS, TT and FF), which have not been read back by another
-  tool.
-- CI takes about 25 minutes against the 20-minute aim.
+- Three mutants of the default draw and two of the `--seed 2` draw survive,
+  each argued in `doc/verification.rst` to change no port in functional
+  operation. None of the five was proved equivalent by the tool.
+- The hand-off views were last built for run r6 (`make views`), and have not
+  been read back by another tool.
 
 ## Layout of the repository
 
