@@ -174,5 +174,13 @@ Own checks
    FAIL core_clk register arrival spread 156.2 ps at SS, over 150 ps
 
 ``make targets-check-bad RUN=r8`` failed on its SLVT-heavy copy, as it must.
-``runs/signoff.csv`` holds this run's figures (``--record``). The hand-off
-views were not rebuilt for r8.
+``runs/signoff.csv`` holds this run's figures (``--record``). ``make views
+RUN=r8`` then built the hand-off views in 8 minutes, each Liberty corner in a
+session of its own.
+
+A hold fix on the routed database (delay cells from ``repair_timing -hold``
+on extracted parasitics, then an incremental global and detailed route) was
+tried on r8 and stopped. It added 3 hold buffers and destroyed the wires of
+the 6 nets they touched, but the detailed router then reported 745,060
+violations at 30% of its first pass, after 0 at 20%, and used 29 GB. The
+script was not committed. The 0.35 ps miss stays listed.

@@ -60,8 +60,8 @@ the working tree of commit aca8954, whose figures are in `runs/signoff.csv`.
 The c1 figures come from commit a24af33. `runs/r8/record.rst` and
 `runs/c1/record.rst` give the tool output behind each figure, and
 `runs/index.rst` the table of all runs. CI's `make test` took 15.6 minutes
-in a fresh clone of commit aca8954 with an empty home directory, with a layout
-run beside it.
+in a fresh clone of commit aca8954 with an empty home directory, and 17.5
+minutes at commit 6c34aaf, each with layout runs beside it.
 
 ## What is open
 
@@ -91,8 +91,9 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
 - Three mutants of the default draw and two of the `--seed 2` draw survive,
   each argued in `doc/verification.rst` to change no port in functional
   operation. None of the five was proved equivalent by the tool.
-- The hand-off views were last built for run r6 (`make views`), and have not
-  been read back by another tool.
+- `make views RUN=r8` built the hand-off views of run r8 in 8 minutes (GDS,
+  LEF, netlist, SPEF, both SDCs, and Liberty at SS, TT and FF, each corner in
+  a session of its own). They have not been read back by another tool.
 
 ## Layout of the repository
 
