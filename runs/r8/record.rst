@@ -144,8 +144,15 @@ sees 86 ps from that branch, most of it wire:
     1    0.5   16.3   86.2  505.2 ^ port_clock_buffer_17/Y (BUFx12_ASAP7_75t_L)
                 16.3    0.0  505.2 ^ u_loader/fetch_ready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
 
-The flow chose the branches with its placement estimate, which gave this
-register +40 ps against sign-off's +110 ps. The same added load made the
+The flow chose the branches and printed the port registers' spread (-37.1
+to +40.2 ps) before the SRAM buffers were hung on the same upper branches.
+Measured on r8's tree database with the same placement estimate once every
+buffer was in, ``fetch_ready`` was +103 ps from the mean, close to sign-off's
++110 ps. A trial from r8's placement (run r9, clock tree only) that balanced
+the port registers after the SRAM buffers ended at +1.1 to +89.0 ps at slow,
+with 3,942 hold buffers, 175 of them at SRAM inputs: one level of the tree
+moves a group by 50 ps or more, and the groups swung between levels. That
+change was not kept. The same added load made the
 registers' spread 156.2 ps, over our own 150 ps bound. A port tree of its
 own, built by the tree builder for the port registers alone and tapped once
 at the branch that brings it to the mean, would keep the upper branches as
