@@ -121,3 +121,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,225 (routed)
      - flow 7af9ac4: port and far registers on own buffers, port buffers, denser grid; IR 1.70%, clock slew met, port skew 110 ps at SS
+   * - r9
+     - clock tree (trial)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - r8's placement, port registers balanced after the SRAM buffers: +1.1 to +89.0 ps from the mean, 3,942 hold buffers; not kept (``runs/r8/record.rst``)
