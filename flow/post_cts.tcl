@@ -1,4 +1,4 @@
-# After the tree: port registers and SRAM clock pins on early branches, scan chains, constraints again, then setup and hold repair
+# After the tree: far registers, scan chains, SRAM clock pins on early branches, constraints again, then setup and hold repair
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -72,140 +72,6 @@ foreach net [$block getNets] {
 }
 global_connect
 puts "Clock: $far_registers registers on $far_buffers far leaves moved to buffers beside them"
-
-# Port registers
-# The registers behind the stream ports sit on the free-running tree at the
-# die's edges, 80 to 130 ps after the mean arrival of all registers, and the
-# port budgets count from that mean. The port registers of each leaf get a
-# buffer of their own, fed from the lowest branch of their leaf's path that
-# lets them see the clock at the mean. Their scan chains are stitched after
-# this, by the new leaves.
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(pix|fetch|res|bits)_} [$bterm getName]] || [$bterm getNet] == "NULL"} continue
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set todo [list [$bterm getNet]]
-  set seen {}
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      if {[$inst findITerm CLK] != "NULL"} {
-        dict set port_registers [$inst getName] $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] != "NULL"} {
-          lappend todo [$other getNet]
-        }
-      }
-    }
-  }
-}
-
-set port_groups {}
-dict for {name inst} $port_registers {
-  dict lappend port_groups [[$inst findITerm CLK] getNet] $inst
-}
-
-# Each group keeps the path from its old leaf up to the root, so that a later
-# pass can move its buffer a level up or down.
-set port_buffer_delay 35.0
-set port_window 15.0
-set slow_mean [mean_clock_arrival core_clk slow]
-set port_branches {}
-set index 0
-dict for {leaf members} $port_groups {
-  set path [list $leaf]
-  set net $leaf
-  while {[set driver [clock_buffer_driver $net]] ne ""} {
-    set parent [[$driver findITerm A] getNet]
-    if {[llength [$parent getBTerms]]} break
-    lappend path $parent
-    set net $parent
-  }
-  set level 0
-  while {$level < [llength $path] - 1} {
-    set driver [clock_buffer_driver [lindex $path $level]]
-    if {[clock_arrival_at [$driver getName]/Y slow] <= $slow_mean - $port_buffer_delay} break
-    incr level
-  }
-  if {$level == 0} continue
-
-  set x 0
-  set y 0
-  foreach inst $members {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer_master port_clock_buffer_$index]
-  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block port_clock_$index]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $path $level]
-  [$buffer findITerm Y] connect $branch
-  foreach inst $members {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $branch
-  }
-  lappend port_branches [list $buffer $members $path $level]
-  incr index
-}
-global_connect
-
-proc port_arrivals {port_branches corner} {
-  set times {}
-  foreach branch $port_branches {
-    foreach inst [lindex $branch 1] {
-      lappend times [clock_arrival_at [$inst getName]/CLK $corner]
-    }
-  }
-  return $times
-}
-
-# The buffers load the branches and move the mean, so a group that landed
-# outside the window moves one level up or down.
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set slow_mean [mean_clock_arrival core_clk slow]
-  set moved 0
-  set updated {}
-  foreach branch $port_branches {
-    lassign $branch buffer members path level
-    set times [lmap inst $members {clock_arrival_at [$inst getName]/CLK slow}]
-    set late [expr {[tcl::mathfunc::max {*}$times] - $slow_mean}]
-    set early [expr {$slow_mean - [tcl::mathfunc::min {*}$times]}]
-    set step 0
-    if {$late > $port_window && $early < $port_window && $level < [llength $path] - 1} { set step 1 }
-    if {$early > $port_window && $late < $port_window && $level > 1} { set step -1 }
-    if {$step} {
-      incr level $step
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $path $level]
-      incr moved
-    }
-    lappend updated [list $buffer $members $path $level]
-  }
-  set port_branches $updated
-  puts "Clock: $moved port register buffers moved one level"
-  if {!$moved} break
-}
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set mean [mean_clock_arrival core_clk $corner]
-  set times [port_arrivals $port_branches $corner]
-  puts [format "Clock: %d port registers on %d buffers at %s, %.1f to %.1f ps from the mean" \
-    [llength $times] [llength $port_branches] $corner \
-    [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
-}
 
 # The chains are stitched once the leaves are known (scan_stitch.tcl).
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -341,6 +207,14 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 puts "Repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added after the tree"
+
+# port registers against the mean
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set times [lmap name $::port_register_names {clock_arrival_at $name/CLK $corner}]
+  puts [format "Clock: port registers at %s, %.1f to %.1f ps from the mean" $corner \
+    [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+}
 
 # hold buffers, in total and in front of the SRAM inputs
 set hold_total 0
