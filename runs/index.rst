@@ -130,3 +130,21 @@ Records of the runs are in the folders named after them.
      - not run
      -
      - r8's placement, port registers balanced after the SRAM buffers: +1.1 to +89.0 ps from the mean, 3,942 hold buffers; not kept (``runs/r8/record.rst``)
+   * - r10
+     - clock tree (trial)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - r8's placement, port registers on a tree of their own: -15.1 to +23.0 ps from the mean (flow), 2,157 hold buffers
+   * - r11
+     - GDS and whole sign-off runs
+     - +63.8 (sign-off, func SS)
+     - 0
+     - +2.1 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,148 (routed)
+     - flow ed94377 (port tree), 12 threads; port skew 26.5 ps, IR 1.77%, every check passed
