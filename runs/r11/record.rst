@@ -140,7 +140,7 @@ Own checks
    ok   core_clk register arrival spread 130.2 ps at SS
 
 ``make targets-check-bad RUN=r11`` failed on its SLVT-heavy copy, as it must.
-The hand-off views were not rebuilt for r11.
+``make views RUN=r11`` built the hand-off views in 8 minutes.
 
 The second whole run, with no pending list, gave the same figures (only the
 RTL simulation time differed) and ended::

@@ -85,9 +85,9 @@ runs beside it.
 - Three mutants of the default draw and two of the `--seed 2` draw survive,
   each argued in `doc/verification.rst` to change no port in functional
   operation. None of the five was proved equivalent by the tool.
-- The hand-off views were last built for run r8 (`make views RUN=r8`, 8
-  minutes) and have not been read back by another tool. Those of r11 have not
-  been built.
+- `make views RUN=r11` built the hand-off views of run r11 in 8 minutes (GDS,
+  LEF, netlist, SPEF, both SDCs, and Liberty at SS, TT and FF, each corner in
+  a session of its own). They have not been read back by another tool.
 
 ## Layout of the repository
 
