@@ -57,9 +57,8 @@ and its sign-off runs, whose figures are in `runs/signoff.csv`.
 `runs/r11/record.rst` gives the tool output behind each figure, and
 `runs/index.rst` the table of all runs, among them c1, the run of
 `make signoff` from a clean checkout (commit a24af33, 1 hour 33 minutes).
-CI's `make test` took 15.6 minutes in a fresh clone of commit aca8954 with an
-empty home directory, and 17.5 minutes at commit 6c34aaf, each with layout
-runs beside it.
+CI's `make test` took 14.7 minutes in a fresh clone of commit bfbe42a with an
+empty home directory, with a view build beside it.
 
 ## What is open
 
