@@ -93,3 +93,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_mb_cycles"
 max = 1920
+
+# outline fixed at RTL freeze: core 138.672 x 207.900 um (1.5 tall to 1 wide
+# at 48% starting utilization) inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 30345
+max = 30347
