@@ -35,17 +35,20 @@ xcheck:
 RUN ?= final
 RESULTS := build/flow/results/asap7/moonrise_me/$(RUN)
 
-# settings crossing across each reset, with a 1.5 ns register clock
+# both crossings across each reset, at the design's clocks and at each bound of their ratio
 crossing-check:
 	tests/crossing/run.sh
 
-# the crossing check must reject a snapshot that takes the defaults under a register reset
+# The crossing check must reject a snapshot that takes the defaults under a
+# register reset, and every run just past a bound of the clock ratio must fail.
+# Exit status 1 is a failed check, 2 a check that could not run.
 crossing-check-bad:
 	rm -rf build/crossing_bad && mkdir -p build/crossing_bad && cp rtl/*.sv build/crossing_bad/
 	sed -i 's/  assign snapshot_load = settings_start & (commit_start | defaults_due) & !cfg_rst;/  assign snapshot_load = (settings_start \& (commit_start | defaults_due)) | cfg_rst;/' \
 		build/crossing_bad/cfg_regs.sv
 	! cmp -s rtl/cfg_regs.sv build/crossing_bad/cfg_regs.sv
-	! tests/crossing/run.sh build/crossing_bad
+	tests/crossing/run.sh build/crossing_bad; test $$? -eq 1
+	tests/crossing/run.sh --past-bound
 
 # scan shift through every chain of a stitched database (run after the clock tree)
 SCAN_DATABASE ?= $(RESULTS)/6_final.odb

@@ -1,34 +1,123 @@
 #!/usr/bin/env bash
-# Settings crossing of cfg_regs across each reset, usage: run.sh [rtl folder]
+# Crossings across each reset, usage: run.sh [--past-bound] [rtl folder]
+# Exit status 0 for a pass, 1 when a check fails, 2 when the check cannot run.
 set -u
 
+mode=bound
+if [ "${1:-}" = "--past-bound" ]; then
+  mode=past
+  shift
+fi
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "crossing: FAIL, no RTL folder ${1:-}"; exit 1; }
+rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "crossing: FAIL, no RTL folder ${1:-}"; exit 2; }
 out=$root/build/crossing/$(basename "$rtl")
+[ $mode = past ] && out=$out-past
 rm -rf "$out"
 mkdir -p "$out"
 
-fail() {
+builds=()
+
+broken() {
+  [ ${#builds[@]} -gt 0 ] && kill "${builds[@]}" 2>/dev/null
   echo "crossing: FAIL, $1 (logs in $out)"
-  exit 1
+  exit 2
 }
 
-command -v verilator >/dev/null || fail "verilator not found"
-for file in clock_gate.sv sync_2ff.sv cfg_regs.sv; do
-  [ -f "$rtl/$file" ] || fail "missing $rtl/$file"
+for tool in verilator timeout python3; do
+  command -v $tool >/dev/null || broken "$tool not found"
 done
 
-timeout 300 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module crossing_tb -Mdir "$out/obj" \
-  "$root/tests/crossing/crossing_tb.sv" "$root/tests/crossing/icg_model.sv" \
-  "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" "$rtl/cfg_regs.sv" \
-  >"$out/build.log" 2>&1 || fail "Verilator build failed"
+block_files=$(python3 -c '
+import json, sys
+names = json.load(open(sys.argv[1]))["files"]
+print(" ".join(sys.argv[2] + "/" + name.split("/", 1)[1] for name in names))
+' "$root/design.json" "$rtl") || broken "cannot read the file list"
+for file in $block_files "$root"/macros/*.sv; do
+  [ -f "$file" ] || broken "missing $file"
+done
+register_files="$rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/cfg_regs.sv"
 
-timeout 120 "$out/obj/Vcrossing_tb" >"$out/sim.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "simulation time-out"
-summary=$(grep '^crossing: ' "$out/sim.log" | tail -n 1)
-[ -n "$summary" ] || fail "simulation ended without a result (exit status $status)"
-grep -E '^(ok|FAIL) ' "$out/sim.log"
-echo "$summary"
-[[ $summary == "crossing: PASS"* ]] && [ $status -eq 0 ]
+# builds, side by side
+build() {
+  local bench=$1
+  shift
+  timeout 300 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module $bench -Mdir "$out/$bench" "$root/tests/crossing/$bench.sv" \
+    "$root/tests/crossing/icg_model.sv" "$@" >"$out/$bench.build.log" 2>&1
+}
+
+# The whole block runs for a few seconds only, so it is built unoptimized,
+# which takes a fraction of the compile time.
+benches=(ratio_tb block_tb)
+[ $mode = bound ] && benches+=(crossing_tb)
+for bench in "${benches[@]}"; do
+  if [ $bench = block_tb ]; then
+    build $bench -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$root"/macros/*.sv $block_files &
+  else
+    build $bench $register_files &
+  fi
+  builds+=($!)
+done
+for index in "${!benches[@]}"; do
+  wait ${builds[$index]} || broken "Verilator build of ${benches[$index]} failed"
+done
+builds=()
+
+# Prints a run's result lines. Returns 0 when the run passes and 1 when it
+# fails a check, and stops the script when the run cannot finish.
+simulate() {
+  local name=$1 bench=$2 status summary
+  shift 2
+  timeout 120 "$out/$bench/V$bench" "$@" >"$out/$name.log" 2>&1
+  status=$?
+  [ $status -eq 124 ] && broken "$name: simulation time-out"
+  summary=$(grep -E '^(crossing|ratio|block): ' "$out/$name.log" | tail -n 1)
+  [ -n "$summary" ] || broken "$name: simulation ended without a result (exit status $status)"
+  [ $status -eq 0 ] || broken "$name: simulation exit status $status"
+  grep -E '^(ok|FAIL) ' "$out/$name.log"
+  [[ $summary == *": PASS"* ]]
+}
+
+# The ratio runs take a 1 ns core clock, a reset of three cycles (the
+# shortest that reset_sync gives) and, after a core reset, a first frame
+# update 14 cycles after the release (the earliest that the block gives).
+if [ $mode = bound ]; then
+  failed=0
+  simulate settings crossing_tb || failed=1
+  simulate design ratio_tb +cfg_period=10 +core_period=1 \
+    +cases=register_commit,register_statistics,core_commit || failed=1
+  simulate design_core ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=8 \
+    +cases=core_statistics || failed=1
+  simulate commit_bound ratio_tb +cfg_period=0.8 +core_period=1 +phases=40 \
+    +cases=register_commit,core_commit || failed=1
+  simulate statistics_bound ratio_tb +cfg_period=1 +core_period=1 +phases=40 \
+    +cases=register_statistics || failed=1
+  simulate core_bound ratio_tb +cfg_period=7.5 +core_period=1 \
+    +cases=core_statistics,core_commit || failed=1
+  simulate block block_tb +reset_low=6 || failed=1
+  if [ $failed -eq 0 ]; then
+    echo "crossing: PASS, both handshakes across each reset, at 10 ns and at each bound"
+    exit 0
+  fi
+  echo "crossing: FAIL (logs in $out)"
+  exit 1
+fi
+
+# past each bound, every run must fail
+passed=""
+simulate commit_past ratio_tb +cfg_period=0.75 +core_period=1 +phases=40 \
+  +cases=register_commit && passed="$passed commit_past"
+simulate statistics_past ratio_tb +cfg_period=0.95 +core_period=1 +phases=40 \
+  +cases=register_statistics && passed="$passed statistics_past"
+simulate core_past ratio_tb +cfg_period=8 +core_period=1 \
+  +cases=core_statistics && passed="$passed core_past"
+simulate design_core_past ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=7 \
+  +cases=core_statistics && passed="$passed design_core_past"
+simulate block_past block_tb +reset_low=1 && passed="$passed block_past"
+if [ -z "$passed" ]; then
+  echo "crossing: PASS, each run past its bound fails"
+  exit 0
+fi
+echo "crossing: FAIL, passed past the bound:$passed (logs in $out)"
+exit 1
