@@ -291,7 +291,11 @@ positive to the right and vy positive downwards.
    * - 51:45
      - ``lambda``
      - Lambda of this MB
-   * - 63:52
+   * - 52
+     - ``bg_skip``
+     - Set in the ECO revision when the MB is a background skip, reserved in
+       the base revision
+   * - 63:53
      - 
      - Reserved
 
@@ -362,6 +366,15 @@ What each mode reports:
      - ``cost_intra``
      - zero
      - zero
+   * - background skip (``mode`` 1, ``bg_skip`` 1, ECO revision only)
+     - B SAD at (0, 0)
+     - zero, B SAD at (0, 0)
+     - zero
+
+A background skip has ``part8x8`` = 0 and is coded from the background at
+(0, 0) with no residual. It is defined under Revisions in the specification,
+with the rule that chooses it. The base revision never sets ``bg_skip``, and a
+consumer that ignores the bit reads such an MB as a background MB at (0, 0).
 
 For an MB of a background-refresh frame the mode is intra, ``part8x8`` is 0,
 ``pred_x`` and ``pred_y`` are 0, and ``cost_prev`` and ``cost_bg`` are 3FFFF
@@ -426,7 +439,7 @@ writes, which are acknowledged normally. Reserved bits read as 0.
    * - 06
      - ``SKIP_MULT``
      - RW
-     - [7:0] ``skip_mult`` (16)
+     - [7:0] ``skip_mult`` (16), [31:16] ``bg_skip_threshold`` (0, ECO revision only)
    * - 08
      - ``COMMIT``
      - WO
@@ -447,6 +460,13 @@ writes, which are acknowledged normally. Reserved bits read as 0.
      - ``ZSAD_B``
      - RO
      - Zero-vector SAD sum of the last completed frame, background (0)
+
+``bg_skip_threshold`` exists in the ECO revision only, where it is read, written
+and committed like ``skip_mult``. In the base revision bits 31:16 of
+``SKIP_MULT`` are reserved, so they read as 0 and writes to them are ignored.
+At the reset value of 0 the ECO revision gives the results of the tiebreak
+revision, so it differs from the base only through the equal-cost tie-break
+(see Revisions in the specification).
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -486,6 +506,14 @@ ports accepts a transfer: ``pix_ready``, ``fetch_ready``, ``bits_ready`` and
 ``res_valid`` are low during a core reset, and ``cfg_ack`` and ``cfg_rdata``
 are low during a register reset. In test mode (``test_mode`` high) the reset
 inputs act on the registers directly, without the synchronizer.
+
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. A shorter
+core reset can lose a statistics copy that is in flight, or take it twice,
+because the register side may still answer the request that the reset removed
+(Clocks, resets and crossings in the specification gives the bound). Note also
+that a core reset shorter than two ``cfg_clk`` cycles can pass unseen by the
+register side, so a commit in progress is then acknowledged although the core
+was briefly in reset. The core keeps that commit in its staging registers.
 
 Core reset alone (``core_rst_n`` low):
 

@@ -94,7 +94,8 @@ Best candidates
 For each search the block keeps the lowest cost, its vector and its SAD, for
 the 16x16 MB and for each of the four partitions. A candidate replaces the best
 only if its cost is strictly lower, so on equal cost the earliest candidate in
-candidate order wins.
+candidate order wins. The ECO revision first breaks such ties by the distance to
+the predictor (see Revisions).
 
 During the previous search the block also keeps the 16x16 SAD of the
 candidate equal to the predicted vector (the skip SAD). It keeps the 16x16 SAD
@@ -137,6 +138,238 @@ lower than the 16x16 best cost (``part8x8`` = 1), else the 16x16 best cost.
 #. Otherwise the lowest of the previous cost, the background cost and the
    intra cost wins. On equal cost previous wins over background, and
    background over intra.
+
+The ECO revision adds background skip between the second and the third step
+(see Revisions).
+
+Revisions
+---------
+
+The block described so far is the base revision. Two changes are made to it
+later on the routed design, in two steps, and the ECO revision has both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Equal-cost tie-break
+     - Background skip
+   * - base
+     - no
+     - no
+   * - tiebreak
+     - yes
+     - no
+   * - ECO
+     - yes
+     - yes
+
+The background-skip threshold resets to 0, which turns background skip off, so
+at that value the ECO revision gives exactly the results of the tiebreak
+revision. The tie-break changes which of several candidates of equal cost a best
+keeps, never the best cost. For a given predicted vector an MB therefore keeps
+its mode, ``part8x8`` and costs, while its MB vector, ``sad`` and partition
+vectors can change. Through the predicted vector, any result of a later MB of
+the frame can then change too.
+
+Equal-cost tie-break
+~~~~~~~~~~~~~~~~~~~~
+
+The distance of a candidate (vx, vy) is the L1 distance to the predictor
+(px, py) that the same search costs it against, \|vx - px\| + \|vy - py\|. The
+predictor is (0, 0) in the background search and the MB's predicted vector in
+the previous search. The 16x16 best and the four partition bests of a search use
+the same predictor, so a candidate has one distance for all five. Because the
+predicted vector lies inside the previous search range, the distance is at most
+47 + 31 = 78 in the previous search and 8 + 4 = 12 in the background search. It
+is a 7-bit number.
+
+Each best keeps its candidate's distance beside its cost, vector and SAD. A
+candidate replaces a best when its cost is strictly lower, or when the costs are
+equal and its distance is strictly smaller. When cost and distance are both
+equal the best is kept, so the earlier candidate in candidate order wins, as in
+the base. The first candidate of a search always loads the bests. The distance
+depends only on the candidate's vector and the search's predictor, so it is
+known together with the cost, and the tracker still takes one candidate a cycle
+and updates each best in a single cycle.
+
+In the examples below every other candidate costs more, and candidates are
+listed in candidate order.
+
+.. list-table:: Tie-break examples
+   :header-rows: 1
+
+   * - Example
+     - Search and best
+     - Predictor, lambda
+     - Candidate
+     - SAD
+     - Bits
+     - Cost
+     - Distance
+   * - A
+     - previous, 16x16
+     - (2, -1), 4
+     - (2, -6)
+     - 500
+     - 8
+     - 532
+     - 5
+   * - 
+     - 
+     - 
+     - (-3, -1)
+     - 500
+     - 8
+     - 532
+     - 5
+   * - 
+     - 
+     - 
+     - (6, -1)
+     - 500
+     - 8
+     - 532
+     - 4
+   * - B
+     - previous, partition 2
+     - (2, -1), 4
+     - (2, -4)
+     - 120
+     - 6
+     - 144
+     - 3
+   * - 
+     - 
+     - 
+     - (2, 1)
+     - 120
+     - 6
+     - 144
+     - 2
+   * - C
+     - background, 16x16
+     - (0, 0), 4
+     - (-6, 0)
+     - 300
+     - 8
+     - 332
+     - 6
+   * - 
+     - 
+     - 
+     - (5, 0)
+     - 300
+     - 8
+     - 332
+     - 5
+   * - D
+     - background, partition 1
+     - (0, 0), 2
+     - (7, -1)
+     - 40
+     - 10
+     - 60
+     - 8
+   * - 
+     - 
+     - 
+     - (-4, 1)
+     - 40
+     - 10
+     - 60
+     - 5
+
+.. list-table:: Candidates kept
+   :header-rows: 1
+
+   * - Example
+     - Base
+     - Tie-break
+   * - A
+     - (2, -6)
+     - (6, -1)
+   * - A without (6, -1)
+     - (2, -6)
+     - (2, -6)
+   * - B
+     - (2, -4)
+     - (2, 1)
+   * - C
+     - (-6, 0)
+     - (5, 0)
+   * - C with (2, -3) at SAD 292
+     - (2, -3)
+     - (2, -3)
+   * - D
+     - (7, -1)
+     - (-4, 1)
+
+In A the differences (0, -5), (-5, 0) and (4, 0) all take 8 bits. The base keeps
+(2, -6) because its pass (vy = -6) comes first, and the tie-break keeps (6, -1),
+the nearest. Without (6, -1) the other two are both at distance 5, so the
+earlier one stays, as in the base. In the second variant of C, (2, -3) takes
+10 bits, so its cost is also 292 + 40 = 332. It ties with (5, 0) in distance as
+well and is kept because its pass (vy = -3) comes before that of (5, 0).
+
+Background skip
+~~~~~~~~~~~~~~~
+
+Background skip codes an MB from the background at (0, 0) with no residual. It
+is chosen by the background zero-vector SAD, the 16x16 SAD of the background
+search at (0, 0), which the block already keeps for the scene statistics. The MB
+is a background skip when that SAD is strictly below ``bg_skip_threshold``, a
+16-bit field of register ``SKIP_MULT``. A threshold of 0 never chooses it, and
+any threshold above 65,280, the largest 16x16 SAD, chooses it for every MB of an
+ordinary frame that is not a skip.
+
+In the ECO revision mode decision reads:
+
+#. An MB of a background-refresh frame is intra, with no search.
+#. Skip is chosen when the skip SAD is strictly below ``skip_mult`` x lambda.
+#. Otherwise background skip is chosen when the background zero-vector SAD is
+   strictly below ``bg_skip_threshold``.
+#. Otherwise the lowest of the previous cost, the background cost and the
+   intra cost wins, as in the base.
+
+An MB that the base codes as skip is therefore still a skip, and background skip
+wins over the three costs whatever their values. For example, with
+``skip_mult`` = 16, lambda 6 and a threshold of 100, an MB with a skip SAD of 300
+and a background zero-vector SAD of 99 is a background skip, even if its intra
+cost is 0. At a background zero-vector SAD of 100 the costs decide, and an MB
+with a skip SAD of 95 is a skip whatever its background SAD.
+
+A background skip goes out as mode background with ``bg_skip`` set (bit 52 of
+result beat 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Background skip
+   * - ``mode``, ``bg_skip``
+     - 1 (background), 1
+   * - ``part8x8``
+     - 0
+   * - ``cost`` and ``sad``
+     - background zero-vector SAD
+   * - ``vx``, ``vy`` and the four partition vectors
+     - (0, 0)
+   * - ``pred_x``, ``pred_y``
+     - predicted vector
+   * - ``cost_prev``, ``cost_bg``, ``cost_intra``
+     - the three costs, as for any MB
+
+Like a background MB, it leaves (0, 0) in all four blocks for its neighbours'
+predicted vectors, and the scene statistics do not change. A consumer that does
+not know ``bg_skip`` sees a background MB with vector (0, 0) and one 16x16
+partition, which it can still code correctly, with a residual.
+
+The threshold is a setting like the others. It is staged by a commit and taken
+when the core admits the first MB of the next frame. We put it in the free upper
+half of ``SKIP_MULT``, beside the other skip setting, so that no new register
+address is decoded. In the base revision bits 31:16 of ``SKIP_MULT`` are
+reserved, so they read as 0 and ignore writes, and bit 52 of beat 0 is 0.
 
 Rate control
 ------------
@@ -319,6 +552,72 @@ since.
 Each crossing's data path has a maximum delay of one core period and no hold
 check.
 
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone ends that domain's side of a handshake at once,
+while the other side can still be answering it. In the first cycle after the
+release the resetting side's synchronizers also still read low, their reset
+value, whatever the other side holds. Whether a commit or a statistics copy
+survives therefore depends on the periods T_cfg and T_core and on the length R
+of the reset in cycles of its own clock. The shortest reset that
+``reset_sync`` gives is R = 3 (an input pulse caught by one edge, then the two
+hold stages). In a zero-delay simulation the four cases hold as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Crossing
+     - Past the bound
+     - Holds while
+   * - Register
+     - Settings
+     - The core still copies the request that the reset removed and
+       acknowledges it for one core cycle, two cycles later. A commit held on
+       the port through the reset raises a new request, and the register side
+       takes that acknowledge for its answer and drops the request after one
+       register cycle. With no core edge in that cycle the commit is
+       acknowledged but lost.
+     - (R + 2) T_cfg >= 4 T_core, so T_cfg >= 0.8 ns
+   * - Register
+     - Statistics
+     - A reset in the register cycle after the copy leaves the acknowledge up
+       for that cycle only. With no core edge in it the core keeps its
+       request, which the register side takes for a new one after the reset,
+       and the figures are copied twice.
+     - T_cfg >= T_core, so T_cfg >= 1 ns
+   * - Core
+     - Settings
+     - Nothing. The core acts only on a high request, the snapshot holds
+       still while the request is up, and after its reset the core wants that
+       snapshot again anyway. If the register side misses a short reset and
+       ends a commit early, the core had already copied it.
+     - Any ratio
+   * - Core
+     - Statistics
+     - The register side can still copy a request that the reset removed and
+       acknowledge it up to 2 T_cfg after the first reset edge, and the core
+       sees that 3 core cycles later. A copy that the core starts before then
+       takes the old acknowledge for its own and is lost or copied twice.
+     - (n + R - 2) T_core >= 2 T_cfg, for a frame's update n core cycles
+       after the release
+
+The core starts a copy in the cycle after a frame's update. After a core
+reset the block can give that update 14 core cycles after the release, when a
+one-MB background-refresh frame is offered from inside the reset while a
+commit's request is up, so that the settings return at once. With n = 14 and
+R = 3 the last case bounds the register clock from above at T_cfg = 7.5 ns.
+This is the binding case, and the design's 10 ns against 1 ns lies 2.5 ns past
+it. A core reset this short, landing while a statistics copy crosses, can lose
+the figures of the first frame after it or copy them twice. Each further cycle
+of reset raises the bound by half a core period, so at 10 ns the statistics
+copy survives only a core reset of at least 8 cycles (``core_rst_n`` low for
+6). The register-reset cases hold down to T_cfg = 1 ns, a tenth of the design's
+period. A metastable first stage can add one cycle of the receiving clock to a
+crossing, which moves that lower bound to 2 ns and the core reset needed at
+10 ns to 9 cycles.
+
 Size
 ----
 
@@ -379,9 +678,10 @@ edge, and the clock, reset and test pins on the south edge.
 The outline follows from the synthesized area. With 9,232 um2 of standard cells
 and 4,565 um2 of macros (18 register files of 8.36 x 28 um and one 8.36 x 42 um
 SRAM), a starting utilization of 48% needs 28,742 um2. A core 1.5 times as tall
-as it is wide is then 138.4 um wide. Rounded to steps of 8 sites and 2 rows, it
-is 138.240 x 207.360 um (48.1%), and the die is 142.6 x 211.7 um with a 2.16 um
-margin.
+as it is wide is then 138.4 um wide. Rounded to whole sites and rows, the core
+fixed at RTL freeze is 138.672 x 207.900 um (48.1% starting utilization). The
+ratio of 1.5 to 1 is the core's (1.499). The die adds a 2.16 um margin on every
+side and is 142.992 x 212.220 um, so its own ratio is 1.484 to 1.
 
 The 16 window banks form a band across the middle, window P in the upper row
 and window B in the lower row. Every bank has its pins on its left edge, so
@@ -398,13 +698,16 @@ registers (872 registers need 8.8 um). Over the macros M1 to M4 are blocked,
 so no bus is planned across a bank.
 
 The two queue macros stand north and south of the band's west end, beside the
-pixel and fetch pins, with the loader between them. The MV row macro, the
-tracker, mode decision and rate control sit at the east end, 22.3 um wide east
-of the MV macro. The tracker region is filled to about 50%, which leaves room
-for the 300 cells of a later change beside the best-update loops. SAD columns 0
-to 7 fill the north half and columns 8 to 15 the south half, each half fed by
-its own copy of the broadcast registers. The placer is guided into these halves
-by a region for each during global placement.
+pixel and fetch pins, with the loader between them. The register block sits in
+the north-east corner, between the northern SAD region and the east edge, and
+the register port's pins and ``cfg_clk`` are placed on the north edge right
+above it. The MV row macro, the tracker, mode decision and rate control sit at
+the east end, 22.3 um wide east of the MV macro. The tracker region is filled
+to about 50%, which leaves room for the 300 cells of a later change beside the
+best-update loops. SAD columns 0 to 7 fill the north half and columns 8 to 15
+the south half, each half fed by its own copy of the broadcast registers. The
+placer is guided into these halves by a region for each during global
+placement.
 
 Clock tree
 ----------
