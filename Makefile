@@ -5,7 +5,7 @@ JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
-	targets-check targets-check-bad views clean
+	targets-check targets-check-bad views eco-copies clean
 
 # CI test command. The sign-off function run and the flow's early run take
 # most of the time and share nothing, so they run side by side.
@@ -31,9 +31,11 @@ cases-check:
 xcheck:
 	tests/xcheck/run.sh
 
-# full run: a clean build to GDS, then sign-off and the project's own checks
+# full run: a clean build to GDS and its repair on the routed database, then
+# sign-off and the project's own checks on the repaired database (RUN-repair)
 RUN ?= final
-RESULTS := build/flow/results/asap7/moonrise_me/$(RUN)
+SIGNED := $(RUN)-repair
+RESULTS := build/flow/results/asap7/moonrise_me/$(SIGNED)
 
 # both crossings across each reset, at the design's clocks and at each bound of their ratio
 crossing-check:
@@ -76,9 +78,10 @@ signoff: layout
 
 layout:
 	$(MAKE) -C flow all RUN=$(RUN)
+	$(MAKE) -C flow repair RUN=$(RUN)
 
 sign-off-run:
-	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(JOBS) --out build/signoff/moonrise_me
+	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNED) -j $(JOBS) --record --out build/signoff/moonrise_me
 
 # outline, pins, utilization, SLVT share, clock insertion and spread of the routed design
 targets-check:
@@ -107,6 +110,19 @@ views:
 		VIEW=liberty CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
 			openroad -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
 	done
+
+# ECO steps: copies of the RTL and testbench with each step's patches applied,
+# the tie-break on the base (build/eco/tiebreak), then background skip on the
+# tie-break (build/eco/eco)
+eco-copies:
+	rm -rf build/eco
+	mkdir -p build/eco/tiebreak build/eco/eco
+	cp -r rtl tb build/eco/tiebreak/
+	patch -s -p1 -d build/eco/tiebreak < eco/tiebreak/rtl.patch
+	patch -s -p1 -d build/eco/tiebreak < eco/tiebreak/tb.patch
+	cp -r build/eco/tiebreak/rtl build/eco/tiebreak/tb build/eco/eco/
+	patch -s -p1 -d build/eco/eco < eco/background_skip/rtl.patch
+	patch -s -p1 -d build/eco/eco < eco/background_skip/tb.patch
 
 clean:
 	rm -rf build/*

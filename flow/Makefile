@@ -1,11 +1,13 @@
-# Moonrise-ME physical flow: make -C flow [synth|floorplan|place|report|cts|route|finish|ci|all]
+# Moonrise-ME physical flow: make -C flow [synth|floorplan|place|report|cts|route|finish|repair|ci|all]
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(CURDIR)/..)
 export QT_QPA_PLATFORM := offscreen
 RUN ?= base
-NUM_CORES ?= 8
+# Detailed routing differs with the thread count, so every layout run uses
+# the same count, the one the signed-off run used.
+NUM_CORES := 12
 WORK := $(ROOT)/build/flow
 RESULTS := $(WORK)/results/asap7/moonrise_me/$(RUN)
 LOGS := $(WORK)/logs/asap7/moonrise_me/$(RUN)
@@ -19,7 +21,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish picture ci checks check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts route finish repair picture ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
 all: place
@@ -60,6 +62,29 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Repair on the routed database, as a run of its own (RUN-repair): sign-off's
+# parasitics of the routed run, timing repair at the specification's hold
+# margin, a route from the guides, then the final report and the GDS again.
+REPAIR_RUN := $(RUN)-repair
+REPAIR_RESULTS := $(WORK)/results/asap7/moonrise_me/$(REPAIR_RUN)
+OBJECTS := $(WORK)/objects/asap7/moonrise_me
+PARASITICS := $(ROOT)/build/signoff/$(RUN)-parasitics
+
+repair: $(REPAIR_RESULTS)/6_final.gds
+
+$(REPAIR_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ROOT)/flow/routed_repair.tcl
+	cd $(ROOT) && signoff run signoff/moonrise_me.toml -D run=$(RUN) --only parasitics -j 4 --out $(PARASITICS)
+	rm -rf $(REPAIR_RESULTS) $(OBJECTS)/$(REPAIR_RUN)
+	mkdir -p $(REPAIR_RESULTS) $(WORK)/logs/asap7/moonrise_me/$(REPAIR_RUN) $(WORK)/reports/asap7/moonrise_me/$(REPAIR_RUN)
+	cp $(RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_routed.odb
+	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_final.sdc
+	cp $(addprefix $(RESULTS)/,1_synth.odb 1_2_yosys.v 1_synth.sdc clock_period.txt) $(REPAIR_RESULTS)/
+	cp -r $(OBJECTS)/$(RUN) $(OBJECTS)/$(REPAIR_RUN)
+	$(MAKE) orfs-run RUN=$(REPAIR_RUN) RUN_SCRIPT=$(ROOT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=7_repair \
+		REPAIR_SPEF_DIR=$(PARASITICS)/parasitics
+	$(MAKE) orfs-do-6_report orfs-do-gds RUN=$(REPAIR_RUN)
+
 # pictures of the routed design
 picture: $(RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture OR_ARGS=-gui
@@ -71,10 +96,11 @@ report: place
 # CI: synthesis to global placement in a run of its own, legalized, then the
 # flow's checks and sign-off's early run. Global placement skips its
 # timing-driven and routability passes here, which take most of the stage.
+# It shares the machine with the function sign-off, so it takes eight threads.
 ci:
-	$(MAKE) floorplan RUN=ci
-	$(MAKE) orfs-3_3_place_gp RUN=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
-	$(MAKE) orfs-run RUN=ci RUN_SCRIPT=$(ROOT)/flow/legalize.tcl RUN_LOG_NAME_STEM=3_5_legalize
+	$(MAKE) floorplan RUN=ci NUM_CORES=8
+	$(MAKE) orfs-3_3_place_gp RUN=ci NUM_CORES=8 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) orfs-run RUN=ci NUM_CORES=8 RUN_SCRIPT=$(ROOT)/flow/legalize.tcl RUN_LOG_NAME_STEM=3_5_legalize
 	$(MAKE) checks RUN=ci
 
 # both modes side by side, four threads each

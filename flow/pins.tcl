@@ -26,16 +26,20 @@ set_io_pin_constraint -pin_names [ports pix_* fetch_*] \
 set_io_pin_constraint -pin_names [ports res_* bits_*] \
   -region right:[expr {$centre_y - 40}]-[expr {$centre_y + 40}]
 
-# Register port above the register block
-set_io_pin_constraint -pin_names [ports cfg_*] \
-  -region top:[expr {$centre_x - 30}]-[expr {$centre_x + 30}]
+# Register port above the register block. The northern SAD region takes the
+# north edge's centre, so the block lands in the north-east corner, between
+# that region and the east edge.
+set register_x [expr {$die_width - 30}]
+set_io_pin_constraint -pin_names [ports cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*] \
+  -region top:[expr {$register_x - 28}]-[expr {$die_width - 3}]
 
 # Scan ports beside the clock and reset
 set_io_pin_constraint -pin_names [ports scan_* test_mode] \
   -region bottom:[expr {$centre_x - 30}]-[expr {$centre_x + 30}]
 
-# Clocks and resets at the centres of their edges
-place_pin -pin_name cfg_clk -layer M5 -location [list [expr {$centre_x - 1.0}] $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
-place_pin -pin_name cfg_rst_n -layer M5 -location [list [expr {$centre_x + 1.0}] $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
+# Core clock and reset at the south edge's centre, register clock and reset
+# in the middle of the register pins
+place_pin -pin_name cfg_clk -layer M5 -location [list [expr {$register_x - 1.0}] $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
+place_pin -pin_name cfg_rst_n -layer M5 -location [list [expr {$register_x + 1.0}] $die_height] -pin_size {0.024 0.24} -force_to_die_boundary
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$centre_x - 1.0}] 0] -pin_size {0.024 0.24} -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$centre_x + 1.0}] 0] -pin_size {0.024 0.24} -force_to_die_boundary
