@@ -80,4 +80,4 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1
 
 # repair on the routed database (flow/routed_repair.tcl), hold margin in ps
-export REPAIR_HOLD_MARGIN = 15
+export REPAIR_HOLD_MARGIN = 10
