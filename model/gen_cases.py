@@ -33,6 +33,7 @@ class Case:
     expected: list = field(default_factory=list)
     conditions: list = field(default_factory=list)
     first_number: int = 0
+    revision: str = "base"
 
 
 # register writes
@@ -48,12 +49,12 @@ def frame_size(width, height):
     return (width - 1) | (height - 1) << 8
 
 
-def settings_per_frame(writes):
+def settings_per_frame(writes, revision=model.BASE):
     registers = model.default_registers()
     result = []
     for frame_writes in writes:
         for address, value in frame_writes:
-            model.write_register(registers, address, value)
+            model.write_register(registers, address, value, revision)
         result.append(Settings.from_registers(registers))
     return result
 
@@ -130,7 +131,7 @@ def natural_coder(seed):
     rng = np.random.default_rng(seed)
 
     def coder(frame_index, n, result):
-        if result.mode == SKIP:
+        if result.mode == SKIP or result.bg_skip:
             return int(rng.integers(1, 4))
         return int(20 + (result.cost * 32 >> (result.qp // 4 + 2)) + rng.integers(0, 40))
 
@@ -516,8 +517,8 @@ def race_frame(settings):
     return Frame(settings, cur, ref_p, scene.coded_background(), intra)
 
 
-def race_results(settings):
-    return model.run_frame(race_frame(settings), lambda n, result: RACE_COUNTS[n]).results
+def race_results(settings, revision=model.BASE):
+    return model.run_frame(race_frame(settings), lambda n, result: RACE_COUNTS[n], revision).results
 
 
 def case_cfg_race():
@@ -542,7 +543,7 @@ def case_cfg_race():
                 for source in (registers[other], defaults):
                     mixed = dict(registers[own])
                     mixed[address] = source[address]
-                    if race_results(Settings.from_registers(mixed)) in whole:
+                    if race_results(Settings.from_registers(mixed), model.REVISIONS[case.revision]) in whole:
                         return False
         return True
 
@@ -567,6 +568,182 @@ CASES = {
 }
 
 
+# ECO cases
+def periodic_picture(rng, shape, period):
+    """Random picture repeating every period = (rows, columns) pixels."""
+    pattern = rng.integers(0, 256, period)
+    yy, xx = np.mgrid[0:shape[0], 0:shape[1]]
+    return pattern[yy % period[0], xx % period[1]].astype(np.uint8)
+
+
+def copy_block(cur, ref, width, n, vector, quadrants=range(4)):
+    """Copies quadrants of MB n of cur from ref displaced by vector, edge padding included."""
+    mx, my = n % width, n // width
+    padded = model.pad_reference(ref)
+    top, left = model.PAD_Y + MB_SIZE * my + vector[1], model.PAD_X + MB_SIZE * mx + vector[0]
+    for quadrant in quadrants:
+        qy, qx = divmod(quadrant, 2)
+        rows = slice(MB_SIZE * my + 8 * qy, MB_SIZE * my + 8 * qy + 8)
+        columns = slice(MB_SIZE * mx + 8 * qx, MB_SIZE * mx + 8 * qx + 8)
+        cur[rows, columns] = padded[top + 8 * qy:top + 8 * qy + 8, left + 8 * qx:left + 8 * qx + 8]
+
+
+def shown_searches(outcomes):
+    """(reference, search, predictor, lambda) of every search whose bests a result beat carries."""
+    for outcome in outcomes:
+        for result, searches in zip(outcome.results, outcome.searches):
+            if searches is None or result.bg_skip:
+                continue
+            if result.mode == PREVIOUS:
+                yield "previous", searches[0], result.pred, result.lam
+            elif result.mode == BACKGROUND:
+                yield "background", searches[1], (0, 0), result.lam
+
+
+def tie_records(outcomes):
+    """(reference, best, distance, base pick differs, tie left to candidate order) of every shown best.
+
+    Best 0 is the 16x16 best and 1 to 4 are partitions 0 to 3."""
+    records = []
+    for reference, found, pred, lam in shown_searches(outcomes):
+        base = model.track(found.search_range, found.sad8, pred, lam)
+        vector_cost, distance = model.vector_costs(found.search_range, pred, lam)
+        sads = [found.sad16] + [found.sad8[:, :, k] for k in range(4)]
+        bests = [found.best16] + found.best8
+        base_bests = [base.best16] + base.best8
+        for index, (sad, best, base_best) in enumerate(zip(sads, bests, base_bests)):
+            cost = np.minimum(sad + vector_cost, COST_MAX)
+            equal = int(np.count_nonzero((cost == best.cost) & (distance == best.distance)))
+            records.append((reference, index, best.distance, best.vector != base_best.vector, equal > 1))
+    return records
+
+
+# The references of frame 0 repeat every 11 columns (and every 9 or 5 rows), so
+# nearly every MB finds several candidates of one cost, at distances that differ
+# by the period. Frame 1 repeats every 8 columns, which gives ties at equal
+# distance.
+def case_ties():
+    width, height = 4, 2
+    shape = (MB_SIZE * height, MB_SIZE * width)
+    rng = np.random.default_rng(26)
+    writes = [
+        all_settings(Settings(width=width, height=height, qp_base=28, qp_min=28, qp_max=28, rc_shift=10,
+                              rc_lag=2, budget_p=8 * 400, budget_bg=0x10000, skip_mult=0)),
+        [(REG_QP_CTRL, qp_ctrl(20, 20, 20, 10))],
+    ]
+    settings = settings_per_frame(writes)
+    frames = []
+    for index, (period_p, period_b) in enumerate((((9, 11), (5, 11)), ((9, 8), (5, 8)))):
+        ref_p = periodic_picture(rng, shape, period_p)
+        ref_b = periodic_picture(rng, shape, period_b)
+        cur = rng.integers(0, 256, shape).astype(np.uint8)
+        copy_block(cur, ref_p, width, 1, (4, 0))
+        copy_block(cur, ref_b, width, 2, (5, -1))
+        copy_block(cur, ref_p, width, 5, (-3, 2))
+        for quadrant, vector in enumerate([(5, -1), (4, 1), (-2, 2), (6, -3)]):
+            copy_block(cur, ref_b, width, 6, vector, [quadrant])
+        frames.append(Frame(settings[index], cur, ref_p, ref_b, [COST_MAX] * (width * height)))
+    case = Case(frames, writes, natural_coder(27), 26, first_number=2, revision="tiebreak")
+
+    def distance_decides(outcomes):
+        changed = {(reference, index) for reference, index, _, differs, _ in tie_records(outcomes) if differs}
+        return all((reference, index) in changed for reference in ("previous", "background") for index in range(5))
+
+    def several_distances(outcomes):
+        return len({distance for _, _, distance, differs, _ in tie_records(outcomes) if differs}) >= 4
+
+    def order_decides(outcomes):
+        left = {reference for reference, _, _, _, equal in tie_records(outcomes[1:]) if equal}
+        return left == {"previous", "background"}
+
+    case.conditions = [distance_decides, several_distances, order_decides]
+    return case
+
+
+def near_copy(block, changes, rng):
+    """block with changes pixels moved by one, so that its SAD to block is changes."""
+    result = block.copy()
+    for index in rng.choice(block.size, changes, replace=False):
+        y, x = divmod(int(index), block.shape[1])
+        result[y, x] = block[y, x] + 1 if block[y, x] < 255 else 254
+    return result
+
+
+# Background zero-vector SADs of frame 0 against a threshold of 100: MBs 0 to 2
+# sit at 99, 100 and 101, MB 3 would be previous, MB 4 is a skip and MB 5 would
+# be intra. MB 3's vector reaches MB 7's predictor through MB 6. Frame 1 turns
+# the threshold off, frame 2 sets it to its top value, and frame 3 is a refresh
+# frame under that value.
+BG_SKIP_THRESHOLD = 100
+BG_SKIP_SADS = {0: 99, 1: 100, 2: 101, 3: 80, 4: 10, 5: 20}
+BG_SKIP_VECTORS = {3: (-5, 3), 4: (0, 0), 6: (-4, -2), 7: (-6, -1)}
+
+
+def case_bg_skip():
+    width, height = 4, 2
+    shape = (MB_SIZE * height, MB_SIZE * width)
+    rng = np.random.default_rng(28)
+    first = Settings(width=width, height=height, qp_base=28, qp_min=28, qp_max=28, rc_shift=10, rc_lag=2,
+                     budget_p=8 * 400, budget_bg=8 * 1500, skip_mult=16, bg_skip_threshold=BG_SKIP_THRESHOLD)
+    writes = [all_settings(first), [(REG_SKIP_MULT, 16)], [(REG_SKIP_MULT, 0xFFFFFF10)], []]
+    settings = settings_per_frame(writes, model.ECO)
+
+    ref_p = clip8(rng.normal(128, 70, shape))
+    ref_b = clip8(rng.normal(128, 70, shape))
+    cur = clip8(rng.normal(128, 70, shape))
+    for n, vector in BG_SKIP_VECTORS.items():
+        copy_block(cur, ref_p, width, n, vector)
+    for n, changes in BG_SKIP_SADS.items():
+        mx, my = n % width, n // width
+        rows, columns = slice(MB_SIZE * my, MB_SIZE * (my + 1)), slice(MB_SIZE * mx, MB_SIZE * (mx + 1))
+        ref_b[rows, columns] = near_copy(cur[rows, columns], changes, rng)
+    intra = [COST_MAX] * 5 + [0] + [COST_MAX] * 2
+    frames = [Frame(s, cur, ref_p, ref_b, intra) for s in settings[:3]]
+    frames.append(Frame(settings[3], cur, None, None, intra, bg_refresh=True))
+    case = Case(frames, writes, natural_coder(29), 28, first_number=13, revision="eco")
+
+    def without_bg_skip(index):
+        return model.run_frame(frames[index], lambda n, result: 0, model.TIEBREAK).results
+
+    def zero_sads(outcome):
+        return [bg.sad_at((0, 0)) for _, bg in outcome.searches]
+
+    def threshold_edges(outcomes):
+        results = outcomes[0].results
+        return (zero_sads(outcomes[0])[:3] == [99, 100, 101]
+                and [r.bg_skip for r in results[:3]] == [True, False, False]
+                and results[1].mode == results[2].mode == BACKGROUND)
+
+    def precedence(outcomes):
+        plain = without_bg_skip(0)
+        results = outcomes[0].results
+        return (plain[3].mode == PREVIOUS and results[3].bg_skip
+                and results[4].mode == SKIP and zero_sads(outcomes[0])[4] < BG_SKIP_THRESHOLD
+                and plain[5].mode == INTRA and results[5].bg_skip)
+
+    def neighbour_vector(outcomes):
+        return without_bg_skip(0)[7].pred != outcomes[0].results[7].pred
+
+    def threshold_off(outcomes):
+        return outcomes[1].results == without_bg_skip(1)
+
+    def threshold_top(outcomes):
+        return [r.bg_skip for r in outcomes[2].results] == [n != 4 for n in range(8)]
+
+    def refresh_intra(outcomes):
+        return all(r.mode == INTRA and not r.bg_skip for r in outcomes[3].results)
+
+    case.conditions = [threshold_edges, precedence, neighbour_vector, threshold_off, threshold_top,
+                       refresh_intra]
+    return case
+
+
+REVISION_CASES = {
+    "tiebreak": {"ties": case_ties},
+    "eco": {"ties": case_ties, "bg_skip": case_bg_skip},
+}
+
+
 # case files
 def header_word(frame, n, intra, number, rng):
     ignored = int.from_bytes(rng.bytes(14), "little") & ((1 << 108) - 1)
@@ -581,9 +758,11 @@ def frame_numbers(case):
 
 
 def run_case(case):
+    revision = model.REVISIONS[case.revision]
     outcomes = []
     for index, frame in enumerate(case.frames):
-        outcomes.append(model.run_frame(frame, lambda n, result, index=index: case.coder(index, n, result)))
+        outcomes.append(model.run_frame(frame, lambda n, result, index=index: case.coder(index, n, result),
+                                        revision))
     return outcomes
 
 
@@ -597,9 +776,10 @@ def check_expected(name, case, outcomes):
         assert condition(outcomes), f"{name}: {condition.__name__} does not hold"
 
 
-def write_hex(path, name, lines):
+def write_hex(path, name, lines, revision="base"):
+    label = name if revision == "base" else f"{name}, revision {revision}"
     with open(path, "w") as handle:
-        handle.write(f"// generated by model/gen_cases.py (case {name}), do not edit\n")
+        handle.write(f"// generated by model/gen_cases.py (case {label}), do not edit\n")
         handle.write("".join(line + "\n" for line in lines))
 
 
@@ -633,7 +813,7 @@ def write_case(name, case, root):
     meta = [f"{value:08x}" for value in (len(pix), len(fetch), len(bits), len(res), len(cfg), len(outcomes))]
     for kind, lines in (("meta", meta), ("pix", pix), ("fetch", fetch), ("bits", bits), ("res", res),
                         ("cfg", cfg), ("stats", stats)):
-        write_hex(os.path.join(folder, f"{kind}.hex"), name, lines)
+        write_hex(os.path.join(folder, f"{kind}.hex"), name, lines, case.revision)
     return outcomes
 
 
@@ -666,39 +846,66 @@ def show(root, name, mb):
     print(MBResult.from_beats(beats).describe())
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=CASE_ROOT, help="case folder root")
-    parser.add_argument("--show", nargs=2, metavar=("CASE", "MB"), help="decode the expected result of one MB")
-    parser.add_argument("--decode", nargs=4, metavar="BEAT", help="decode four result beats given in hex")
-    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
-    args = parser.parse_args()
+def revision_folder(root, revision):
+    return root if revision == "base" else os.path.join(root, revision)
 
-    if args.show:
-        show(args.out, args.show[0], int(args.show[1]))
-        return
-    if args.decode:
-        print(MBResult.from_beats([int(b, 16) for b in args.decode]).describe())
-        return
 
-    names = args.cases or list(CASES)
+def write_revision(revision_name, names, root):
+    revision = model.REVISIONS[revision_name]
+    available = {**CASES, **REVISION_CASES.get(revision_name, {})}
+    folder = revision_folder(root, revision_name)
     total_modes = collections.Counter()
     part_values = [0, 0]
     partition_mbs = 0
-    for name in names:
-        case = CASES[name]()
-        outcomes = write_case(name, case, args.out)
+    for name in names or list(available):
+        case = available[name]()
+        case.revision = revision_name
+        assert settings_per_frame(case.writes, revision) == [f.settings for f in case.frames], \
+            f"{name}: the register writes give other settings in revision {revision_name}"
+        outcomes = write_case(name, case, folder)
         modes, with_parts, without_parts = summarize(name, outcomes)
         total_modes.update(modes)
         part_values[0] += without_parts
         part_values[1] += with_parts
         partition_mbs += len(partition_predictions(case.frames, outcomes))
     print(f"{partition_mbs} MBs whose predictor depends on a neighbour's 8x8 block")
-    if not args.cases:
+    if not names:
         missing = [MODE_NAMES[m] for m in range(4) if total_modes[m] == 0]
         assert not missing, f"no case covers mode {', '.join(missing)}"
         assert all(part_values), "part8x8 does not take both values"
         assert partition_mbs >= 8, "too few MBs whose predictor depends on a neighbour's 8x8 block"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASE_ROOT,
+                        help="case folder root; the cases of a revision other than base go in a folder of its name")
+    parser.add_argument("--revision", choices=list(model.REVISIONS),
+                        help="write the cases of this revision only, its own cases included (every revision by default)")
+    parser.add_argument("--show", nargs=2, metavar=("CASE", "MB"), help="decode the expected result of one MB")
+    parser.add_argument("--decode", nargs=4, metavar="BEAT", help="decode four result beats given in hex")
+    parser.add_argument("cases", nargs="*", help="cases to write (all by default)")
+    args = parser.parse_args()
+
+    if args.show:
+        show(revision_folder(args.out, args.revision or "base"), args.show[0], int(args.show[1]))
+        return
+    if args.decode:
+        print(MBResult.from_beats([int(b, 16) for b in args.decode]).describe())
+        return
+
+    revisions = [args.revision] if args.revision else list(model.REVISIONS)
+    known = set(CASES).union(*(REVISION_CASES.get(name, {}) for name in revisions))
+    unknown = [name for name in args.cases if name not in known]
+    if unknown:
+        sys.exit(f"no case {', '.join(unknown)} in revision {', '.join(revisions)}")
+    for revision_name in revisions:
+        available = {**CASES, **REVISION_CASES.get(revision_name, {})}
+        names = [name for name in args.cases if name in available]
+        if args.cases and not names:
+            continue
+        print(f"revision {revision_name}")
+        write_revision(revision_name, names, args.out)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,26 @@ SUM_MAX = (1 << 32) - 1
 PREVIOUS, BACKGROUND, SKIP, INTRA = range(4)
 MODE_NAMES = ("previous", "background", "skip", "intra")
 
+# Background skip is a decision of its own but goes out as mode background
+# with bg_skip set, so it has no code in the mode field.
+BACKGROUND_SKIP = 4
+
+DISTANCE_LIMIT = 1 << 7
+BG_SKIP_BIT = 52
+
+
+# revisions
+@dataclass(frozen=True)
+class Revision:
+    tie_break: bool = False
+    background_skip: bool = False
+
+
+BASE = Revision()
+TIEBREAK = Revision(tie_break=True)
+ECO = Revision(tie_break=True, background_skip=True)
+REVISIONS = {"base": BASE, "tiebreak": TIEBREAK, "eco": ECO}
+
 
 # lambda by QP
 LAMBDA_TABLE = (
@@ -60,6 +80,7 @@ SETTINGS_MASKS = {
     REG_BUDGET_BG: 0xFFFFFFFF,
     REG_SKIP_MULT: 0x000000FF,
 }
+BG_SKIP_MASKS = {**SETTINGS_MASKS, REG_SKIP_MULT: 0xFFFF00FF}
 
 
 @dataclass(frozen=True)
@@ -74,6 +95,7 @@ class Settings:
     budget_p: int = 0x00060000
     budget_bg: int = 0x00200000
     skip_mult: int = 16
+    bg_skip_threshold: int = 0
 
     def registers(self):
         return {
@@ -82,7 +104,7 @@ class Settings:
             REG_RC_LAG: self.rc_lag,
             REG_BUDGET_P: self.budget_p,
             REG_BUDGET_BG: self.budget_bg,
-            REG_SKIP_MULT: self.skip_mult,
+            REG_SKIP_MULT: self.skip_mult | self.bg_skip_threshold << 16,
         }
 
     @classmethod
@@ -100,6 +122,7 @@ class Settings:
             budget_p=registers[REG_BUDGET_P],
             budget_bg=registers[REG_BUDGET_BG],
             skip_mult=registers[REG_SKIP_MULT] & 0xFF,
+            bg_skip_threshold=registers[REG_SKIP_MULT] >> 16 & 0xFFFF,
         )
 
 
@@ -107,10 +130,11 @@ def default_registers():
     return dict(Settings().registers())
 
 
-def write_register(registers, address, value):
+def write_register(registers, address, value, revision=BASE):
     """Live register write; other addresses (COMMIT included) leave the settings alone."""
-    if address in SETTINGS_MASKS:
-        registers[address] = value & SETTINGS_MASKS[address]
+    masks = BG_SKIP_MASKS if revision.background_skip else SETTINGS_MASKS
+    if address in masks:
+        registers[address] = value & masks[address]
 
 
 # rate control
@@ -159,6 +183,7 @@ class Best:
     cost: int
     vector: tuple
     sad: int
+    distance: int = 0
 
 
 @dataclass
@@ -169,6 +194,7 @@ class SearchResult:
     cost8: int
     part8x8: bool
     sad16: np.ndarray
+    sad8: Optional[np.ndarray] = None
 
     @property
     def cost(self):
@@ -180,17 +206,41 @@ class SearchResult:
         return int(self.sad16[y, x])
 
 
-def _track_best(search_range, sad, vector_cost):
+def _track_best(search_range, sad, vector_cost, distance, tie_break):
     # np.argmin keeps the first minimum, which is what strict-less-than tracking
-    # in candidate order gives
+    # in candidate order gives. With the tie-break the distance joins the cost
+    # as its low bits.
     cost = np.minimum(sad + vector_cost, COST_MAX)
+    key = cost * DISTANCE_LIMIT + distance if tie_break else cost
     order_y, order_x = CANDIDATE_ORDER[search_range]
-    index = int(np.argmin(cost[order_y, order_x]))
+    index = int(np.argmin(key[order_y, order_x]))
     y, x = int(order_y[index]), int(order_x[index])
-    return Best(int(cost[y, x]), (x + search_range.vx_first, y + search_range.vy_first), int(sad[y, x]))
+    return Best(int(cost[y, x]), (x + search_range.vx_first, y + search_range.vy_first), int(sad[y, x]),
+                int(distance[y, x]))
 
 
-def search(cur_mb, padded_ref, mb_x, mb_y, search_range, pred, lam):
+def vector_costs(search_range, pred, lam):
+    """Vector cost and distance to the predictor of every candidate, indexed (vy, vx)."""
+    vx = np.arange(search_range.columns) + search_range.vx_first
+    vy = np.arange(search_range.rows) + search_range.vy_first
+    bits_x = np.array([code_length(int(d)) for d in vx - pred[0]])
+    bits_y = np.array([code_length(int(d)) for d in vy - pred[1]])
+    distance = np.abs(vy - pred[1])[:, None] + np.abs(vx - pred[0])[None, :]
+    assert distance.max() < DISTANCE_LIMIT
+    return lam * (bits_y[:, None] + bits_x[None, :]), distance
+
+
+def track(search_range, sad8, pred, lam, tie_break=False):
+    """Bests of one search from its partition SADs, indexed (vy, vx, partition)."""
+    vector_cost, distance = vector_costs(search_range, pred, lam)
+    sad16 = sad8.sum(axis=2)
+    best16 = _track_best(search_range, sad16, vector_cost, distance, tie_break)
+    best8 = [_track_best(search_range, sad8[:, :, k], vector_cost, distance, tie_break) for k in range(4)]
+    cost8 = min(sum(b.cost for b in best8), COST_MAX)
+    return SearchResult(search_range, best16, best8, cost8, cost8 < best16.cost, sad16, sad8)
+
+
+def search(cur_mb, padded_ref, mb_x, mb_y, search_range, pred, lam, tie_break=False):
     rows, columns = search_range.rows, search_range.columns
     top = PAD_Y + MB_SIZE * mb_y + search_range.vy_first
     left = PAD_X + MB_SIZE * mb_x + search_range.vx_first
@@ -199,23 +249,14 @@ def search(cur_mb, padded_ref, mb_x, mb_y, search_range, pred, lam):
     blocks = sliding_window_view(area, (MB_SIZE, MB_SIZE))
     difference = np.abs(blocks - cur_mb.astype(np.int32))
     sad8 = difference.reshape(rows, columns, 2, 8, 2, 8).sum(axis=(3, 5)).reshape(rows, columns, 4)
-    sad16 = sad8.sum(axis=2)
-
-    vx = np.arange(columns) + search_range.vx_first
-    vy = np.arange(rows) + search_range.vy_first
-    bits_x = np.array([code_length(int(d)) for d in vx - pred[0]])
-    bits_y = np.array([code_length(int(d)) for d in vy - pred[1]])
-    vector_cost = lam * (bits_y[:, None] + bits_x[None, :])
-
-    best16 = _track_best(search_range, sad16, vector_cost)
-    best8 = [_track_best(search_range, sad8[:, :, k], vector_cost) for k in range(4)]
-    cost8 = min(sum(b.cost for b in best8), COST_MAX)
-    return SearchResult(search_range, best16, best8, cost8, cost8 < best16.cost, sad16)
+    return track(search_range, sad8, pred, lam, tie_break)
 
 
-def decide(prev, bg, skip_sad, intra_cost, skip_mult, lam):
+def decide(prev, bg, skip_sad, intra_cost, skip_mult, lam, bg_skip_threshold=0):
     if skip_sad < skip_mult * lam:
         return SKIP
+    if bg_skip_threshold > 0 and bg.sad_at((0, 0)) < bg_skip_threshold:
+        return BACKGROUND_SKIP
     mode, cost = PREVIOUS, prev.cost
     if bg.cost < cost:
         mode, cost = BACKGROUND, bg.cost
@@ -251,11 +292,12 @@ class MBResult:
     cost_prev: int
     cost_bg: int
     cost_intra: int
+    bg_skip: bool = False
 
     def beats(self):
         beat0 = (self.mode | int(self.part8x8) << 2 | self.qp << 3 | self.mb_x << 9 | self.mb_y << 17
                  | int(self.frame_start) << 25 | int(self.bg_refresh) << 26 | self.cost << 27
-                 | self.lam << 45)
+                 | self.lam << 45 | int(self.bg_skip) << BG_SKIP_BIT)
         beat1 = (_s8(self.vector[0]) | _s8(self.vector[1]) << 8 | _s8(self.pred[0]) << 16
                  | _s8(self.pred[1]) << 24 | self.sad << 32)
         beat2 = 0
@@ -285,11 +327,13 @@ class MBResult:
             cost_prev=beat3 & COST_MAX,
             cost_bg=beat3 >> 18 & COST_MAX,
             cost_intra=beat3 >> 36 & COST_MAX,
+            bg_skip=bool(beat0 >> BG_SKIP_BIT & 1),
         )
 
     def describe(self):
         vectors = " ".join(f"({vx},{vy})" for vx, vy in self.part_vectors)
-        return (f"MB ({self.mb_x},{self.mb_y}) {MODE_NAMES[self.mode]} part8x8={int(self.part8x8)} "
+        mode = MODE_NAMES[self.mode] + (" skip" if self.bg_skip else "")
+        return (f"MB ({self.mb_x},{self.mb_y}) {mode} part8x8={int(self.part8x8)} "
                 f"qp={self.qp} lambda={self.lam} cost={self.cost:#x}\n"
                 f"  vector=({self.vector[0]},{self.vector[1]}) pred=({self.pred[0]},{self.pred[1]}) "
                 f"sad={self.sad}\n"
@@ -345,7 +389,7 @@ def predicted_vector(blocks, mb_x, mb_y, width):
     return (median3(a[0], b[0], c[0]), median3(a[1], b[1], c[1]))
 
 
-def run_frame(frame, coder):
+def run_frame(frame, coder, revision=BASE):
     """Runs one frame; coder(n, result) returns the bit count of MB n."""
     settings = frame.settings
     width, height = settings.width, settings.height
@@ -371,11 +415,12 @@ def run_frame(frame, coder):
         else:
             cur_mb = frame.cur[MB_SIZE * mb_y:MB_SIZE * (mb_y + 1), MB_SIZE * mb_x:MB_SIZE * (mb_x + 1)]
             pred = predicted_vector(blocks, mb_x, mb_y, width)
-            bg = search(cur_mb, padded_b, mb_x, mb_y, BACKGROUND_RANGE, (0, 0), lam)
-            prev = search(cur_mb, padded_p, mb_x, mb_y, PREVIOUS_RANGE, pred, lam)
+            bg = search(cur_mb, padded_b, mb_x, mb_y, BACKGROUND_RANGE, (0, 0), lam, revision.tie_break)
+            prev = search(cur_mb, padded_p, mb_x, mb_y, PREVIOUS_RANGE, pred, lam, revision.tie_break)
             skip_sad = prev.sad_at(pred)
             intra = _intra_cost(frame.intra, n, prev, bg, pred)
-            mode = decide(prev, bg, skip_sad, intra, settings.skip_mult, lam)
+            bg_skip_threshold = settings.bg_skip_threshold if revision.background_skip else 0
+            mode = decide(prev, bg, skip_sad, intra, settings.skip_mult, lam, bg_skip_threshold)
             result = _mode_result(common, mode, prev, bg, pred, skip_sad, intra)
             outcome.searches.append((prev, bg))
             outcome.zsad_p = min(outcome.zsad_p + prev.sad_at((0, 0)), SUM_MAX)
@@ -400,6 +445,10 @@ def _mode_result(common, mode, prev, bg, pred, skip_sad, intra):
         return MBResult(**common, **costs, mode=mode, part8x8=chosen.part8x8, cost=chosen.cost,
                         vector=chosen.best16.vector, pred=pred, sad=chosen.best16.sad,
                         part_vectors=tuple(b.vector for b in chosen.best8))
+    if mode == BACKGROUND_SKIP:
+        zero_sad = bg.sad_at((0, 0))
+        return MBResult(**common, **costs, mode=BACKGROUND, part8x8=False, cost=zero_sad, vector=(0, 0),
+                        pred=pred, sad=zero_sad, part_vectors=((0, 0),) * 4, bg_skip=True)
     if mode == SKIP:
         return MBResult(**common, **costs, mode=SKIP, part8x8=False, cost=skip_sad, vector=pred, pred=pred,
                         sad=skip_sad, part_vectors=(pred,) * 4)
