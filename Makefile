@@ -5,7 +5,7 @@ JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
-	targets-check targets-check-bad views eco-copies clean
+	targets-check targets-check-bad frozen-check frozen-check-bad views eco-copies clean
 
 # CI test command. The sign-off function run and the flow's early run take
 # most of the time and share nothing, so they run side by side.
@@ -74,6 +74,7 @@ signoff: layout
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) targets-check || status=1; \
 	$(MAKE) targets-check-bad || status=1; \
+	$(MAKE) frozen-check frozen-check-bad || status=1; \
 	exit $$status
 
 layout:
@@ -94,6 +95,18 @@ targets-check-bad:
 	FINAL_ODB=$(RESULTS)/6_final.odb BAD_ODB=build/slvt_heavy.odb \
 		openroad -no_splash -exit scripts/make_slvt_heavy.tcl
 	! FINAL_ODB=build/slvt_heavy.odb openroad -no_splash -threads 4 -exit scripts/check_layout.tcl
+
+# macros and power grid of an edited database against its start (by default
+# the repaired run against the flow's own)
+START_ODB ?= build/flow/results/asap7/moonrise_me/$(RUN)/6_final.odb
+EDITED_ODB ?= $(RESULTS)/6_final.odb
+frozen-check:
+	START_ODB=$(START_ODB) EDITED_ODB=$(EDITED_ODB) openroad -no_splash -exit scripts/check_frozen.tcl
+
+# the check must reject a database with one macro moved
+frozen-check-bad:
+	FINAL_ODB=$(EDITED_ODB) BAD_ODB=build/moved_macro.odb openroad -no_splash -exit scripts/make_moved_macro.tcl
+	! START_ODB=$(START_ODB) EDITED_ODB=build/moved_macro.odb openroad -no_splash -exit scripts/check_frozen.tcl
 
 # hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
 VIEWS := build/views
