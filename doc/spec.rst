@@ -725,6 +725,35 @@ corner and a spread of the flop arrivals of at most 150 ps. The spread comes
 mostly from the clock gates, whose branches the tree builder balances only
 coarsely against the free ones.
 
+Repair after routing
+--------------------
+
+The flow repairs hold after the tree and at global route against its own wire
+estimate, with a 10 ps margin. Extraction of the routed layout can take all of
+that margin (10.35 ps on run r8), so the last hold repair runs on the routed
+database, on sign-off's own parasitics. The repair stage reads the SS and FF
+SPEF that sign-off extracts from the routed run, inserts hold buffers up to a
+margin M at both corners without giving up setup slack, places only the new
+cells, and routes the design again from its guides. The ECO revisions use the
+same stage for their edits.
+
+The margin M is what the next route can take away. That route changes the
+wires of nets that the repair did not touch, so every hold path can move by
+the change in its wire delay, which we call d. Both the base and each ECO step
+end with such a route, so hold after a step is at least M - d, and M must
+exceed d. On run c2 the repair left every
+endpoint at 10.0 ps or more at both corners on its own reading, and sign-off
+found 8.4 ps at FF after the route, so the route took 1.6 ps there. An ECO step
+routes the same way, and its edits add wire in the crowded tracker region, so
+we keep M = 10 ps, about six times what c2 lost. It costs few cells: 67 buffers
+on c2 and 86 on r11. At 15 ps r11 needed 841 buffers, and its global route
+overflowed.
+
+The hold repair may spend setup slack down to zero, and on c2 one hold buffer
+(113 ps at SS) on the path from the queue's head slot to the MV predictor's
+clock gate left setup at +7.2 ps. A setup margin for the hold repair is the
+next change to this stage.
+
 Power and layers
 ----------------
 

@@ -148,3 +148,30 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,148 (routed)
      - flow ed94377 (port tree), 12 threads; port skew 26.5 ps, IR 1.77%, every check passed
+   * - p1
+     - placement (trial)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - register pins over the register block: pins at 112 to 137 um, the block at 120 to 134 um (was 70 to 101 against 109 to 121)
+   * - r11-repair
+     - repair on r11's routed database (trials)
+     -
+     -
+     - 10.0 at FF on the stage's own reading
+     -
+     - 564 markers after three passes, then DRT-1231; 5,283 after one pass with the other nets fixed
+     -
+     - a route that keeps the untouched nets' wires did not converge; 86 hold buffers at a 10 ps margin, 841 at 15 ps with global-route overflow
+   * - c2
+     - ``make signoff`` from a clean checkout: GDS, repair, whole sign-off, own checks
+     - +7.2 (sign-off, func SS)
+     - 0
+     - +8.4 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,155 (routed)
+     - commit 36830a0, 12 threads, 2 h 34 min; SIGNOFF PASS with no pending item; 67 hold buffers added on the routed database

@@ -1,15 +1,15 @@
 name,figure,value
 moonrise_me,bench_mb_cycles,1683
-moonrise_me,cell_area_um2,11148.1
+moonrise_me,cell_area_um2,11154.7
 moonrise_me,core_area_um2,28829.9
 moonrise_me,die_area_um2,30345.8
 moonrise_me,excepted_endpoints,2178
 moonrise_me,exceptions,20
-moonrise_me,hold_slack_ns,0.002113
+moonrise_me,hold_slack_ns,0.008447
 moonrise_me,max_delays_ns,1
 moonrise_me,period_ns,1
-moonrise_me,power_mw,190.939
-moonrise_me,setup_slack_ns,0.063818
+moonrise_me,power_mw,190.596
+moonrise_me,setup_slack_ns,0.007213
 moonrise_me,synth_cells,61609
 moonrise_me,timed_endpoints,60414
-moonrise_me,wire_length_um,422911
+moonrise_me,wire_length_um,413574
