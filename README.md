@@ -69,8 +69,7 @@ stage of the flow (`make -C flow repair`, `flow/routed_repair.tcl`) reads
 sign-off's SPEF of the routed run, repairs hold to 10 ps at SS and FF with the
 unchanged cells locked, and routes the design again. On c2 it added 67 buffers
 and took 55 minutes with its final report and GDS. The specification (Repair
-after routing) derives the
-margin.
+after routing) derives the margin.
 
 ## Revisions
 
