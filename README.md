@@ -79,9 +79,11 @@ interface, register `SKIP_MULT` and result beat 0), the model has both as
 options, and `eco/` holds each step's RTL and testbench patches, which `make
 eco-copies` applies to copies. On its copy every bench run passes, including
 the new runs `ties` and `bg_skip`, which fail on the base RTL
-(`doc/verification.rst`, ECO revisions). `signoff/moonrise_me_tiebreak.toml`
-and `signoff/moonrise_me_eco.toml` are written, but no ECO layout has been
-built, so neither revision is signed off.
+(`doc/verification.rst`, ECO revisions). With `signoff/moonrise_me_tiebreak.toml`
+and `signoff/moonrise_me_eco.toml`, the function sign-off (lock, design, bench,
+coverage, mutants) passes on both copies at commit 2b6ce68: 12 bench runs each,
+100% coverage, 28 of 30 and 19 of 20 mutants. No ECO layout has been built, so
+neither revision is signed off.
 
 ## What is open
 
