@@ -24,9 +24,10 @@ repair on the routed database, the whole `signoff` run and our own checks, in
 2 hours 34 minutes, with the verdict SIGNOFF PASS (27 checks passed, none
 pending) and every own check passing. Every layout run uses 12 threads, fixed
 in `flow/Makefile`, because detailed routing differs with the thread count.
-The commits after 36830a0 change no input of the layout: they add the ECO
-revisions' sign-off configurations, the macro and power-grid check (run by hand
-on c2's databases) and documents.
+The commits after 36830a0 change no input of the layout and leave the base
+cases as they were: they add the ECO revisions' model options, cases, patches
+and sign-off configurations, the macro and power-grid check (run by hand on
+c2's databases, and since then part of `make signoff`) and documents.
 
 The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
 um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
@@ -58,8 +59,8 @@ um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
 `runs/c2/record.rst` gives the tool output behind these figures, the worst path
 of each mode and corner, the congestion map and the time of each stage, and
 `runs/signoff.csv` holds the figures that its sign-off run recorded.
-`runs/index.rst` is the table of all runs. CI's `make test` took 14.0 minutes in
-a fresh clone of commit 36830a0 with an empty home directory.
+`runs/index.rst` is the table of all runs. CI's `make test` took 13.1 minutes in
+a fresh clone of commit 0977c0c with an empty home directory.
 
 ## Repair on the routed database
 
