@@ -5,7 +5,7 @@ JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
-	targets-check targets-check-bad frozen-check frozen-check-bad views eco-copies clean
+	targets-check targets-check-bad frozen-check frozen-check-bad views views-check views-check-bad eco-copies clean
 
 # CI test command. The sign-off function run and the flow's early run take
 # most of the time and share nothing, so they run side by side.
@@ -21,11 +21,12 @@ test: model-test cases-check xcheck crossing-check
 model-test:
 	$(PYTHON) -m pytest -q tests
 
-# the committed cases must equal a fresh run of their generator
+# the committed cases must equal a fresh run of their generator (tests/cases/views
+# holds the views check's netlist, which the generator does not write)
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases >/dev/null
-	diff -r tests/cases build/cases
+	diff -r -x views tests/cases build/cases
 
 # no control output unknown after each reset, four-state
 xcheck:
@@ -108,21 +109,41 @@ frozen-check-bad:
 	FINAL_ODB=$(EDITED_ODB) BAD_ODB=build/moved_macro.odb openroad -no_splash -exit scripts/make_moved_macro.tcl
 	! START_ODB=$(START_ODB) EDITED_ODB=build/moved_macro.odb openroad -no_splash -exit scripts/check_frozen.tcl
 
-# hand-off views: GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
-VIEWS := build/views
+# hand-off views of the routed database of run RUN (for the base,
+# RUN=final-repair VIEWS=build/views/base): GDS, LEF, netlist, SPEF, SDC by
+# mode, Liberty by corner, and the hash of the database they came from
+VIEWS ?= build/views/$(RUN)
+VIEWS_RESULTS = build/flow/results/asap7/moonrise_me/$(RUN)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 views:
+	test -f $(VIEWS_ODB)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/moonrise_me.gds
-	VIEW=layout FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/moonrise_me.gds
+	VIEW=layout FINAL_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) \
 		openroad -no_splash -threads 4 -exit flow/views.tcl
 	for mode in func shift; do \
-		VIEW=sdc MODE=$$mode FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
-			openroad -no_splash -exit flow/views.tcl || exit 1; \
-	done
-	for corner in SS TT FF; do \
-		VIEW=liberty CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+		VIEW=sdc MODE=$$mode FINAL_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) \
 			openroad -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
 	done
+	for corner in SS TT FF; do \
+		VIEW=liberty CORNER=$$corner FINAL_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) \
+			openroad -no_splash -threads 4 -exit flow/views.tcl || exit 1; \
+	done
+	sha256sum $(VIEWS_ODB) > $(VIEWS)/database.sha256
+
+# Each view read back by the tool that takes it, and the timing of netlist and
+# SPEF against the sign-off report of the same database. Exit status 1 is a
+# mismatch, 2 a check that could not run.
+SIGNOFF_REPORT ?= build/signoff/moonrise_me/report.json
+views-check:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --database $(VIEWS_ODB) --report $(SIGNOFF_REPORT)
+
+# the check must reject a LEF with one pin removed
+views-check-bad:
+	mkdir -p build/views_bad
+	$(PYTHON) scripts/make_bad_lef.py $(VIEWS)/moonrise_me.lef build/views_bad/moonrise_me.lef
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --lef build/views_bad/moonrise_me.lef --only pins \
+		--out build/views_bad/check; test $$? -eq 1
 
 # ECO steps: copies of the RTL and testbench with each step's patches applied,
 # the tie-break on the base (build/eco/tiebreak), then background skip on the

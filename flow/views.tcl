@@ -10,17 +10,36 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach flavour {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] {
-      read_liberty $library
-    }
-  }
+source [file dirname [info script]]/kit_liberty.tcl
+foreach library [kit_liberty $platform $corner] {
+  read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_db $final_odb
 source $platform/setRC.tcl
+
+# write_timing_model gives the supplies as plain input pins. They are turned
+# into pg_pins, so that the model's VDD and VSS agree with the LEF's power and
+# ground pins.
+proc supplies_as_pg_pins {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "views: no nom_voltage in $file"
+  }
+  set count 0
+  foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+    set pattern "pin\\(\"$supply\"\\) \{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\}"
+    incr count [regsub $pattern $text "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}" text]
+    regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map($supply, $level);" text
+  }
+  if {$count != 2} {
+    error "views: $count of the supply pins VDD and VSS found in $file"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
 
 # Parasitics from the platform's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -51,6 +70,7 @@ switch $::env(VIEW) {
     set_case_analysis 0 [get_ports scan_en]
     set_propagated_clock [all_clocks]
     write_timing_model -library_name moonrise_me_$corner $out/moonrise_me_$corner.lib
+    supplies_as_pg_pins $out/moonrise_me_$corner.lib
     file delete $out/moonrise_me_$corner.spef
     set written [list $out/moonrise_me_$corner.lib]
   }

@@ -430,9 +430,10 @@ def result_lines(outcomes):
     return [f"{int(k == 3)}{beat:016x}" for o in outcomes for r in o.results for k, beat in enumerate(r.beats())]
 
 
-# The ECO revisions' cases sit in folders of their own under tests/cases.
+# The ECO revisions' cases sit in folders of their own under tests/cases, and
+# so does the top netlist of the hand-off views' check.
 COMMITTED = sorted(name for name in os.listdir(os.path.join(REPOSITORY, "tests", "cases"))
-                   if name not in model.REVISIONS)
+                   if name not in model.REVISIONS and name != "views")
 
 
 def test_committed_cases_listed():

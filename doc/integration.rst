@@ -1,0 +1,400 @@
+Moonrise-ME integration notes
+=============================
+
+Moonrise-ME is delivered as one flat hard block, ``moonrise_me``, in ASAP7.
+The die is 142.992 x 212.220 um and holds about 68,000 placed cells and 19
+SRAM macros of the kit: 18 ``fakeregfile_64x64`` and one ``fakeram7_256x32``.
+The core runs on ``core_clk`` at 1.0 GHz and the register port on ``cfg_clk``
+at 100 MHz. This note gives what the chip team needs to place, connect, time
+and power the block. The function and the ports are in the specification and
+the interface document. Every figure here comes from the signed-off base
+database, run c2 (commit 36830a0), or from the views read back from it, run
+views-base, as named.
+
+Pins
+----
+
+Signal pins sit on the die edge, M4 on the west and east edges and M5 on the
+north and south edges. The streams come in from the west, results and bit
+counts go out east, the register port is on the north edge above the register
+block, and clocks, resets and scan are on the south edge, except ``cfg_clk``
+and ``cfg_rst_n``, which are on the north edge beside the register port. The
+table was read from c2's routed database by ``scripts/report_pins.tcl``. A span
+is the first and last pin centre along the edge, in um from the die's
+south-west corner (y on the west and east edges, x on the north and south
+edges).
+
+.. list-table:: Pins of run c2
+   :header-rows: 1
+
+   * - Port group
+     - Dir
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``pix_valid``, ``pix_first``, ``pix_data``
+     - in
+     - west
+     - M4
+     - 130
+     - 50.316 to 165.612
+   * - ``pix_ready``
+     - out
+     - west
+     - M4
+     - 1
+     - 131.052
+   * - ``fetch_valid``, ``fetch_first``, ``fetch_frame``, ``fetch_data``
+     - in
+     - west
+     - M4
+     - 134
+     - 76.524 to 128.172
+   * - ``fetch_ready``
+     - out
+     - west
+     - M4
+     - 1
+     - 125.388
+   * - ``res_valid``, ``res_last``, ``res_data``
+     - out
+     - east
+     - M4
+     - 66
+     - 134.604 to 146.028
+   * - ``res_ready``
+     - in
+     - east
+     - M4
+     - 1
+     - 85.356
+   * - ``bits_valid``, ``bits_first``, ``bits_count``
+     - in
+     - east
+     - M4
+     - 34
+     - 66.156 to 69.420
+   * - ``bits_ready``
+     - out
+     - east
+     - M4
+     - 1
+     - 68.748
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - north
+     - M5
+     - 42
+     - 123.276 to 137.484
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - north
+     - M5
+     - 33
+     - 126.060 to 137.100
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - in
+     - north
+     - M5
+     - 2
+     - 111.996, 114.012
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - south
+     - M5
+     - 2
+     - 70.476, 72.492
+   * - ``scan_en``, ``scan_in``
+     - in
+     - south
+     - M5
+     - 9
+     - 42.348 to 43.116
+   * - ``scan_out``
+     - out
+     - south
+     - M5
+     - 8
+     - 41.580 to 42.252
+   * - ``test_mode``
+     - in
+     - south
+     - M5
+     - 1
+     - 101.484
+   * - ``VDD``
+     - supply
+     - over the core
+     - M9
+     - 13 straps
+     - 6.160 to 135.760
+   * - ``VSS``
+     - supply
+     - over the core
+     - M9
+     - 13 straps
+     - 4.160 to 133.760
+
+That is 465 signal pins. The supply straps are 1.6 um wide on a 10.8 um pitch,
+VDD and VSS alternating, and run north to south from y = 2.151 to 210.069 um.
+The block uses M1 to M7 for signals and M8 and M9 for its grid. Its abstract
+blocks M1 to M9 over the whole outline, so the chip routes around the block and
+connects its grid to the M9 straps from above.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``cfg_clk`` are asynchronous to each other. Every crossing
+between them is a handshake through two-flop synchronizers inside the block,
+so the chip needs no relation between the clocks. Each clock has its own tree
+inside the block. On c2 the mean arrival at the registers is 355.0 ps for
+``core_clk`` and 150.1 ps for ``cfg_clk`` at SS (212.9 and 87.9 ps at FF), and
+the registers next to the ports are clocked within 14.6 ps of the mean at SS.
+The clock pins were timed with a BUFx4 driver, the other inputs with a BUFx2,
+and every output with a 4 fF load.
+
+Both resets are active low and asynchronous, and each is synchronized in its
+own domain, so its clock must run during the reset. A domain enters reset
+within three cycles of its input falling and leaves it four cycles after the
+input rises. The two resets can be used alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Lost
+     - Kept
+   * - ``core_rst_n`` alone
+     - MBs in flight, queued beats, unsent results. The streams resynchronize
+       on the next frame start of both the pixel and fetch streams.
+     - Register values and the last committed settings, which the core asks
+       for again after the release
+   * - ``cfg_rst_n`` alone
+     - Live registers (back to their defaults), statistics registers (read 0
+       until the next frame), a commit in progress
+     - The core's staged settings and its traffic
+
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, or a
+statistics copy in flight can be lost or taken twice. Both resets together act
+as power-up. In test mode (``test_mode`` high) both resets act on the
+registers directly, without their synchronizers. The interface document gives
+the full behaviour at the ports.
+
+Constraints
+-----------
+
+The block is signed off in two modes, each with its own SDC. Time is in ps, the
+unit of the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+     - Port budgets (max, min)
+   * - ``func``
+     - ``core_clk`` 1000 ps, ``cfg_clk`` 10,000 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``pix_*`` and ``bits_*`` 550, 0. ``fetch_*`` and ``res_*`` 400, 0.
+       ``cfg_*`` 4,500, 0
+   * - ``shift``
+     - both 10,000 ps
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - every port but the resets 2,000, 0
+
+Both modes add 30 ps of setup and 8 ps of hold uncertainty, derate every cell
+and net by 5% early and late, and the SRAM cells by 10%, because the SRAMs have
+a typical view only. The reset inputs get a maximum delay of one core period
+with no hold check, and so do the data paths of the three clock crossings. In
+``func`` the scan ports get the same one-period bound, because the chains are
+idle in operation.
+
+A port budget is the time that the chip's side of the interface may take. An
+input delay of 550 ps means that the data arrives at the pin 550 ps after the
+clock edge, as that edge is seen at the block's registers. The budgets are
+therefore set against a reference register near the mean clock arrival
+(``set_input_delay -reference_pin``), not against the clock pin, so that the
+block's own insertion delay is not counted against the chip. The stream inputs
+are registered next to their pins and every ready output comes straight from a
+register, so the block spends little of each budget. The exception is
+``res_ready``, which drives the load enable of the result output register
+directly. The SDC views hold the reference registers resolved at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk`` reference
+     - ``cfg_clk`` reference
+   * - ``func``
+     - ``u_sad/g_column[14].u_column/carry_q[12]$_DFF_P_/CLK``
+     - ``u_cfg/zsad_b[8]$_SDFF_PP0_/CLK``
+   * - ``shift``
+     - ``u_rate/count_clamped[16]$_SDFF_PP1_/CLK``
+     - ``u_cfg/cfg_rdata[1]$_SDFFE_PP0P_/CLK``
+
+Sign-off picks the reference again at each corner. At FF its ``core_clk``
+reference is clocked 1.15 ps earlier than the SS one, so the input path from
+``bits_count[18]`` reads +277.0 ps of setup with the SDC view and +278.2 ps in
+sign-off (run views-base).
+
+Sign-off of c2, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +7.2
+     - +16.2
+   * - ``func``
+     - TT
+     - +228.8
+     - +14.3
+   * - ``func``
+     - FF
+     - +278.2
+     - +8.4
+   * - ``shift``
+     - SS
+     - +411.6
+     - +16.2
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no switched or retained
+domain. Sign-off of c2 estimated 190.6 mW at TT on the workload run in
+``func`` (about 272 mA at 0.70 V, 6.3 W/mm2 over the die). The SRAMs take
+140.1 mW of it, the registers 22.0 mW, the clock tree 15.3 mW and the logic
+13.2 mW. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+Sign-off's static IR drop of c2 inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst at
+   * - VDD
+     - 1.78% (12.5 mV)
+     - ``sram_clock_buffer_15`` at (68.688, 136.89) um
+   * - VSS
+     - 1.46% (10.2 mV)
+     - ``sram_clock_buffer_11`` at (19.872, 137.16) um
+
+The analysis took each net's 13 M9 straps as ideal sources. The sign-off
+configuration names no other source points, and its power section only gives
+each active SRAM 2 mW. The drop of the chip's grid down to the M9 straps adds
+to these figures, so the chip must budget its own share against its total. For
+example, a chip that allows 5% from its bumps to the cells can give its own
+grid 3.2% on VDD down to the straps. Both worst points are SRAM clock buffers
+in the window band.
+
+SRAM views
+----------
+
+The kit gives both SRAM macros a typical Liberty view only, which the flow and
+sign-off read at every corner, and empty GDS cells. The following are therefore
+estimates:
+
+* The SRAMs' own delays, setup and hold at SS and FF. The SDC derates the SRAM
+  cells by 10% instead of 5% to cover part of this.
+* The power estimate, whose SRAM share (140.1 mW of 190.6 mW on c2) comes from
+  the typical view, and the IR drop that follows from it.
+* The Liberty models of the block at SS and FF, where a path runs through an
+  SRAM.
+
+The GDS carries no SRAM layout. A chip that uses real memories must merge them,
+and check the timing and power figures again with their views.
+
+Revisions
+---------
+
+The block has a base revision, which run c2 signed off, and an ECO revision,
+made later on the routed design in two steps. The ECO revision has the same
+ports. Its layout is an edit of the base's routed database that keeps the
+outline, the macros and the power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - ECO
+   * - Equal-cost tie-break
+     - no: the first candidate of equal cost wins
+     - yes: of equal cost, the candidate nearest the predictor wins
+   * - Background skip
+     - no
+     - yes, when the background zero-vector SAD is below
+       ``bg_skip_threshold``
+   * - ``SKIP_MULT`` bits 31:16
+     - reserved, read 0
+     - ``bg_skip_threshold``, reset value 0 (off)
+   * - Result beat 0, bit 52
+     - reserved, 0
+     - ``bg_skip``
+
+At a threshold of 0 the ECO revision gives the results of the tie-break step
+alone. The tie-break never changes a best cost, so an MB keeps its mode and
+costs, while its vectors and SAD can change. The specification (Revisions)
+defines both changes. No figure in this note applies to the ECO revision. Its
+timing, power and views come from its own run record once its layout has been
+built and signed off.
+
+Hand-off views
+--------------
+
+``make views RUN=<run> VIEWS=<folder>`` writes the views of a routed database,
+and ``make views-check`` with the same variables and ``SIGNOFF_REPORT`` reads
+them back. For the base::
+
+   make views RUN=final-repair VIEWS=build/views/base
+   make views-check RUN=final-repair VIEWS=build/views/base \
+       SIGNOFF_REPORT=build/signoff/c2/report.json
+
+.. list-table:: Views of run c2, read back in run views-base
+   :header-rows: 1
+
+   * - View
+     - Read back with
+     - Result
+   * - ``moonrise_me.gds``
+     - KLayout
+     - the GDS that sign-off checked, one top cell of the die's size, 19 SRAM
+       instances
+   * - ``moonrise_me.lef``
+     - OpenROAD, with the tech LEF
+     - class BLOCK, the die's size, 465 signal pins and VDD, VSS, as in the
+       models and the netlist
+   * - ``moonrise_me_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - OpenROAD, one corner a session, linked under a top netlist
+     - 812 arcs at each corner, the same at all three, a launch and a capture
+       path per clock
+   * - ``moonrise_me.v`` and ``moonrise_me.spef``
+     - OpenSTA with the kit's Liberty
+     - every loaded net annotated
+   * - ``moonrise_me_func.sdc``
+     - OpenSTA
+     - setup +7.2 ps at SS, hold +16.2 ps at SS and +8.4 ps at FF, equal to
+       sign-off within 0.5 ps
+   * - ``moonrise_me_shift.sdc``
+     - OpenSTA
+     - setup +411.6 ps at SS, equal to sign-off
+
+The Liberty models cover ``func`` only. They hold ``scan_en`` and
+``test_mode`` at 0, so those two pins have no arcs, and their supplies are
+``pg_pin`` groups. The netlist has no supply ports and no filler, tap or decap
+cells. Two figures of the views differ from sign-off's for known reasons and
+are not compared: setup at FF (the reference register above) and hold in
+shift, where sign-off also counts the scan flops' D pins. The views-base run
+record gives the details and what was not checked.
