@@ -5,7 +5,8 @@ JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
-	targets-check targets-check-bad frozen-check frozen-check-bad views views-check views-check-bad eco-copies clean
+	targets-check targets-check-bad frozen-check frozen-check-bad views views-check views-check-bad eco-copies \
+	eco-layout eco-sign-off-run eco-check-bad clean
 
 # CI test command. The sign-off function run and the flow's early run take
 # most of the time and share nothing, so they run side by side.
@@ -22,11 +23,12 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 # the committed cases must equal a fresh run of their generator (tests/cases/views
-# holds the views check's netlist, which the generator does not write)
+# and tests/cases/eco hold the views check's netlist and the ECO build's bad
+# patch, which the generator does not write)
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases >/dev/null
-	diff -r -x views tests/cases build/cases
+	diff -r -x views -x eco tests/cases build/cases
 
 # no control output unknown after each reset, four-state
 xcheck:
@@ -66,16 +68,27 @@ function:
 flow-ci:
 	$(MAKE) -C flow ci
 
-# Every check runs even after one fails, and the target fails at the end.
-signoff: layout
+# The base, then the two ECO steps on it. Every check runs even after one
+# fails, and the target fails at the end.
+LAYOUTS := build/flow/results/asap7/moonrise_me
+signoff: layout eco-layout
 	status=0; \
 	$(MAKE) sign-off-run || status=1; \
+	$(MAKE) eco-sign-off-run || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) crossing-check crossing-check-bad || status=1; \
-	$(MAKE) scan-check || status=1; \
+	for run in $(SIGNED) $(RUN)-tiebreak $(RUN)-eco; do \
+		$(MAKE) scan-check SCAN_DATABASE=$(LAYOUTS)/$$run/6_final.odb || status=1; \
+	done; \
 	$(MAKE) targets-check || status=1; \
+	$(MAKE) targets-check SIGNED=$(RUN)-eco || status=1; \
 	$(MAKE) targets-check-bad || status=1; \
 	$(MAKE) frozen-check frozen-check-bad || status=1; \
+	$(MAKE) frozen-check START_ODB=$(LAYOUTS)/$(SIGNED)/6_final.odb \
+		EDITED_ODB=$(LAYOUTS)/$(RUN)-tiebreak/6_final.odb || status=1; \
+	$(MAKE) frozen-check START_ODB=$(LAYOUTS)/$(RUN)-tiebreak/6_final.odb \
+		EDITED_ODB=$(LAYOUTS)/$(RUN)-eco/6_final.odb || status=1; \
+	$(MAKE) eco-check-bad || status=1; \
 	exit $$status
 
 layout:
@@ -84,6 +97,28 @@ layout:
 
 sign-off-run:
 	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNED) -j $(JOBS) --record --out build/signoff/moonrise_me
+
+# ECO steps on the repaired base: the tie-break, then background skip on it
+eco-layout:
+	$(MAKE) -C flow eco RUN=$(RUN) ECO=tiebreak
+	$(MAKE) -C flow eco RUN=$(RUN) ECO=background_skip
+
+eco-sign-off-run:
+	status=0; \
+	signoff run signoff/moonrise_me_tiebreak.toml -D run=$(RUN) -j $(JOBS) --record \
+		--out build/signoff/moonrise_me_tiebreak || status=1; \
+	signoff run signoff/moonrise_me_eco.toml -D run=$(RUN) -j $(JOBS) --record \
+		--out build/signoff/moonrise_me_eco || status=1; \
+	exit $$status
+
+# The ECO build's own simulation check must reject a tie-break patch that
+# drops the tie from one loop.
+eco-check-bad:
+	mkdir -p build/eco
+	ECO_PATCH_DIR=tests/cases/eco/tiebreak_bad $(PYTHON) scripts/eco_build.py tiebreak \
+		$(LAYOUTS)/$(SIGNED)/6_final.v $(LAYOUTS)/$(RUN)-tiebreak/1_2_yosys.v build/eco/tiebreak-bad \
+		> build/eco/tiebreak-bad.log 2>&1; test $$? -ne 0
+	grep "the edited netlist differs" build/eco/tiebreak-bad.log
 
 # outline, pins, utilization, SLVT share, clock insertion and spread of the routed design
 targets-check:

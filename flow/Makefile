@@ -21,7 +21,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish repair picture ci checks check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts route finish repair eco eco-route picture ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
 all: place
@@ -84,6 +84,51 @@ $(REPAIR_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ROOT)/flow/routed_repair
 	$(MAKE) orfs-run RUN=$(REPAIR_RUN) RUN_SCRIPT=$(ROOT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=7_repair \
 		REPAIR_SPEF_DIR=$(PARASITICS)/parasitics
 	$(MAKE) orfs-do-6_report orfs-do-gds RUN=$(REPAIR_RUN)
+
+# Functional ECO steps on the routed database: ECO=tiebreak starts from
+# RUN-repair and ECO=background_skip from RUN-tiebreak. The step's patched RTL
+# is synthesized as the netlist that the edit must equal, scripts/eco_build.py
+# writes the edit, and the repair stage applies it (flow/eco_edit.tcl) ahead
+# of its timing repair and route. Every stage runs again on each call.
+ECO ?= tiebreak
+ECO_NAME := $(if $(filter background_skip,$(ECO)),eco,tiebreak)
+ECO_START := $(if $(filter background_skip,$(ECO)),$(RUN)-tiebreak,$(RUN)-repair)
+ECO_START_CONFIG := $(if $(filter background_skip,$(ECO)),signoff/moonrise_me_tiebreak.toml -D run=$(RUN),signoff/moonrise_me.toml -D run=$(RUN)-repair)
+ECO_RUN := $(RUN)-$(ECO_NAME)
+ECO_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_RUN)
+ECO_START_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_START)
+ECO_WORK := $(ROOT)/build/eco/$(ECO_NAME)-layout
+ECO_PARASITICS := $(ROOT)/build/signoff/$(ECO_START)-parasitics
+ECO_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/eco/$(ECO)/design.json'))['files']))"))
+
+# Hold is repaired below 5 ps here, against the base's 10: the base's own
+# paths end 8 to 10 ps after its route, and a margin of 10 spent 38 of the
+# tie-break's 300 cells on them.
+ECO_HOLD_MARGIN := 5
+
+eco:
+	test -f $(ECO_START_RESULTS)/6_final.odb
+	$(MAKE) -C $(ROOT) --no-print-directory eco-copies
+	rm -rf $(ECO_RESULTS) $(OBJECTS)/$(ECO_RUN) $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) \
+		$(WORK)/reports/asap7/moonrise_me/$(ECO_RUN) $(ECO_WORK)
+	$(MAKE) synth RUN=$(ECO_RUN) VERILOG_FILES="$(ECO_FILES)"
+	cd $(ROOT) && signoff run $(ECO_START_CONFIG) --only parasitics -j 4 --out $(ECO_PARASITICS)
+	cd $(ROOT) && python3 scripts/eco_build.py $(ECO) $(ECO_START_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)
+	$(MAKE) eco-route
+
+# the edit, timing repair and route of an ECO step whose edit is built
+eco-route:
+	cp $(ECO_START_RESULTS)/6_final.odb $(ECO_RESULTS)/6_routed.odb
+	cp $(ECO_START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp -r $(OBJECTS)/$(ECO_START)/. $(OBJECTS)/$(ECO_RUN)/
+	mkdir -p $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) $(WORK)/reports/asap7/moonrise_me/$(ECO_RUN)
+	$(MAKE) orfs-run RUN=$(ECO_RUN) RUN_SCRIPT=$(ROOT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=7_eco \
+		REPAIR_SPEF_DIR=$(ECO_PARASITICS)/parasitics REPAIR_EDITS=$(ROOT)/flow/eco_edit.tcl \
+		ECO_EDITS=$(ECO_WORK)/edits.tcl REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(MAKE) orfs-do-6_report orfs-do-gds RUN=$(ECO_RUN)
+	cd $(ROOT) && python3 scripts/eco_check.py $(ECO) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/routed
 
 # pictures of the routed design
 picture: $(RESULTS)/6_final.gds

@@ -431,9 +431,9 @@ def result_lines(outcomes):
 
 
 # The ECO revisions' cases sit in folders of their own under tests/cases, and
-# so does the top netlist of the hand-off views' check.
+# so do the top netlist of the hand-off views' check and the ECO build's bad patch.
 COMMITTED = sorted(name for name in os.listdir(os.path.join(REPOSITORY, "tests", "cases"))
-                   if name not in model.REVISIONS and name != "views")
+                   if name not in model.REVISIONS and name not in ("views", "eco"))
 
 
 def test_committed_cases_listed():
