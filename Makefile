@@ -114,11 +114,11 @@ eco-sign-off-run:
 # The ECO build's own simulation check must reject a tie-break patch that
 # drops the tie from one loop.
 eco-check-bad:
-	mkdir -p build/eco
+	mkdir -p build/eco-layout
 	ECO_PATCH_DIR=tests/cases/eco/tiebreak_bad $(PYTHON) scripts/eco_build.py tiebreak \
-		$(LAYOUTS)/$(SIGNED)/6_final.v $(LAYOUTS)/$(RUN)-tiebreak/1_2_yosys.v build/eco/tiebreak-bad \
-		> build/eco/tiebreak-bad.log 2>&1; test $$? -ne 0
-	grep "the edited netlist differs" build/eco/tiebreak-bad.log
+		$(LAYOUTS)/$(SIGNED)/6_final.v $(LAYOUTS)/$(RUN)-tiebreak/1_2_yosys.v build/eco-layout/tiebreak-bad \
+		> build/eco-layout/tiebreak-bad.log 2>&1; test $$? -ne 0
+	grep "the edited netlist differs" build/eco-layout/tiebreak-bad.log
 
 # outline, pins, utilization, SLVT share, clock insertion and spread of the routed design
 targets-check:

@@ -743,16 +743,71 @@ the change in its wire delay, which we call d. Both the base and each ECO step
 end with such a route, so hold after a step is at least M - d, and M must
 exceed d. On run c2 the repair left every
 endpoint at 10.0 ps or more at both corners on its own reading, and sign-off
-found 8.4 ps at FF after the route, so the route took 1.6 ps there. An ECO step
-routes the same way, and its edits add wire in the crowded tracker region, so
-we keep M = 10 ps, about six times what c2 lost. It costs few cells: 67 buffers
-on c2 and 86 on r11. At 15 ps r11 needed 841 buffers, and its global route
-overflowed.
+found 8.4 ps at FF after the route, so the route took 1.6 ps there. We keep
+M = 10 ps for the base, about six times what c2 lost. It costs few cells: 67
+buffers on c2 and 86 on r11. At 15 ps r11 needed 841 buffers, and its global
+route overflowed.
+
+An ECO step repairs hold to M = 5 ps instead. The base's route leaves its own
+paths between 8 and 10 ps, and at 10 ps the first tie-break trial spent 38 of
+its 300 cells on buffering them again, one of them on a path of the edit.
+Five picoseconds is still three times the base's d.
 
 The hold repair may spend setup slack down to zero, and on c2 one hold buffer
 (113 ps at SS) on the path from the queue's head slot to the MV predictor's
 clock gate left setup at +7.2 ps. A setup margin for the hold repair is the
 next change to this stage.
+
+ECO steps on the routed database
+--------------------------------
+
+Each ECO step edits the routed database of the step before it, and a fresh
+synthesis of the step's patched RTL serves only as the reference that the edit
+must equal. That synthesis adds 265 to 467 cells to the tracker for the
+tie-break, depending on the mapping, so copying its cones would break the
+budget of 300 added or resized cells. Each change is written instead as a
+small patch module (``eco/<step>/patch.v``) whose ports are nets of the routed
+design. The regular parts of a patch (distance pipeline, kept distances,
+distance compare, the threshold's copies and compare) are written as kit cells,
+so that a bit costs one or two cells, and Yosys and ABC map the rest.
+
+``scripts/eco_build.py`` binds every port by function, never by name. It
+simulates the start netlist and the synthesized patched RTL with random values
+on every register, input port and SRAM output, the same values in both, and
+the step's ``bindings.py`` gives each port the function that it must carry,
+for example the borrow out of the low bits of a loop's subtraction. The root of
+the start nets with that signature, in either polarity, is bound to the port.
+Every patch signal that a start net already carries is then taken from that
+net, unread cells are dropped, and a start net that would feed more than four
+patch pins gets a buffer of its own. The edited netlist is simulated against
+the patched RTL's synthesis register by register, with values biased so that
+every change is reached (equal costs on half of the patterns, equal distances
+on a quarter, a background skip due on a quarter), and the build stops on any
+difference. A tie-break patch without the tie in one loop fails there
+(``make eco-check-bad``). The same simulation runs again on the routed
+netlist, and sign-off's equivalence check proves the result.
+
+The tie-break needs no equality test of the whole cost. A candidate that ties
+in cost wins when its distance is smaller, which is the borrow of {cost,
+distance} - {best cost, best distance}. The base compares by subtraction, so
+the distance compare's borrow joins each loop's carry chain, and only the cost
+bits below that point need an equality test. In a first trial the borrow
+joined at bit 3, where the chain's own borrow comes early, and reached it 280
+ps later than that borrow, so the 16x16 loop missed setup at SS by 151 ps. It
+now joins at the first position from bit 8 on whose borrow has a net (bit 8 in
+all five loops). Background skip gates the term that lets a search's result through
+to the decision (no refresh and no skip) with the threshold compare, so that
+the fields and the neighbours' blocks read as for intra, and sets the mode, the
+SAD and the result beat directly.
+
+The repair stage applies the edit (``flow/eco_edit.tcl``). New cells are placed
+at the mean of the pins that they connect to and legalized with every other
+cell locked. A new flop goes on the nearest leaf of the tree that clocks a
+register sharing its clock in the patched RTL, with at most four new sinks a
+leaf unless that tree has too few leaves, and takes that register's scan
+enable. The new flops of each clock are spliced into the scan chain after the
+nearest register of that clock whose output feeds one scan input, nearest
+first. Hold is then repaired to 5 ps, and the design is routed again.
 
 Power and layers
 ----------------

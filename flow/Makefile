@@ -21,7 +21,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish repair eco eco-route picture ci checks check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts route finish repair eco eco-synth eco-route picture ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
 all: place
@@ -97,7 +97,7 @@ ECO_START_CONFIG := $(if $(filter background_skip,$(ECO)),signoff/moonrise_me_ti
 ECO_RUN := $(RUN)-$(ECO_NAME)
 ECO_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_RUN)
 ECO_START_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_START)
-ECO_WORK := $(ROOT)/build/eco/$(ECO_NAME)-layout
+ECO_WORK := $(ROOT)/build/eco-layout/$(ECO_NAME)
 ECO_PARASITICS := $(ROOT)/build/signoff/$(ECO_START)-parasitics
 ECO_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(ROOT)/eco/$(ECO)/design.json'))['files']))"))
@@ -107,15 +107,19 @@ ECO_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
 # tie-break's 300 cells on them.
 ECO_HOLD_MARGIN := 5
 
-eco:
+eco: eco-synth
 	test -f $(ECO_START_RESULTS)/6_final.odb
-	$(MAKE) -C $(ROOT) --no-print-directory eco-copies
-	rm -rf $(ECO_RESULTS) $(OBJECTS)/$(ECO_RUN) $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) \
-		$(WORK)/reports/asap7/moonrise_me/$(ECO_RUN) $(ECO_WORK)
-	$(MAKE) synth RUN=$(ECO_RUN) VERILOG_FILES="$(ECO_FILES)"
+	rm -rf $(ECO_WORK)
 	cd $(ROOT) && signoff run $(ECO_START_CONFIG) --only parasitics -j 4 --out $(ECO_PARASITICS)
 	cd $(ROOT) && python3 scripts/eco_build.py $(ECO) $(ECO_START_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)
 	$(MAKE) eco-route
+
+# the step's patched RTL, synthesized
+eco-synth:
+	$(MAKE) -C $(ROOT) --no-print-directory eco-copies
+	rm -rf $(ECO_RESULTS) $(OBJECTS)/$(ECO_RUN) $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) \
+		$(WORK)/reports/asap7/moonrise_me/$(ECO_RUN)
+	$(MAKE) synth RUN=$(ECO_RUN) VERILOG_FILES="$(ECO_FILES)"
 
 # the edit, timing repair and route of an ECO step whose edit is built
 eco-route:

@@ -39,8 +39,8 @@ proc eco_cell {master name} {
 
 # A new flop joins the clock tree of a start register that shares its clock
 # in the new RTL.
-proc eco_flop {name peer} {
-  set inst [eco_cell SDFHx1_ASAP7_75t_L $name]
+proc eco_flop {name peer {master SDFHx1_ASAP7_75t_L}} {
+  set inst [eco_cell $master $name]
   lappend ::eco_flops $inst
   set reference [eco_inst $peer]
   if {$reference eq "NULL"} { error "ECO: no register $peer" }

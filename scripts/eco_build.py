@@ -145,9 +145,11 @@ def main():
     clock_references = clock_peers(new, added, start_registers)
     edit = Edit(step, start, patch, ports, replaced, register_outputs, flops)
     edit.clock_references = clock_references
+    edit.flop_masters = getattr(bindings, "FLOP_MASTERS", {})
     edit.simulate_patch(overrides)
     edit.reuse(index)
     edit.sweep()
+    edit.buffer_fanout()
 
     # check the edited netlist against the new one, register by register
     edit.apply_to(start)
@@ -435,6 +437,35 @@ class Edit:
                 used.update(bits)
         self.reused = {bit: net for bit, net in self.reused.items() if bit in used or bit in needed}
 
+    def buffer_fanout(self):
+        """A start net that feeds more than four patch pins, or a patch net
+        that feeds more than twelve, gets a buffer of its own, so that no
+        driver of the start design and no small patch cell takes a row of
+        new loads."""
+        loads = {}
+        for name, data in self.cells.items():
+            for pin, bits in data["connections"].items():
+                if data["port_directions"][pin] == "input":
+                    loads.setdefault(self.resolve(bits[0]), []).append((name, pin))
+        next_bit = 1 + max(bit for data in self.cells.values() for bits in data["connections"].values()
+                           for bit in bits if isinstance(bit, int))
+        for number, (source, pins) in enumerate(sorted(loads.items(), key=str)):
+            kind = source[0]
+            if not (kind == "net" and len(pins) > 4 or kind == "patch" and len(pins) > 12):
+                continue
+            original = pins[0]
+            original_bit = self.cells[original[0]]["connections"][original[1]][0]
+            buffer_bit = next_bit
+            next_bit += 1
+            self.cells[f"fanout_{number}"] = {
+                "type": "BUFx4_ASAP7_75t_L",
+                "connections": {"A": [original_bit], "Y": [buffer_bit]},
+                "port_directions": {"A": "input", "Y": "output"},
+            }
+            for name, pin in pins:
+                self.cells[name]["connections"][pin] = [buffer_bit]
+        self.buffered = sum(1 for name in self.cells if name.startswith("fanout_"))
+
     def resolve(self, bit):
         """Where a patch bit comes from, after reuse."""
         if bit in ("0", "1"):
@@ -524,7 +555,9 @@ class Edit:
                 flop = self.flops[entry[1]]
                 db_name = entry[1].replace(".", "/", 1)
                 peer = self.clock_references[entry[1]].replace(".", "/", 1)
-                lines.append(f"set inst [eco_flop {{{db_name}}} {{{peer}}}]")
+                master = next((cell for prefix, cell in self.flop_masters.items()
+                               if entry[1].startswith(prefix + "[")), FLOP)
+                lines.append(f"set inst [eco_flop {{{db_name}}} {{{peer}}} {master}]")
                 lines.append(f"eco_connect $inst D {net_of(kind, value)}")
                 lines.append(f"eco_connect $inst QN [eco_new_net {flop}_qn]")
             else:
@@ -537,6 +570,7 @@ class Edit:
         for data in self.cells.values():
             counts[data["type"]] = counts.get(data["type"], 0) + 1
         return {"cells": len(self.cells), "flops": len(self.flops), "reused_nets": len(self.reused),
+                "fanout_buffers": self.buffered,
                 "replaced_nets": [self.start.names.get(bit, bit) for bit in self.replaced.values()],
                 "cell_types": counts}
 

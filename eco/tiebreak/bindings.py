@@ -4,6 +4,14 @@ synthesized tie-break RTL, and the biased register values of its check."""
 LOOPS = 5
 COST_BITS = [17, 15, 15, 15, 15]
 
+# The distance compare's borrow is ready after the loop's own borrow out of
+# bit 3 (run c2-tiebreak-1 lost 151 ps at SS there), so it enters at bit 8
+# or above, where the loop's borrow comes later.
+LOWEST_ENTRY = 8
+
+# The candidate's distance feeds the compare of every loop.
+FLOP_MASTERS = {"u_tracker.t4_distance": "SDFHx3_ASAP7_75t_L"}
+
 
 def costs(ctx, loop):
     if loop == 0:
@@ -26,7 +34,6 @@ def ports(ctx):
         "best_distance_n": [("register_qn", ctx.register(f"u_tracker.best_distance[{bit}]")) for bit in range(7)],
         "part_distance_n": [("register_qn", ctx.register(f"u_tracker.part_distance[{bit}]")) for bit in range(28)],
         "update": [],
-        "update_n": [],
         "borrow": [],
     }
     valid = ctx.net("u_tracker.t4_valid")
@@ -37,9 +44,8 @@ def ports(ctx):
         # the update enable keeps its net, and its function gains the tie
         update = valid & (first | ctx.borrow(candidate, best))
         inputs["update"].append(("after", update))
-        inputs["update_n"].append(("after", ~update))
         # the lowest borrow out of the loop's subtraction that has a net
-        low = next(width for width in range(1, COST_BITS[loop])
+        low = next(width for width in range(LOWEST_ENTRY, COST_BITS[loop])
                    if ctx.exists(ctx.borrow(candidate[:width], best[:width])))
         parameters[f"LOW{loop}"] = low
         inputs["borrow"].append(("value", ctx.borrow(candidate[:low], best[:low])))

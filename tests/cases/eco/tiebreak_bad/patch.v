@@ -84,14 +84,19 @@ module eco_patch #(
   end
 
   // A tie in the low cost bits passes the distance compare's borrow up the
-  // loop's subtraction, so the loop's own carry chain decides the rest.
-  logic [4:0] low_equal;
+  // loop's subtraction, so the loop's own carry chain decides the rest. The
+  // borrow enters two gates after the compare, to keep the loop short.
+  logic [4:0] low_differ;
+  logic [4:0] tie_borrow;
 
-  assign low_equal[0] = candidate0 == best0;
-  assign low_equal[1] = candidate1 == best1;
-  assign low_equal[2] = candidate2 == best2;
-  assign low_equal[3] = 1'b0;
-  assign low_equal[4] = candidate4 == best4;
-  assign borrow_with_tie = borrow | (low_equal & ~farther_or_equal);
+  assign low_differ[0] = |(candidate0 ^ best0);
+  assign low_differ[1] = |(candidate1 ^ best1);
+  assign low_differ[2] = |(candidate2 ^ best2);
+  assign low_differ[3] = 1'b1;
+  assign low_differ[4] = |(candidate4 ^ best4);
+  for (genvar k = 0; k < 5; k++) begin : g_tie
+    NOR2x1_ASAP7_75t_L u_tie (.A(low_differ[k]), .B(farther_or_equal[k]), .Y(tie_borrow[k]));
+    OR2x2_ASAP7_75t_L u_borrow (.A(borrow[k]), .B(tie_borrow[k]), .Y(borrow_with_tie[k]));
+  end
 
 endmodule
