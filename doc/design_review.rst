@@ -112,10 +112,10 @@ been made yet, the entry says so.
      - Five loops shared by both references, comparison by subtraction so
        that equality is a zero test, and room for 300 cells beside the loops.
      - The ECO run's added, resized and moved cells against 300 and 500.
-       Run c2-tiebreak: 238 added (181 patch cells, 56 flops, one hold
-       buffer), 0 resized, 0 moved. The distance compare's borrow enters each
-       loop's carry chain, so only the low cost bits below that point need an
-       equality test (3, 4, 4, 8 and 8 bits).
+       Run c2-tiebreak: 260 added (202 patch cells, 56 flops, two hold
+       buffers), 0 resized, 0 moved, and SIGNOFF PASS. The distance compare's
+       borrow joins each loop's carry chain at bit 8, so only the eight low
+       cost bits need an equality test.
    * - R10
      - Every pass starts at a multiple of 8 pixels at 16 columns, so the
        248-bit byte shifter (about 800 cells) and the fifth word would serve

@@ -21,7 +21,7 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place cts route finish repair eco eco-synth eco-route picture ci checks check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts route finish repair eco eco-synth eco-route eco-picture picture ci checks check-floorplan check-floorplan-bad \
 	report early clean
 
 all: place
@@ -133,6 +133,11 @@ eco-route:
 		ECO_EDITS=$(ECO_WORK)/edits.tcl REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(MAKE) orfs-do-6_report orfs-do-gds RUN=$(ECO_RUN)
 	cd $(ROOT) && python3 scripts/eco_check.py $(ECO) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/routed
+
+# the ECO step's cells on its routed run
+eco-picture:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=7_eco_picture OR_ARGS=-gui \
+		FLOW_VARIANT=$(ECO_RUN) ECO_EDITS=$(ECO_WORK)/edits.tcl
 
 # pictures of the routed design
 picture: $(RESULTS)/6_final.gds

@@ -37,8 +37,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The constraints collect registers by name when they are read, so they are
+# read again once an edit has added registers (a new staged copy of a
+# setting must join the snapshot crossing's exceptions).
 if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
   source $::env(REPAIR_EDITS)
+  source $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
+  report_slacks edited
 }
 
 # The platform bars the HB delay cells with its other small cells. Hold

@@ -175,3 +175,21 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,155 (routed)
      - commit 36830a0, 12 threads, 2 h 34 min; SIGNOFF PASS with no pending item; 67 hold buffers added on the routed database
+   * - c2-tiebreak-1
+     - tie-break step on c2's repaired database, whole sign-off (trial)
+     - -151.1 (sign-off, func SS)
+     - 99 endpoints miss
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, no short
+     - 11,197 (routed)
+     - tie borrow at bit 3 of the 16x16 loop: the compare reached the chain 280 ps after its own borrow; 238 cells added; one capacitance miss on an update enable
+   * - c2-tiebreak
+     - tie-break step on c2's repaired database, whole sign-off
+     - +2.0 (sign-off, func SS)
+     - 0
+     - +5.6 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,200 (routed)
+     - SIGNOFF PASS; 260 cells added (202 patch cells, 56 flops, 2 hold buffers), 0 resized, 0 moved; route 8 passes, 48 min
