@@ -203,7 +203,9 @@ def clock_peers(new, added, start_registers):
 
 def bind(inputs, outputs, context, start, index, flops):
     """Input entries: ("value", net name or value) for a start net that keeps
-    its function, ("complement", ...) for its complement, ("after", value) for one whose function the edit changes,
+    its function, ("complement", ...) for its complement, ("pin", instance/pin)
+    for the net on a named start pin, ("d_net", register) for the net on a
+    register's D pin, ("after", value) for one whose function the edit changes,
     ("register", name) for a new flop. Output entries: ("register", name) or
     ("replace", (input port, bit))."""
     ports = {}
@@ -217,6 +219,13 @@ def bind(inputs, outputs, context, start, index, flops):
                 continue
             if kind == "d_of":
                 bound.append(("net", d_net(start, argument), False, True))
+                continue
+            if kind == "pin":
+                bound.append(("net", pin_net(start, argument), False, False))
+                continue
+            if kind == "d_net":
+                bit = start.instances[register_instance(start, argument)]["connections"]["D"][0]
+                bound.append(("net", bit, False, False))
                 continue
             value = context.net(argument) if isinstance(argument, str) else argument
             if kind == "complement":
@@ -241,14 +250,27 @@ def bind(inputs, outputs, context, start, index, flops):
     return ports, replaced, register_outputs
 
 
-def d_net(start, prefix):
-    """The net on the D pin of a start register (a "d_of" binding), which
-    may feed only other registers' D pins."""
+def pin_net(start, pin):
+    """The start net on a named instance pin (a "pin" binding)."""
+    instance, name = pin.rsplit("/", 1)
+    found = [key for key in start.instances if E.normal(key) == instance]
+    if len(found) != 1 or name not in start.instances[found[0]]["connections"]:
+        raise SystemExit(f"eco_build: no single start pin {pin}")
+    return start.instances[found[0]]["connections"][name][0]
+
+
+def register_instance(start, prefix):
     found = [name for name in start.instances
              if E.normal(name).startswith(prefix + "$") and "D" in start.instances[name]["connections"]]
     if len(found) != 1:
         raise SystemExit(f"eco_build: no single start register {prefix}")
-    bit = start.instances[found[0]]["connections"]["D"][0]
+    return found[0]
+
+
+def d_net(start, prefix):
+    """The net on the D pin of a start register (a "d_of" binding), which
+    may feed only other registers' D pins."""
+    bit = start.instances[register_instance(start, prefix)]["connections"]["D"][0]
     for name, pin in start.loads.get(bit, []):
         cell = start.library[start.instances[name]["type"]]
         if cell.kind != "flop" or pin != "D":
@@ -256,9 +278,23 @@ def d_net(start, prefix):
     return bit
 
 
+# A function that the random values rarely set or rarely clear can match an
+# unrelated net, a tie cell even, so it is neither bound nor reused: a port
+# that needs one is bound by structure, or the step's bias makes it common.
+RARE = 0.01
+
+
+def rare(value):
+    ones = sum(bin(int(word)).count("1") for word in value)
+    total = 64 * len(value)
+    return min(ones, total - ones) < RARE * total
+
+
 def find_net(start, index, value, label):
     """The start net with this value; a net driven by a buffer of another
     match is skipped, so that the root of a buffer tree is taken."""
+    if rare(value):
+        raise SystemExit(f"eco_build: {label} is too rarely set or cleared to be bound by its function")
     for inverted, key in ((False, E.signature(value)), (True, E.signature(~value))):
         bits = index.get(key, [])
         roots = [bit for bit in bits if not buffer_of(start, bit, bits)]
@@ -407,7 +443,7 @@ class Edit:
                     continue
                 bit = bits[0]
                 matches = index.get(E.signature(self.patch.values[bit]), [])
-                if matches and bit not in self.source and bit not in tainted:
+                if matches and bit not in self.source and bit not in tainted and not rare(self.patch.values[bit]):
                     self.reused[bit] = matches[0]
 
     def sweep(self):

@@ -5,6 +5,7 @@ CONTEXT_BITS = 58
 DECISION_BITS = 108
 BESTS_BITS = 103
 REFRESH = 27
+FRAME_START = 28
 INTRA_COST = 8
 MODE = 106
 SAD = 78
@@ -63,8 +64,8 @@ def ports(ctx):
         "read_data": [("d_of", f"u_cfg.cfg_rdata[{16 + bit}]") for bit in range(16)],
         "staged_n": qn("u_cfg.set_bg_skip_threshold", 16),
         "frame_n": qn("u_mode.frame_bg_skip_threshold", 16),
-        "context_push": [("value", "u_mode.ctx_push")],
-        "context_frame_start": [("value", "u_mode.ctx_frame_start")],
+        "context_write": [("pin", f"u_mode.g_entry[{entry}].u_context_gate._0_/A") for entry in range(2)],
+        "context_frame_start": [("d_net", f"u_mode.entry_context[{CONTEXT_BITS + FRAME_START}]")],
         "zero_sad": [("value", f"u_tracker.zero_sad[{bit}]") for bit in range(16)],
         "zero_below_n": [("register_qn", ctx.register("u_mode.zero_below_threshold"))],
         "refresh": [("value", refresh)],

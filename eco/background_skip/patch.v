@@ -28,7 +28,7 @@ module eco_patch (
   // core side
   input  logic [15:0] staged_n,
   input  logic [15:0] frame_n,
-  input  logic        context_push,
+  input  logic [1:0]  context_write,
   input  logic        context_frame_start,
   input  logic [15:0] zero_sad,
   input  logic        zero_below_n,
@@ -82,7 +82,7 @@ module eco_patch (
   logic frame_load_n;
   logic [15:0] no_borrow;
 
-  assign frame_load = context_push & context_frame_start;
+  assign frame_load = |context_write & context_frame_start;
   assign frame_load_n = !frame_load;
   OR2x2_ASAP7_75t_L u_first (.A(zero_sad[0]), .B(frame_n[0]), .Y(no_borrow[0]));
   for (genvar b = 0; b < 16; b++) begin : g_frame
