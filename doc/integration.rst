@@ -348,8 +348,9 @@ At a threshold of 0 the ECO revision gives the results of the tie-break step
 alone. The tie-break never changes a best cost, so an MB keeps its mode and
 costs, while its vectors and SAD can change. The specification (Revisions)
 defines both changes. No figure in this note applies to the ECO revision. Its
-timing, power and views come from its own run record once its layout has been
-built and signed off.
+first layout (run c2-eco) failed equivalence and is not signed off, so its
+timing, power and views will come from the run record of the layout that
+passes.
 
 Hand-off views
 --------------

@@ -193,3 +193,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,200 (routed)
      - SIGNOFF PASS; 260 cells added (202 patch cells, 56 flops, 2 hold buffers), 0 resized, 0 moved; route 8 passes, 48 min
+   * - c2-eco
+     - background-skip step on c2-tiebreak's database, whole sign-off
+     - +7.8 (sign-off, func SS)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,245 (routed)
+     - SIGNOFF FAIL (equiv, rtl, gatesim): the frame threshold's load was bound to a tie cell; 278 cells added, 0 resized, 0 moved; route 5 passes, 46 min

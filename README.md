@@ -7,14 +7,17 @@ array, keeps the best vector for the whole macroblock and its four 8x8
 partitions, and picks previous, background, skip or intra. A rate controller
 sets each macroblock's QP and lambda from the bit-count feedback. The block is
 one flat level, `moonrise_me`, in ASAP7 at 1.0 GHz, with 19 SRAM macros and
-about 62,000 cells at synthesis.
+about 62,000 cells at synthesis. It comes in two revisions: the base, and the
+ECO revision, which adds an equal-cost tie-break and background skip by two
+edits of the base's routed database.
 
 ![Routed layout, run c2](runs/c2/layout.png)
 
-The picture shows run c2: the 16 window banks in the middle band, SAD columns
-0 to 7 north of it and 8 to 15 south of it, the queue at the west end, the MV
-row memory, tracker and mode decision at the east end, and the register block
-in the north-east corner under its pins.
+The picture shows the base, run c2: the 16 window banks in the middle band,
+SAD columns 0 to 7 north of it and 8 to 15 south of it, the queue at the west
+end, the MV row memory, tracker and mode decision at the east end, and the
+register block in the north-east corner under its pins. The ECO revision's
+cells are in `runs/c2-tiebreak/eco_cells.png` and `runs/c2-eco/eco_cells.png`.
 
 ## Status
 
@@ -22,45 +25,69 @@ The base revision is **signed off**. Run c2 is one `make signoff` in a fresh
 clone of commit 36830a0 with an empty build folder: synthesis to GDS, the
 repair on the routed database, the whole `signoff` run and our own checks, in
 2 hours 34 minutes, with the verdict SIGNOFF PASS (27 checks passed, none
-pending) and every own check passing. Every layout run uses 12 threads, fixed
-in `flow/Makefile`, because detailed routing differs with the thread count.
-The commits after 36830a0 change no input of the layout and leave the base
-cases as they were: they add the ECO revisions' model options, cases, patches
-and sign-off configurations, the macro and power-grid check (run by hand on
-c2's databases, and since then part of `make signoff`) and documents.
+pending) and every own check passing.
+
+The ECO revision is **not signed off**. Its two steps were made with the
+committed scripts on c2's databases, each with its own routed database and
+sign-off:
+
+| Step | Run | Start | Cells added, resized, moved | Verdict |
+|---|---|---|---|---|
+| tie-break | c2-tiebreak | c2's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 29 checks passed |
+| background skip (ECO revision) | c2-eco | c2-tiebreak's database | 278, 0, 0 | SIGNOFF FAIL: equivalence and gate-level simulation (26 checks passed) |
+
+The background-skip edit bound the load of the frame's threshold copy to a tie
+cell, because admission at a frame start never occurred under the build's
+random values and its signature matched a constant
+(`runs/c2-eco/record.rst`). The build now refuses to bind or reuse such rare
+functions and takes that load by structure. Sign-off's equivalence check
+passes on the fixed edit applied to c2-tiebreak's database before any route,
+but the fixed step has not been routed or signed off.
+
+Release 1.0 is **not made**. It needs one `make signoff` from a clean checkout
+that rebuilds the base and both ECO steps and signs off all three, about five
+hours, and that run has not been made. The figures below therefore come from
+three runs: c2 at commit 36830a0, and the two ECO steps at commits 358c849
+(tie-break) and 478e69d (background skip), each run on the previous step's
+database. The ECO column is run c2-eco, which is not signed off. Every layout
+run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
+differs with the thread count.
 
 The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
 um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
+The ECO revision's RTL is that RTL with the patches in `eco/`.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +7.2 ps (TT +228.8, FF +278.2) | c2, `signoff` |
-| Hold, func | >= 0 at every corner | +16.2 ps SS, +14.3 TT, +8.4 FF | c2, `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +411.6 ps SS; hold as in func | c2, `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 14.6 ps SS, 14.3 TT, 18.5 FF, none of 371 over | c2, `signoff` |
-| Clock slew at TT | <= 60 ps | 57.8 ps | c2, `signoff` |
-| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | c2, `signoff` |
-| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | c2, `signoff` bench |
-| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.1% | c2, `signoff` goals and `scripts/check_floorplan.tcl` |
-| Final utilization | | 55.1% | c2, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | c2 |
-| SLVT share | <= 28% of cells | 13.1% | c2, `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.6 ps, 119.3 ps at SS | c2, `scripts/check_layout.tcl` |
-| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open, global route 18.8% with no overflow | c2, `signoff` |
-| DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | c2, `signoff` |
-| Static IR drop | <= 2% per rail | 1.78% VDD, 1.46% VSS | c2, `signoff` |
-| Power | | 190.6 mW (estimate: the SRAMs have typical views only) | c2, `signoff` |
-| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | c2, `signoff` |
-| Testbench | BENCH PASS on every run | 12 runs pass | c2, `signoff` bench |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | c2, `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | c2, `signoff` mutants |
-| Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | c2, `make scan-check` |
+| Target | Specification | Base (c2) | ECO revision (c2-eco) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +7.2 ps (TT +228.8, FF +278.2) | +7.8 ps (TT +209.3, FF +277.0) | `signoff` |
+| Hold, func | >= 0 at every corner | +16.2 ps SS, +14.3 TT, +8.4 FF | +15.2 ps SS, +11.7 TT, +2.6 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +411.6 ps SS; hold as in func | setup +413.2 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 14.6 ps SS, 14.3 TT, 18.5 FF, none of 371 over | 15.3 ps SS, 14.4 TT, 18.5 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 57.8 ps | 57.2 ps | `signoff` |
+| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | `signoff` |
+| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
+| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.1% | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
+| Final utilization | | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
+| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,547 routed | `signoff` |
+| SLVT share | <= 28% of cells | 13.1% | 13.0% | `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.6 ps, 119.3 ps at SS | 328.9 ps, 121.9 ps at SS | `scripts/check_layout.tcl` |
+| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open, global route 18.8% with no overflow | 0 router markers, no short or open | `signoff` |
+| DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
+| Static IR drop | <= 2% per rail | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
+| Power | | 190.6 mW (estimate: the SRAMs have typical views only) | 190.8 mW (estimate) | `signoff` |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | **fail**: 16 frame-threshold registers differ; gate-level simulation fails 12 of 24 runs | `signoff` |
+| Testbench | BENCH PASS on every run | 12 runs pass | 12 runs pass, with `ties` and `bg_skip` | `signoff` bench |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 278 and 0 | `signoff` goals |
+| Floorplan, macros, tree, grid frozen | unchanged by each ECO | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
+| Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
 
-`runs/c2/record.rst` gives the tool output behind these figures, the worst path
-of each mode and corner, the congestion map and the time of each stage, and
-`runs/signoff.csv` holds the figures that its sign-off run recorded.
-`runs/index.rst` is the table of all runs. CI's `make test` took 13.1 minutes in
-a fresh clone of commit 0977c0c with an empty home directory.
+`runs/c2/record.rst`, `runs/c2-tiebreak/record.rst` and
+`runs/c2-eco/record.rst` give the tool output behind these figures, and
+`runs/signoff.csv` holds the figures that their sign-off runs recorded.
+`runs/index.rst` is the table of all runs. CI's `make test` took 16.6 minutes in a
+fresh clone of commit 5e1cfc3 with an empty home directory.
 
 ## Repair on the routed database
 
@@ -72,40 +99,66 @@ unchanged cells locked, and routes the design again. On c2 it added 67 buffers
 and took 55 minutes with its final report and GDS. The specification (Repair
 after routing) derives the margin.
 
-## Revisions
+## The ECO revision
 
-The ECO revision adds an equal-cost tie-break and background skip, in two
-steps (tiebreak, then eco). Both are specified (specification, Revisions;
-interface, register `SKIP_MULT` and result beat 0), the model has both as
-options, and `eco/` holds each step's RTL and testbench patches, which `make
-eco-copies` applies to copies. On its copy every bench run passes, including
-the new runs `ties` and `bg_skip`, which fail on the base RTL
-(`doc/verification.rst`, ECO revisions). With `signoff/moonrise_me_tiebreak.toml`
-and `signoff/moonrise_me_eco.toml`, the function sign-off (lock, design, bench,
-coverage, mutants) passes on both copies at commit 2b6ce68: 12 bench runs each,
-100% coverage, 28 of 30 and 19 of 20 mutants. No ECO layout has been built, so
-neither revision is signed off.
+Both changes are specified first (specification, Revisions; interface,
+register `SKIP_MULT` and result beat 0), the model has both as options, and
+`eco/` holds each step's RTL and testbench patches, which `make eco-copies`
+applies to copies, and the step's layout patch (`patch.v`) with the functions
+that bind it to the routed design (`bindings.py`). The function sign-off
+passes on both copies, with the new bench runs `ties` and `bg_skip`, which
+fail on the base RTL (`doc/verification.rst`, ECO revisions).
+
+Each step is a script on the routed database of the step before it
+(`make -C flow eco ECO=tiebreak`, then `ECO=background_skip`): the patched
+RTL is synthesized as the reference, `scripts/eco_build.py` binds the patch
+to the start design by function, maps it and checks the edited netlist against
+the reference by random simulation, and the repair stage applies the edit,
+puts the new flops on existing clock leaves and into the scan chains, repairs
+hold to 5 ps and routes again. The specification (ECO steps on the routed
+database) describes the method. The tie-break costs 260 cells (202 patch
+cells, 56 flops, 2 hold buffers) and background skip 278 (202 patch cells, 67 flops, 9 hold buffers), none resized or moved. The first
+tie-break trial joined the distance compare to the loops' carry chains too low
+and missed setup at SS by 151 ps (`runs/c2-tiebreak/record.rst`). The
+background-skip step failed equivalence, as described under Status.
+
+## Hand-off views
+
+`make views RUN=<run> VIEWS=<folder>` writes GDS, abstract LEF, netlist, SPEF,
+the SDC of each mode and a Liberty model at SS, TT and FF, and
+`make views-check` reads each back once with the tool that takes it: LEF and
+Liberty into OpenROAD, and the netlist with its SPEF timed in OpenSTA at SS and
+FF against the sign-off report of the same database (`doc/integration.rst`,
+Hand-off views). For the base (run views-base, on c2) setup at SS and hold at
+SS and FF equal sign-off's to the picosecond. The views of run c2-eco were built
+but not read back, since that database is not signed off.
 
 ## What is open
 
-- The ECO layouts: the scripts that copy each change into the routed database,
-  their routes and their sign-off runs. Synthesis of the tie-break copy adds
-  265 to 467 cells to the tracker depending on the mapping, against a budget of
-  300 added or resized cells, so the layout change will be written by hand
-  around the new registers rather than copied from a fresh synthesis.
-- The repair stage routes every net again. A route that keeps the untouched
-  nets' wires did not converge (`runs/r11-repair/record.rst`), so every wire
-  moves, which raised clock slew at TT from 45.0 ps (r11) to 57.8 ps against a
-  limit of 60.
-- The hold repair may spend setup slack down to zero. On c2 one hold buffer
-  took setup at SS from +28.1 ps to +7.2 ps. The stage keeps no setup margin
-  yet.
+- The ECO revision. The fixed background-skip edit must be routed and signed
+  off (`make -C flow eco RUN=final ECO=background_skip`, then
+  `signoff run signoff/moonrise_me_eco.toml -D run=final`), and its views read
+  back. The build's own random check passed on the failed edit, so that check
+  alone does not prove an edit; sign-off's equivalence does.
+- Release 1.0. `make signoff` now rebuilds the base, both ECO steps, their
+  sign-off runs and our checks on each database, but it has not been run from
+  a clean checkout. Its parts were run one by one on c2's databases, which is
+  where every ECO figure above comes from.
+- The repair stage routes every net again, in the ECO steps too (30,828 of
+  68,661 nets changed in c2-tiebreak). A route that keeps the untouched nets'
+  wires did not converge (`runs/r11-repair/record.rst`). The ECO steps' routes
+  moved c2's worst setup path at SS from +7.2 to +2.0 ps.
+- The repair stage times an edit on the start's SPEF, which has no wires for
+  the new nets. It missed the first tie-break trial's setup failure, which a
+  placement estimate of those wires showed before the route.
+- The hold repair may spend setup slack down to zero, and keeps no setup
+  margin.
 - Five hold buffers of the tree stage sit in front of SRAM inputs (none in
   r11).
 - A core reset shorter than 8 cycles that lands while a statistics copy
-  crosses can lose or repeat that copy. The interface now requires
-  `core_rst_n` low for at least 8 `core_clk` cycles, and `make crossing-check`
-  runs each handshake at its bound and just past it, but the RTL is unchanged.
+  crosses can lose or repeat that copy. The interface requires `core_rst_n`
+  low for at least 8 `core_clk` cycles, and `make crossing-check` runs each
+  handshake at its bound and just past it, but the RTL is unchanged.
 - `res_ready` drives the load enable of the result output register directly
   instead of through a register next to the pin, because a registered copy
   would need a skid buffer of two beats.
@@ -115,33 +168,31 @@ neither revision is signed off.
 - Three mutants of the default draw and two of the `--seed 2` draw survive,
   each argued in `doc/verification.rst` to change no port in functional
   operation. None of the five was proved equivalent by the tool.
-- The hand-off views have not been read back by another tool, and have not
-  been built for c2.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, verification |
+| `doc/` | specification, interface, integration notes, design review table, verification |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the two kit SRAM macros |
 | `model/` | Python reference model, case generator, bank-map check |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | model unit tests, generated cases in `tests/cases/`, four-state, crossing and scan shift checks |
+| `tests/` | model unit tests, generated cases and other test inputs in `tests/cases/`, four-state, crossing and scan shift checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, macro, pin, grid, scan, placement, clock and view scripts on OpenROAD-flow-scripts |
-| `scripts/` | our own floorplan, scan, layout target and frozen-macro checks |
+| `flow/` | synthesis, floorplan, macro, pin, grid, scan, placement, clock, repair, ECO and view scripts on OpenROAD-flow-scripts |
+| `scripts/` | our own floorplan, scan, layout target, frozen-macro and view checks, and the ECO build |
 | `signoff/` | sign-off configurations of the base and the two ECO steps, and the locked limits |
-| `eco/` | the ECO steps' RTL and testbench patches and design files |
+| `eco/` | each ECO step's RTL and testbench patches, design file, layout patch and bindings |
 | `runs/` | table of layout runs and a record of each |
 
 ## Tools
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang reader, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the `signoff`
-command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF
-PASS signs the design off.
+(`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with its built-in slang reader and
+ABC, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and
+the `signoff` command, which is the project's sign-off. Only a `signoff`
+verdict of SIGNOFF PASS signs the design off.
 
 ## Commands
 
@@ -153,12 +204,17 @@ make xcheck                      # four-state check of the control outputs after
 make crossing-check              # both handshakes across each reset, at the design's clocks and at the ratio bounds
 make function                    # signoff: lock, design, bench, coverage, mutants
 make -C flow ci                  # synthesis to legalized placement, checks, early sign-off
-make signoff RUN=final           # clean build to GDS, repair, whole sign-off and our own checks
+make signoff RUN=final           # clean build to GDS, repair, both ECO steps, every sign-off run and our own checks
 make -C flow repair RUN=final    # repair on the routed database of run final, as run final-repair
-make views RUN=final             # GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
+make -C flow eco RUN=final ECO=tiebreak          # tie-break step on final-repair, as final-tiebreak
+make -C flow eco RUN=final ECO=background_skip   # background skip on final-tiebreak, as final-eco
+make eco-sign-off-run RUN=final  # sign-off of both ECO steps
+make eco-check-bad RUN=final     # the ECO build's check must reject a patch without one loop's tie
+make views RUN=final-repair VIEWS=build/views/base   # GDS, LEF, netlist, SPEF, SDC by mode, Liberty by corner
+make views-check RUN=final-repair VIEWS=build/views/base SIGNOFF_REPORT=...  # each view read back
 make scan-check SCAN_DATABASE=...  # scan shift through every chain of a stitched database
 make targets-check RUN=final     # outline, pins, utilization, SLVT share, clock insertion and spread
-make frozen-check RUN=final      # macros and power grid of the repaired run against the flow's own
+make frozen-check START_ODB=... EDITED_ODB=...  # macros and power grid of an edited database against its start
 make eco-copies                  # the ECO steps' patched copies of the RTL and testbench
 ```
 
