@@ -777,6 +777,11 @@ on every register, input port and SRAM output, the same values in both, and
 the step's ``bindings.py`` gives each port the function that it must carry,
 for example the borrow out of the low bits of a loop's subtraction. The root of
 the start nets with that signature, in either polarity, is bound to the port.
+A function that the random values set or clear in fewer than 1% of the
+patterns is neither bound nor reused, because it can match an unrelated net
+(run c2-eco bound the frame's threshold load, an admission at a frame start,
+to a tie cell). Such a port is bound by structure instead, to a named pin or a
+register's D net.
 Every patch signal that a start net already carries is then taken from that
 net, unread cells are dropped, and a start net that would feed more than four
 patch pins gets a buffer of its own. The edited netlist is simulated against
