@@ -171,3 +171,27 @@ into the threshold field (``u_cfg/cfg_wdata_q[31]`` to
 ``u_cfg/bg_skip_threshold[15]``), repaired to 5 ps and left at 2.6 by the
 route. Not run: the hand-off views' read-back of this database, which is not
 signed off (``make views`` built them).
+
+The fixed edit, a first layout trial
+------------------------------------
+
+The fixed edit was applied in the repair stage on c2-tiebreak's database
+(``make -C flow eco-route``). With the frame copy's load now live, the paths
+from the staged copy (``u_cfg/set_bg_skip_threshold``, on the staged clock
+gate) to the frame copy (on ``core_clk`` leaves in mode decision) missed hold,
+as the base's paths from the staged settings to their consumers do before
+repair::
+
+   Repair: edited slow setup 2.0 ps, hold -76.1 ps
+   Repair: edited fast setup 276.2 ps, hold -58.5 ps
+   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+        0 | ... | -76.096 | -1212.358 | u_mode/frame_bg_skip_threshold[3]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 41 hold buffers.
+   Repair: 312 cells added, 0 resized, 0 moved, 0 removed
+
+That breaks the step's budget of 300, so the run was stopped before its
+route. The next layout of this step has to save at least 12 cells. The
+patch's own reads of the decision's SAD, the result cost and the register
+read-back cost two cells a bit because the registers there give only QN
+(about 80 cells in all), and the frame copy could take the clock leaves whose
+arrival is closest to the staged copy's instead of the nearest ones.

@@ -42,7 +42,8 @@ random values and its signature matched a constant
 (`runs/c2-eco/record.rst`). The build now refuses to bind or reuse such rare
 functions and takes that load by structure. Sign-off's equivalence check
 passes on the fixed edit applied to c2-tiebreak's database before any route,
-but the fixed step has not been routed or signed off.
+but the fixed step has not been routed or signed off: with the load live, its
+hold repair took the step to 312 cells, over the budget of 300.
 
 Release 1.0 is **not made**. It needs one `make signoff` from a clean checkout
 that rebuilds the base and both ECO steps and signs off all three, about five
@@ -138,8 +139,12 @@ but not read back, since that database is not signed off.
 - The ECO revision. The fixed background-skip edit must be routed and signed
   off (`make -C flow eco RUN=final ECO=background_skip`, then
   `signoff run signoff/moonrise_me_eco.toml -D run=final`), and its views read
-  back. The build's own random check passed on the failed edit, so that check
-  alone does not prove an edit; sign-off's equivalence does.
+  back. A first layout trial of the fixed edit needed 41 hold buffers, 32 of
+  them between the staged and the frame copies of the threshold, and added
+  312 cells against the budget of 300, so it was stopped before its route
+  (`runs/c2-eco/record.rst`). The next trial must save at least 12 cells.
+- The build's own random check passed on the failed edit, so that check alone
+  does not prove an edit; sign-off's equivalence does.
 - Release 1.0. `make signoff` now rebuilds the base, both ECO steps, their
   sign-off runs and our checks on each database, but it has not been run from
   a clean checkout. Its parts were run one by one on c2's databases, which is
