@@ -118,9 +118,10 @@ the reference by random simulation, and the repair stage applies the edit,
 puts the new flops on existing clock leaves and into the scan chains, repairs
 hold to 5 ps and routes again. The specification (ECO steps on the routed
 database) describes the method. The tie-break costs 260 cells (202 patch
-cells, 56 flops, 2 hold buffers) and background skip 278 (202 patch cells, 67 flops, 9 hold buffers), none resized or moved. The first
-tie-break trial joined the distance compare to the loops' carry chains too low
-and missed setup at SS by 151 ps (`runs/c2-tiebreak/record.rst`). The
+cells, 56 flops, 2 hold buffers), and the failed background-skip run c2-eco
+278 (202 patch cells, 67 flops, 9 hold buffers), none resized or moved. The
+first tie-break trial joined the distance compare to the loops' carry chains
+too low and missed setup at SS by 151 ps (`runs/c2-tiebreak/record.rst`). The
 background-skip step failed equivalence, as described under Status.
 
 ## Hand-off views
