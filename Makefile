@@ -6,11 +6,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: test model-test cases-check xcheck crossing-check crossing-check-bad scan-check function flow-ci signoff layout sign-off-run \
 	targets-check targets-check-bad frozen-check frozen-check-bad views views-check views-check-bad eco-copies \
-	eco-layout eco-sign-off-run eco-check-bad cones-check cones-check-bad clean
+	eco-layout eco-sign-off-run sign-off-once stage-check stage-check-bad eco-check-bad cones-check cones-check-bad clean
 
 # CI test command. The sign-off function run and the flow's early run take
 # most of the time and share nothing, so they run side by side.
-test: model-test cases-check xcheck crossing-check
+test: model-test cases-check stage-check stage-check-bad xcheck crossing-check
 	mkdir -p build
 	$(MAKE) function > build/function.log 2>&1 & function=$$!; \
 	$(MAKE) flow-ci; flow_status=$$?; \
@@ -55,6 +55,18 @@ crossing-check-bad:
 	! cmp -s rtl/cfg_regs.sv build/crossing_bad/cfg_regs.sv
 	tests/crossing/run.sh build/crossing_bad; test $$? -eq 1
 	tests/crossing/run.sh --past-bound
+
+# the stage runner skips a stage only when its inputs' content is unchanged
+stage-check:
+	tests/stage/run.sh
+
+# ... and the check must reject a runner that goes by the stamp's presence alone
+stage-check-bad:
+	mkdir -p build/stage-bad
+	sed 's/\[ "$$(cat "$$stamp")" = "$$key" \]/true/' flow/stage.sh > build/stage-bad/stage.sh
+	! cmp -s flow/stage.sh build/stage-bad/stage.sh
+	chmod +x build/stage-bad/stage.sh
+	STAGE_RUNNER=build/stage-bad/stage.sh tests/stage/run.sh; test $$? -eq 1
 
 # scan shift through every chain of a stitched database (run after the clock tree)
 SCAN_DATABASE ?= $(RESULTS)/6_final.odb
@@ -114,8 +126,20 @@ layout:
 	$(MAKE) -C flow all RUN=$(RUN)
 	$(MAKE) -C flow repair RUN=$(RUN)
 
+# A sign-off run is a stage too (flow/stage.sh): it is skipped when the
+# database it judges and every committed file that it may read, all but the
+# documents and run records, are as they were at its last passing run. Each
+# run keeps a copy of the figures file that it recorded in its folder.
+SIGNOFF_SOURCES = $(shell git ls-files | grep -v -E '^(doc|runs)/|^README.md$$')
+signoff_files = $(addprefix $(LAYOUTS)/$(1)/,6_final.odb 6_final.gds 6_final.v 1_2_yosys.v)
 sign-off-run:
-	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNED) -j $(JOBS) --record --out build/signoff/moonrise_me
+	flow/stage.sh signoff-moonrise_me build/flow/stamps/signoff/moonrise_me \
+		-i $(call signoff_files,$(SIGNED)) $(SIGNOFF_SOURCES) -o build/signoff/moonrise_me/report.json \
+		-- $(MAKE) sign-off-once NAME=moonrise_me CONFIG="$(SIGNOFF_CONFIG) -D run=$(SIGNED)"
+
+sign-off-once:
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/$(NAME)
+	cp runs/signoff.csv build/signoff/$(NAME)/recorded.csv
 
 # ECO steps on the repaired base: the tie-break, then background skip on it
 eco-layout:
@@ -126,8 +150,11 @@ ECO_CONFIGS ?= tiebreak eco
 eco-sign-off-run:
 	status=0; \
 	for name in $(ECO_CONFIGS); do \
-		signoff run signoff/moonrise_me_$$name.toml -D run=$(RUN) -j $(JOBS) --record \
-			--out build/signoff/moonrise_me_$$name || status=1; \
+		flow/stage.sh signoff-moonrise_me_$$name build/flow/stamps/signoff/moonrise_me_$$name \
+			-i $(call signoff_files,$(RUN)-$$name) $(LAYOUTS)/$(RUN)-repair/6_final.odb $(LAYOUTS)/$(RUN)-tiebreak/6_final.odb \
+			$(SIGNOFF_SOURCES) -o build/signoff/moonrise_me_$$name/report.json \
+			-- $(MAKE) sign-off-once NAME=moonrise_me_$$name \
+			CONFIG="signoff/moonrise_me_$$name.toml -D run=$(RUN)" || status=1; \
 	done; \
 	exit $$status
 

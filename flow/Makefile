@@ -22,43 +22,62 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan place cts route finish repair eco eco-synth eco-edit eco-route eco-picture picture ci checks check-floorplan check-floorplan-bad \
-	report early clean
+	report early clean synth-run place-run finish-run repair-run eco-edit-run
+
+# Each stage runs through flow/stage.sh, which skips it when the content of its
+# inputs (the results before it, its scripts, the configuration) equals that of
+# its last successful run, so that a new checkout redoes only the stages whose
+# inputs changed, whatever the files' dates. Paths are from the project's root.
+STAGE := cd $(ROOT) && flow/stage.sh
+LAYOUTS := build/flow/results/asap7/moonrise_me
+R := $(LAYOUTS)/$(RUN)
+STAMPS = build/flow/stamps/$(RUN)
+SDCS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SYNTH_SOURCES ?= design.json $(shell cd $(ROOT) && python3 -c \
+  "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 all: place
 	$(MAKE) finish
 
 synth:
+	$(STAGE) synth-$(RUN) $(STAMPS)/synth -i flow/config.mk flow/cell_counts.tcl $(SDCS) $(SYNTH_SOURCES) \
+		-o $(R)/1_synth.odb $(R)/1_synth.sdc $(R)/1_2_yosys.v -- $(MAKE) -C flow synth-run
+
+synth-run:
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/cell_counts.tcl RUN_LOG_NAME_STEM=1_3_cell_counts
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STAGE) floorplan-$(RUN) $(STAMPS)/floorplan -i $(R)/1_synth.odb $(R)/1_synth.sdc flow/config.mk \
+		flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+		-o $(R)/2_floorplan.odb $(R)/2_floorplan.sdc -- $(MAKE) -C flow orfs-do-floorplan
 
 # global placement, resizing, detailed placement, then setup repair
 place: floorplan
-	$(ORFS) place
-	$(MAKE) $(RESULTS)/placed.odb
+	$(STAGE) place-$(RUN) $(STAMPS)/place -i $(R)/2_floorplan.odb $(R)/2_floorplan.sdc flow/config.mk \
+		flow/pins.tcl flow/place.tcl flow/repair.tcl \
+		-o $(R)/3_place.odb $(R)/3_place.sdc $(R)/placed.odb -- $(MAKE) -C flow place-run
 
-$(RESULTS)/placed.odb: $(RESULTS)/3_place.odb $(ROOT)/flow/repair.tcl $(ROOT)/flow/place.tcl
+place-run:
+	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/repair.tcl RUN_LOG_NAME_STEM=3_6_repair
 
-# From the placed database on, each stage runs on its own, so that a change
-# further up never starts synthesis again under a routed run. The clock tree
-# stage stitches the scan chains first (clock.tcl).
-cts: $(RESULTS)/4_cts.odb
+# The clock tree stage stitches the scan chains first (clock.tcl).
+cts: place
+	$(STAGE) cts-$(RUN) $(STAMPS)/cts -i $(R)/3_place.odb $(R)/3_place.sdc $(R)/placed.odb flow/config.mk \
+		flow/scan_stitch.tcl flow/clock.tcl flow/post_cts.tcl $(SDCS) \
+		-o $(R)/4_cts.odb $(R)/4_cts.sdc -- $(MAKE) -C flow orfs-do-cts
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/placed.odb $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/clock.tcl \
-		$(ROOT)/flow/post_cts.tcl
-	$(ORFS) do-cts
+route: cts
+	$(STAGE) route-$(RUN) $(STAMPS)/route -i $(R)/4_cts.odb $(R)/4_cts.sdc flow/config.mk \
+		-o $(R)/5_route.odb $(R)/5_route.sdc -- $(MAKE) -C flow orfs-do-route
 
-route: $(RESULTS)/5_route.odb
+finish: route
+	$(STAGE) finish-$(RUN) $(STAMPS)/finish -i $(R)/5_route.odb $(R)/5_route.sdc flow/config.mk flow/final.tcl \
+		-o $(R)/6_final.odb $(R)/6_final.sdc $(R)/6_final.v $(R)/6_final.gds -- $(MAKE) -C flow finish-run
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
-
-finish: $(RESULTS)/6_final.gds
-
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final.tcl
+finish-run:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -70,9 +89,14 @@ REPAIR_RESULTS := $(WORK)/results/asap7/moonrise_me/$(REPAIR_RUN)
 OBJECTS := $(WORK)/objects/asap7/moonrise_me
 PARASITICS := $(ROOT)/build/signoff/$(RUN)-parasitics
 
-repair: $(REPAIR_RESULTS)/6_final.gds
+repair: finish
+	$(STAGE) repair-$(RUN) build/flow/stamps/$(REPAIR_RUN)/repair -i $(addprefix $(R)/,6_final.odb 6_final.sdc \
+		1_synth.odb 1_2_yosys.v 1_synth.sdc clock_period.txt) flow/config.mk flow/routed_repair.tcl $(SDCS) \
+		signoff/moonrise_me.toml signoff/moonrise_me.limits.toml \
+		-o $(addprefix $(LAYOUTS)/$(REPAIR_RUN)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) \
+		-- $(MAKE) -C flow repair-run
 
-$(REPAIR_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ROOT)/flow/routed_repair.tcl
+repair-run:
 	cd $(ROOT) && signoff run signoff/moonrise_me.toml -D run=$(RUN) --only parasitics -j 4 --out $(PARASITICS)
 	rm -rf $(REPAIR_RESULTS) $(OBJECTS)/$(REPAIR_RUN)
 	mkdir -p $(REPAIR_RESULTS) $(WORK)/logs/asap7/moonrise_me/$(REPAIR_RUN) $(WORK)/reports/asap7/moonrise_me/$(REPAIR_RUN)
@@ -89,7 +113,8 @@ $(REPAIR_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ROOT)/flow/routed_repair
 # RUN-repair and ECO=background_skip from RUN-tiebreak. The step's patched RTL
 # is synthesized as the netlist that the edit must equal, scripts/eco_build.py
 # writes the edit, and the repair stage applies it (flow/eco_edit.tcl) ahead
-# of its timing repair and route. Every stage runs again on each call.
+# of its timing repair and route. The edit is one stage: it runs again, from
+# the start's parasitics to the GDS, when any of its inputs changed.
 ECO ?= tiebreak
 ECO_NAME := $(if $(filter background_skip,$(ECO)),eco,tiebreak)
 ECO_START := $(if $(filter background_skip,$(ECO)),$(RUN)-tiebreak,$(RUN)-repair)
@@ -99,8 +124,9 @@ ECO_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_RUN)
 ECO_START_RESULTS := $(WORK)/results/asap7/moonrise_me/$(ECO_START)
 ECO_WORK := $(ROOT)/build/eco-layout/$(ECO_NAME)
 ECO_PARASITICS := $(ROOT)/build/signoff/$(ECO_START)-parasitics
-ECO_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
-  "import json; print(' '.join(json.load(open('$(ROOT)/eco/$(ECO)/design.json'))['files']))"))
+ECO_FILES_REL = $(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/eco/$(ECO)/design.json'))['files']))")
+ECO_FILES = $(addprefix $(ROOT)/,$(ECO_FILES_REL))
 
 # Hold is repaired below 5 ps here, against the base's 10: the base's own
 # paths end 8 to 10 ps after its route, and a margin of 10 spent 38 of the
@@ -111,8 +137,18 @@ eco: eco-synth
 	$(MAKE) eco-edit
 
 # the edit of a step whose patched RTL is synthesized, its repair and route
+ECO_START_R := $(LAYOUTS)/$(ECO_START)
 eco-edit:
 	test -f $(ECO_START_RESULTS)/6_final.odb
+	$(STAGE) eco-$(ECO_NAME)-$(RUN) build/flow/stamps/$(ECO_RUN)/eco-edit \
+		-i $(addprefix $(ECO_START_R)/,6_final.odb 6_final.sdc 6_final.v) $(LAYOUTS)/$(ECO_RUN)/1_2_yosys.v \
+		flow/config.mk flow/routed_repair.tcl flow/eco_edit.tcl $(SDCS) scripts/eco_build.py scripts/eco_netlist.py \
+		scripts/eco_check.py eco/$(ECO)/bindings.py eco/$(ECO)/patch.v eco/$(ECO)/design.json \
+		signoff/moonrise_me.toml signoff/moonrise_me_tiebreak.toml signoff/moonrise_me.limits.toml \
+		-o $(addprefix $(LAYOUTS)/$(ECO_RUN)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) \
+		-- $(MAKE) -C flow eco-edit-run
+
+eco-edit-run:
 	rm -rf $(ECO_WORK)
 	cd $(ROOT) && signoff run $(ECO_START_CONFIG) --only parasitics -j 4 --out $(ECO_PARASITICS)
 	cd $(ROOT) && python3 scripts/eco_build.py $(ECO) $(ECO_START_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)
@@ -121,9 +157,7 @@ eco-edit:
 # the step's patched RTL, synthesized
 eco-synth:
 	$(MAKE) -C $(ROOT) --no-print-directory eco-copies
-	rm -rf $(ECO_RESULTS) $(OBJECTS)/$(ECO_RUN) $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) \
-		$(WORK)/reports/asap7/moonrise_me/$(ECO_RUN)
-	$(MAKE) synth RUN=$(ECO_RUN) VERILOG_FILES="$(ECO_FILES)"
+	$(MAKE) synth RUN=$(ECO_RUN) VERILOG_FILES="$(ECO_FILES)" SYNTH_SOURCES="eco/$(ECO)/design.json $(ECO_FILES_REL)"
 
 # the edit, timing repair and route of an ECO step whose edit is built
 eco-route:

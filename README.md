@@ -214,7 +214,8 @@ make xcheck                      # four-state check of the control outputs after
 make crossing-check              # both handshakes across each reset, at the design's clocks and at the ratio bounds
 make function                    # signoff: lock, design, bench, coverage, mutants
 make -C flow ci                  # synthesis to legalized placement, checks, early sign-off
-make signoff RUN=final           # clean build to GDS, repair, both ECO steps, every sign-off run and our own checks
+make signoff RUN=final           # build to GDS, repair, both ECO steps, every sign-off run and our own checks
+make stage-check stage-check-bad # the stage runner redoes a stage only when its inputs' content changed
 make -C flow repair RUN=final    # repair on the routed database of run final, as run final-repair
 make -C flow eco RUN=final ECO=tiebreak          # tie-break step on final-repair, as final-tiebreak
 make -C flow eco RUN=final ECO=background_skip   # background skip on final-tiebreak, as final-eco
@@ -230,3 +231,16 @@ make eco-copies                  # the ECO steps' patched copies of the RTL and 
 ```
 
 `build/` holds every built file and is never committed.
+
+Every stage of `make signoff` (synthesis, floorplan, placement, clock tree,
+route, finish, the repair, each ECO step's synthesis and edit, and each
+sign-off run) goes through `flow/stage.sh`. It keeps a stamp of the SHA-256 of
+the stage's inputs (the results before it, its scripts and configuration,
+named by their path in the project) and of the tools' versions, and skips the
+stage when the stamp matches and its outputs exist. A new checkout gives every
+file a new date but redoes only the stages whose inputs' content changed, so
+`make signoff` that was stopped can be run again over the same `build/` and
+goes on from the first stage that had not finished. The own checks at its end
+always run again. `make stage-check` runs the runner on a toy stage, and
+`make stage-check-bad` shows that the check rejects a runner that skips on
+the stamp's presence alone.
