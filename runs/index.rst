@@ -229,3 +229,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,243 (routed)
      - SIGNOFF PASS, the ECO revision; 269 cells added (161 patch cells, 67 flops, 41 hold buffers), 0 resized, 0 moved; route 6 passes, 57 min; views read back
+   * - rel
+     - ``make signoff`` from a clean checkout of c5491cc, for release 1.0; in progress: synthesis to GDS done, repair running
+     -
+     -
+     -
+     -
+     - 0 router markers after 7 passes (as c2)
+     -
+     - the flow run repeats c2's (router passes, clock arrivals); the router's passes took 85 min on this machine against c2's 41.5

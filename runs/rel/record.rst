@@ -1,0 +1,93 @@
+Run rel: make signoff from a clean checkout of commit c5491cc (in progress)
+===========================================================================
+
+Run rel is the run for release 1.0: one ``make signoff`` in a fresh clone of
+commit c5491cc with an empty build folder, at the flow's fixed count of 12
+threads::
+
+   git clone /work/main rel && cd rel
+   ln -s <empty folder> build
+   make signoff RUN=final
+
+It started on 2026-12-21 at 13:25 UTC. This record is written while it runs
+and gives what had finished by 16:40 UTC.
+
+Why the run goes by stages
+--------------------------
+
+A first clean run of commit c75062e on this machine was stopped after two
+hours, at the base's detailed routing: its router passes were the same as
+c2's, but each took about twice as long (the first pass 27.9 minutes). At that
+rate the whole of ``make signoff`` takes about nine and a half hours (an
+estimate from the stage times below and c2's and the ECO steps' records), more
+than one run of the machine lasts. Commit c5491cc therefore puts every stage of
+``make signoff`` through ``flow/stage.sh``, which skips a stage whose inputs'
+content equals that of its last passing run, so that the same command,
+started again in a fresh clone of the same commit over the same build folder,
+goes on from the first stage that had not finished. The record will say where
+the run was stopped and started again.
+
+Stages so far
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start, end (UTC)
+     - Minutes
+     - c2 (record of run c2)
+   * - synthesis (both ECO steps' RTL beside it, 5 minutes each)
+     - 13:25, 13:31
+     - 6
+     -
+   * - floorplan
+     - 13:31, 13:34
+     - 3
+     -
+   * - placement and its setup repair
+     - 13:34, 13:49
+     - 15
+     -
+   * - clock tree and scan stitching
+     - 13:49, 13:57
+     - 8
+     -
+   * - route: global 12 minutes, detailed 93 (the router's passes 85)
+     - 13:57, 15:44
+     - 106
+     - detailed 45 (the router's passes 41.5)
+   * - finish (fill, final report, GDS)
+     - 15:44, 15:51
+     - 7.5
+     -
+   * - synthesis to GDS in all
+     - 13:25, 15:51
+     - 146
+     - 78
+   * - repair on the routed database
+     - from 15:51
+     - running
+     - 46.5
+
+The flow run ``final`` repeats c2's. The detailed router converged in the
+same seven passes (19,788, 1,887, 923, 20, 3, 3, 0 violations; peak 28.4 GB),
+and the clock tree gave the same arrivals (core_clk registers at slow from
+357.5 to 466.0 ps, 371 port registers on a tree of their own)::
+
+   [INFO DRT-0199]   Number of violations = 19788.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Clock: core_clk registers at slow from 357.5 to 466.0 ps
+
+Within the run the stage runner already skipped work: ``make -C flow repair``
+found synthesis to finish unchanged after ``make -C flow all`` and went
+straight to the repair.
+
+Open
+----
+
+- The repair, both ECO steps, the three sign-off runs and the own checks have
+  not finished. No figure of this run is signed off yet.
+- The release runs (``signoff run --release``) of the three configurations
+  follow the sign-off runs of this run.

@@ -43,13 +43,21 @@ c2-eco-3 put 14 new loads on one scan-enable net and missed the slew limit on
 two pins by 0.2 ps, and c2-eco-4, the one in the table, passed.
 
 Release 1.0 is **not made**. It needs one `make signoff` from a clean checkout
-that rebuilds the base and both ECO steps and signs off all three, about five
-and a half hours with each sign-off beside the next step's layout, and that
-run has not been made. The figures below therefore come from three runs: c2 at
-commit 36830a0, and the two ECO steps at commits 358c849 (tie-break) and
-90b5504 (background skip), each run on the previous step's database. Every
-layout run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
-differs with the thread count.
+that rebuilds the base and both ECO steps and signs off all three. On the
+machine that now runs the project the detailed router takes about twice as
+long as it did for c2 (85 minutes for the base against 41.5), and the whole
+run about nine and a half hours (an estimate), longer than the machine runs at
+a time. From commit c5491cc every stage of `make signoff` is skipped when its
+inputs' content is unchanged (Commands, below), so that the same command,
+started again over the same build folder, goes on where it stopped. Run rel
+(`runs/rel/record.rst`), from a fresh clone of c5491cc with an empty build
+folder, is that run: its base flow from synthesis to GDS repeats c2's (the same
+router passes and clock arrivals) and took 2 hours 26 minutes, and its repair
+was running when this README was written. The figures below therefore still
+come from three runs: c2 at commit 36830a0, and the two ECO steps at commits
+358c849 (tie-break) and 90b5504 (background skip), each run on the previous
+step's database. Every layout run uses 12 threads, fixed in `flow/Makefile`,
+because detailed routing differs with the thread count.
 
 The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
 um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
@@ -77,15 +85,15 @@ The ECO revision's RTL is that RTL with the patches in `eco/`.
 | Testbench | BENCH PASS on every run | 12 runs pass | 12 runs pass, with `ties` and `bg_skip` | `signoff` bench |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
-| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 278 and 0 | `signoff` goals |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 269 and 0 | `signoff` goals |
 | Floorplan, macros, tree, grid frozen | unchanged by each ECO | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
 | Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
 
 `runs/c2/record.rst`, `runs/c2-tiebreak/record.rst` and
 `runs/c2-eco-4/record.rst` give the tool output behind these figures, and
 `runs/signoff.csv` holds the figures that their sign-off runs recorded.
-`runs/index.rst` is the table of all runs. CI's `make test` took 17.1 minutes in a
-fresh clone of commit 90b5504 with an empty home directory.
+`runs/index.rst` is the table of all runs. CI's `make test` took 21.1 minutes in a
+fresh clone of commit c5491cc with an empty home directory, on this machine.
 
 ## Repair on the routed database
 
@@ -145,12 +153,14 @@ at SS and FF equal sign-off's to the picosecond.
   every SAD register's logic as the tie-break step has it
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
 - Release 1.0. `make signoff` rebuilds the base, both ECO steps, their
-  sign-off runs and our checks on each database, but it has not been run from
-  a clean checkout. Its parts were run one by one on c2's databases, which is
-  where every ECO figure above comes from, and the background-skip step's
-  scripts changed after the tie-break step was made (scan-enable nets, hold
-  repair kept off named nets), so a clean run will lay out the tie-break step
-  anew.
+  sign-off runs and our checks on each database. Run rel, from a clean
+  checkout of c5491cc, has finished the base's flow to GDS and has not yet
+  reached the ECO steps or any sign-off. Every ECO figure above comes from runs
+  of the steps' parts one by one on c2's databases, and the background-skip
+  step's scripts changed after the tie-break step was made (scan-enable nets,
+  hold repair kept off named nets), so run rel lays out the tie-break step
+  anew. After its sign-off runs, `signoff run --release` on the three
+  configurations remains to be run.
 - The repair stage routes every net again, in the ECO steps too (30,828 of
   68,661 nets changed in c2-tiebreak), about 55 minutes a step. A route that
   keeps the untouched nets' wires did not converge after the base's repair
