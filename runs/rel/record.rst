@@ -10,7 +10,7 @@ threads::
    make signoff RUN=final
 
 It started on 2026-12-21 at 13:25 UTC. This record is written while it runs
-and gives what had finished by 16:40 UTC.
+and gives what had finished by 16:00 UTC.
 
 Why the run goes by stages
 --------------------------
