@@ -399,3 +399,12 @@ cells. Two figures of the views differ from sign-off's for known reasons and
 are not compared: setup at FF (the reference register above) and hold in
 shift, where sign-off also counts the scan flops' D pins. The views-base run
 record gives the details and what was not checked.
+
+Sign-off judges the block alone, with the input slews and clock arrivals of
+its SDC. A flat analysis of the chip, with the block's SPEF read for its
+instance, gives the block's paths the chip's slews and clock tree, and hold
+inside the block can then read a few picoseconds worse than in the block's
+own sign-off. The margins left are small: hold at FF is +8.4 ps in the base
+(c2) and +3.0 ps in the ECO revision (c2-eco-4). The chip's flat hold analysis
+should therefore take in the block's internal paths, not only its ports; no
+such analysis has been run here.
