@@ -230,7 +230,7 @@ Records of the runs are in the folders named after them.
      - 11,243 (routed)
      - SIGNOFF PASS, the ECO revision; 269 cells added (161 patch cells, 67 flops, 41 hold buffers), 0 resized, 0 moved; route 6 passes, 57 min; views read back
    * - rel
-     - ``make signoff`` from a clean checkout of c5491cc, for release 1.0; in progress: synthesis to GDS done, repair running
+     - ``make signoff`` from a clean checkout of c5491cc, for release 1.0; in progress: synthesis to GDS and the repair done (c2's 67 hold buffers), base sign-off running
      -
      -
      -

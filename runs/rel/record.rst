@@ -10,7 +10,7 @@ threads::
    make signoff RUN=final
 
 It started on 2026-12-21 at 13:25 UTC. This record is written while it runs
-and gives what had finished by 16:00 UTC.
+and gives what had finished by 18:30 UTC.
 
 Why the run goes by stages
 --------------------------
@@ -65,10 +65,15 @@ Stages so far
      - 13:25, 15:51
      - 146
      - 78
-   * - repair on the routed database
-     - from 15:51
+   * - repair on the routed database: sign-off's parasitics, hold repair, route
+       (the router's passes 84.6), final report and GDS
+     - 15:51, 17:41
+     - 110
+     - 51 (the router's passes 41.5)
+   * - base sign-off (4 jobs)
+     - from 17:41
      - running
-     - 46.5
+     - 15 (12 jobs, alone)
 
 The flow run ``final`` repeats c2's. The detailed router converged in the
 same seven passes (19,788, 1,887, 923, 20, 3, 3, 0 violations; peak 28.4 GB),
@@ -80,6 +85,19 @@ and the clock tree gave the same arrivals (core_clk registers at slow from
    [INFO DRT-0199]   Number of violations = 0.
    Clock: core_clk registers at slow from 357.5 to 466.0 ps
 
+The repair repeats c2's too: the same 67 hold buffers, and the route from the
+guides converged in the same five passes (19,819, 1,896, 1,010, 26, 0; peak
+29.5 GB)::
+
+   Repair: before slow setup 28.1 ps, hold 17.4 ps
+   Repair: before fast setup 279.2 ps, hold -1.7 ps
+   Repair: 67 cells added, 0 resized, 0 moved, 0 removed
+
+The tie-break step started at 17:41 beside the base's sign-off and was
+stopped after three minutes, in its parasitics, since it could not end before
+the machine stopped and the base's sign-off runs faster alone. Its stage
+starts again from its beginning when the run goes on.
+
 Within the run the stage runner already skipped work: ``make -C flow repair``
 found synthesis to finish unchanged after ``make -C flow all`` and went
 straight to the repair.
@@ -87,7 +105,7 @@ straight to the repair.
 Open
 ----
 
-- The repair, both ECO steps, the three sign-off runs and the own checks have
-  not finished. No figure of this run is signed off yet.
+- Both ECO steps, the ECO steps' sign-off runs and the own checks have not
+  run. No figure of this run is signed off yet.
 - The release runs (``signoff run --release``) of the three configurations
   follow the sign-off runs of this run.

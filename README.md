@@ -52,8 +52,10 @@ inputs' content is unchanged (Commands, below), so that the same command,
 started again over the same build folder, goes on where it stopped. Run rel
 (`runs/rel/record.rst`), from a fresh clone of c5491cc with an empty build
 folder, is that run: its base flow from synthesis to GDS repeats c2's (the same
-router passes and clock arrivals) and took 2 hours 26 minutes, and its repair
-was running when this README was written. The figures below therefore still
+router passes and clock arrivals) and took 2 hours 26 minutes, its repair
+repeats c2's (67 hold buffers, the same router passes) and took 1 hour 50
+minutes, and the base's sign-off run was running when this README was
+written. The figures below therefore still
 come from three runs: c2 at commit 36830a0, and the two ECO steps at commits
 358c849 (tie-break) and 90b5504 (background skip), each run on the previous
 step's database. Every layout run uses 12 threads, fixed in `flow/Makefile`,
@@ -154,8 +156,8 @@ at SS and FF equal sign-off's to the picosecond.
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
 - Release 1.0. `make signoff` rebuilds the base, both ECO steps, their
   sign-off runs and our checks on each database. Run rel, from a clean
-  checkout of c5491cc, has finished the base's flow to GDS and has not yet
-  reached the ECO steps or any sign-off. Every ECO figure above comes from runs
+  checkout of c5491cc, has finished the base's flow to GDS and its repair, and
+  has not yet made the ECO steps or finished any sign-off. Every ECO figure above comes from runs
   of the steps' parts one by one on c2's databases, and the background-skip
   step's scripts changed after the tie-break step was made (scan-enable nets,
   hold repair kept off named nets), so run rel lays out the tie-break step
