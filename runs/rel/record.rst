@@ -9,8 +9,10 @@ threads::
    ln -s <empty folder> build
    make signoff RUN=final
 
-It started on 2026-12-21 at 13:25 UTC. This record is written while it runs
-and gives what had finished by 18:30 UTC.
+It started on 2026-12-21 at 13:25 UTC. The machine stopped at 18:38, during
+the base's sign-off run, and the same command was started again at 18:59 in a
+fresh clone of the same commit over the same build folder. This record is
+written while the run goes on.
 
 Why the run goes by stages
 --------------------------
@@ -70,9 +72,18 @@ Stages so far
      - 15:51, 17:41
      - 110
      - 51 (the router's passes 41.5)
-   * - base sign-off (4 jobs)
-     - from 17:41
-     - running
+   * - base sign-off (4 jobs, beside the tie-break step), stopped with the
+       machine after 23 checks had passed
+     - 17:41, 18:38
+     - 57
+     -
+   * - second start: synthesis to the repair skipped (their inputs unchanged)
+     - 18:59, 19:00
+     - 1
+     -
+   * - base sign-off again (4 jobs, beside the tie-break step): SIGNOFF PASS
+     - 19:00, 20:11
+     - 71
      - 15 (12 jobs, alone)
 
 The flow run ``final`` repeats c2's. The detailed router converged in the
@@ -97,6 +108,21 @@ The tie-break step started at 17:41 beside the base's sign-off and was
 stopped after three minutes, in its parasitics, since it could not end before
 the machine stopped and the base's sign-off runs faster alone. Its stage
 starts again from its beginning when the run goes on.
+
+The base's sign-off run gave SIGNOFF PASS with 27 checks passed and none
+pending (not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record). Every figure that it recorded equals c2's row in ``runs/signoff.csv``
+(setup at SS +7.2 ps, hold at FF +8.4 ps, 68,009 placed cells, 190.6 mW, IR
+drop 1.78%)::
+
+   PASS  gatesim      24 of 24 items passed, 3536 s
+   PASS  drc          3 of 3 items passed, 4167 s
+   PASS  rtl          6 of 6 items passed, 4206 s
+   PASS  mutants      2 of 2 items passed, 4267 s
+   SIGNOFF PASS moonrise_me: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+At the second start every stage up to the repair printed ``inputs unchanged
+since its last run, skipped``, and the tie-break step began anew at 19:00.
 
 Within the run the stage runner already skipped work: ``make -C flow repair``
 found synthesis to finish unchanged after ``make -C flow all`` and went
