@@ -128,6 +128,33 @@ Within the run the stage runner already skipped work: ``make -C flow repair``
 found synthesis to finish unchanged after ``make -C flow all`` and went
 straight to the repair.
 
+Base: layout, views and report excerpts
+---------------------------------------
+
+.. image:: layout.png
+
+``make -C flow picture RUN=final-repair`` drew the repaired base
+(``layout.png``; ``congestion.png`` is the flow's final congestion map). The
+global route of ``final`` (``5_1_grt.log``) has no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              626150        193909           30.97%             0 /  0 /  0
+   M3              887464        270784           30.51%             0 /  0 /  0
+   M4              683786        100003           14.62%             0 /  0 /  0
+   Total          3835892        720330           18.78%             0 /  0 /  0
+
+Sign-off recorded 68,009 placed cells at 55.1% utilization, 413,574 um of
+wire and 0 router violations. ``make views RUN=final-repair
+VIEWS=build/views/base`` took 13 minutes beside the tie-break route, and
+``make views-check`` (3 minutes 21 seconds) read every view back and timed the
+netlist with its SPEF against the base's sign-off report::
+
+   timing func SS: worst setup +7.2 ps, u_queue/head_slot[0]$_SDFFE_PP0P_/QN to u_mvpred/u_clock_gate/u_icg/ENA
+   timing func FF: worst hold +8.4 ps, u_cfg/set_width_m1[1]$_DFF_P_/QN to u_ctrl/frame_width_m1[1]$_DFFE_PP_/D
+   timing shift SS: worst setup +411.6 ps, core_rst_n to u_queue/pix_ready$_SDFF_PP0_/D
+   not read back: the netlist's timing at TT, and shift at FF
+   VIEWS CHECK PASS (0 failed, 0 could not run)
+
 Open
 ----
 
