@@ -35,11 +35,11 @@ moonrise_me_tiebreak,die_area_um2,30345.8
 moonrise_me_tiebreak,eco_cells,260
 moonrise_me_tiebreak,excepted_endpoints,2178
 moonrise_me_tiebreak,exceptions,20
-moonrise_me_tiebreak,hold_slack_ns,0.005643
+moonrise_me_tiebreak,hold_slack_ns,0.005614
 moonrise_me_tiebreak,max_delays_ns,1
 moonrise_me_tiebreak,period_ns,1
-moonrise_me_tiebreak,power_mw,190.761
-moonrise_me_tiebreak,setup_slack_ns,0.002041
+moonrise_me_tiebreak,power_mw,190.759
+moonrise_me_tiebreak,setup_slack_ns,0.004531
 moonrise_me_tiebreak,synth_cells,62132
 moonrise_me_tiebreak,timed_endpoints,60638
-moonrise_me_tiebreak,wire_length_um,416127
+moonrise_me_tiebreak,wire_length_um,416273
