@@ -1,5 +1,6 @@
 // Tie-break patch with the tie dropped from the third partition loop, for
-// the ECO build's own check, which must reject it.
+// the ECO build's own check, which must reject it. It is the step's patch
+// (eco/tiebreak/patch.v) with that one assignment changed.
 
 module eco_patch #(
   parameter int LOW0 = 3,
@@ -16,7 +17,6 @@ module eco_patch #(
   input  logic [6:0]      best_distance_n,
   input  logic [27:0]     part_distance_n,
   input  logic [4:0]      update,
-  input  logic [4:0]      update_n,
   input  logic [4:0]      borrow,
   input  logic [LOW0-1:0] candidate0,
   input  logic [LOW0-1:0] best0,
@@ -50,21 +50,26 @@ module eco_patch #(
   for (genvar b = 0; b < 7; b++) begin : g_bit
     INVx1_ASAP7_75t_L u_t3 (.A(t2_distance_n[b]), .Y(t3_distance_next[b]));
     INVx1_ASAP7_75t_L u_t4 (.A(t3_distance_n[b]), .Y(t4_distance_next[b]));
-    INVx1_ASAP7_75t_L u_true (.A(t4_distance_n[b]), .Y(t4_distance[b]));
+    INVx3_ASAP7_75t_L u_true (.A(t4_distance_n[b]), .Y(t4_distance[b]));
   end
 
   // Each best keeps its distance: Y = !(update & !t4 | !update & !best).
+  // The loop's update enable gets one load more, an inverter pair.
   logic [34:0] kept_n;
   logic [34:0] candidate_n;
   logic [34:0] next_distance;
   logic [4:0]  select;
   logic [4:0]  select_n;
 
+  for (genvar k = 0; k < 5; k++) begin : g_select
+    INVx2_ASAP7_75t_L u_select_n (.A(update[k]), .Y(select_n[k]));
+    INVx2_ASAP7_75t_L u_select (.A(select_n[k]), .Y(select[k]));
+  end
   assign kept_n = {part_distance_n, best_distance_n};
   assign candidate_n = {5{t4_distance_n}};
   for (genvar b = 0; b < 35; b++) begin : g_keep
     AOI22x1_ASAP7_75t_L u_keep (
-      .A1(update[b / 7]), .A2(candidate_n[b]), .B1(update_n[b / 7]), .B2(kept_n[b]), .Y(next_distance[b])
+      .A1(select[b / 7]), .A2(candidate_n[b]), .B1(select_n[b / 7]), .B2(kept_n[b]), .Y(next_distance[b])
     );
   end
   assign best_distance_next = next_distance[6:0];
