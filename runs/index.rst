@@ -230,11 +230,29 @@ Records of the runs are in the folders named after them.
      - 11,243 (routed)
      - SIGNOFF PASS, the ECO revision; 269 cells added (161 patch cells, 67 flops, 41 hold buffers), 0 resized, 0 moved; route 6 passes, 57 min; views read back
    * - rel
-     - ``make signoff`` from a clean checkout of c5491cc, for release 1.0; in progress: synthesis to GDS and the repair done (c2's 67 hold buffers), base sign-off running
-     -
-     -
-     -
-     -
-     - 0 router markers after 7 passes (as c2)
-     -
-     - the flow run repeats c2's (router passes, clock arrivals); the router's passes took 85 min on this machine against c2's 41.5
+     - ``make signoff`` from a clean checkout of c5491cc, for release 1.0: GDS, repair, both ECO steps, every sign-off run, own checks
+     - +7.2 (sign-off, func SS)
+     - 0
+     - +8.4 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,155 (routed)
+     - base SIGNOFF PASS with c2's figures; the flow run and the repair repeat c2's (router passes, clock arrivals, 67 hold buffers); stopped once with the machine and resumed over the same build folder; every own check passed but ``make eco-check-bad`` (a stale bad patch, renewed in 3c49e00)
+   * - rel-tiebreak
+     - tie-break step of run rel on its repaired base, whole sign-off
+     - +4.5 (sign-off, func SS)
+     - 0
+     - +5.6 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,200 (routed)
+     - SIGNOFF PASS; 260 cells added (202 patch cells, 56 flops, 2 hold buffers), 0 resized, 0 moved; route 5 passes, 1 h 40 min
+   * - rel-eco
+     - background-skip step of run rel on rel-tiebreak's database, whole sign-off
+     - +5.1 (sign-off, func SS)
+     - 0
+     - +4.0 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,243 (routed)
+     - SIGNOFF PASS, the ECO revision; 267 cells added (161 patch cells, 67 flops, 39 hold buffers), 0 resized, 0 moved; route 7 passes, 1 h 31 min

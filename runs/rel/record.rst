@@ -1,7 +1,7 @@
-Run rel: make signoff from a clean checkout of commit c5491cc (in progress)
-===========================================================================
+Run rel: make signoff from a clean checkout of commit c5491cc
+=============================================================
 
-Run rel is the run for release 1.0: one ``make signoff`` in a fresh clone of
+Run rel was to be the run for release 1.0: one ``make signoff`` in a fresh clone of
 commit c5491cc with an empty build folder, at the flow's fixed count of 12
 threads::
 
@@ -11,8 +11,11 @@ threads::
 
 It started on 2026-12-21 at 13:25 UTC. The machine stopped at 18:38, during
 the base's sign-off run, and the same command was started again at 18:59 in a
-fresh clone of the same commit over the same build folder. This record is
-written while the run goes on.
+fresh clone of the same commit over the same build folder. It ended at 23:50
+with exit status 2: the three sign-off runs gave SIGNOFF PASS and every own
+check passed but one, ``make eco-check-bad``, whose tie-break bad patch had
+not followed a change of the step's patch (below). Release 1.0 is therefore
+not this run.
 
 Why the run goes by stages
 --------------------------
@@ -85,6 +88,30 @@ Stages so far
      - 19:00, 20:11
      - 71
      - 15 (12 jobs, alone)
+   * - tie-break step (``runs/rel-tiebreak/record.rst``): route 5 passes, 100
+       minutes
+     - 19:00, 21:12
+     - 132
+     -
+   * - tie-break sign-off (4 jobs, beside the background-skip step): SIGNOFF
+       PASS
+     - 21:12, 22:19
+     - 67
+     -
+   * - background-skip step (``runs/rel-eco/record.rst``): route 7 passes, 91
+       minutes
+     - 21:12, 23:10
+     - 118
+     -
+   * - ECO revision's sign-off (8 jobs, beside the own checks): SIGNOFF PASS
+     - 23:10, 23:50
+     - 40
+     -
+   * - own checks: xcheck, crossing, scan on three databases, targets,
+       frozen, ECO build, cones
+     - 23:10, 23:37
+     - 27
+     -
 
 The flow run ``final`` repeats c2's. The detailed router converged in the
 same seven passes (19,788, 1,887, 923, 20, 3, 3, 0 violations; peak 28.4 GB),
@@ -155,10 +182,70 @@ netlist with its SPEF against the base's sign-off report::
    not read back: the netlist's timing at TT, and shift at FF
    VIEWS CHECK PASS (0 failed, 0 could not run)
 
+Own checks
+----------
+
+After the ECO revision's layout, ``make signoff`` ran the project's own
+checks. All passed but ``make eco-check-bad``:
+
+- ``make xcheck``: ``xcheck: PASS, outputs known in 2453 core and 235 cfg
+  cycles after power-up, core reset and register reset``.
+- ``make crossing-check crossing-check-bad``: ``crossing: PASS, both
+  handshakes across each reset, at 10 ns and at each bound``; the bad copy
+  failed as it must, and each run past its bound failed.
+- ``make scan-check`` on the three databases: ``scan: PASS, 8 chains, 14297
+  of 14297`` (base), ``14353 of 14353`` (tie-break), ``14420 of 14420`` (ECO
+  revision).
+- ``make targets-check``: base utilization 55.1%, SLVT 13.1% of 68,009
+  cells, ``core_clk`` insertion 328.6 ps and spread 119.3 ps at SS; the ECO
+  revision 55.4%, 13.0% of 68,536, 329.0 ps and 119.8 ps. The bad case
+  (35,273 cells swapped to SLVT) failed at 42.0%.
+- ``make frozen-check``: 19 macros in place and 80,640 power-grid shapes
+  unchanged from the base's route to its repair, from the repair to the
+  tie-break step, and from there to the ECO revision; the moved-macro case
+  failed.
+- ``make cones-check cones-check-bad``: the 9,207 SAD registers' cones of
+  the ECO revision equal the tie-break step's; the changed cone was found.
+- ``make eco-check-bad`` **failed**. Its tie-break bad patch
+  (``tests/cases/eco/tiebreak_bad``) was a copy of the step's patch from
+  before the step's update enables got their inverter pair, and still had an
+  ``update_n`` input that the current bindings leave undriven, so the build
+  stopped on an error instead of reaching its simulation check::
+
+     Warning: Wire eco_patch_top.\patch.update_n [4] is used but has no driver.
+     TypeError: unsupported operand type(s) for +: 'int' and 'str'
+
+  The check had not run since that change, because the ECO steps on c2's
+  databases were run stage by stage. Commit 3c49e00 makes the bad patch the
+  step's current patch with the one tie assignment changed. ``make
+  eco-check-bad RUN=final`` with it, on run rel's databases, passed in 3
+  minutes: the build rejected both bad patches (``simulation check, 14353
+  registers, 18 differ``; the background-skip case 3 registers of
+  ``u_mode.res_data``).
+
+Release runs
+------------
+
+``signoff run signoff/<configuration>.toml --release -j 4`` from the
+project's main checkout (commits 2f35e6e to 3c49e00, whose files equal
+c5491cc's but for documents, run records and, from 3c49e00, the ECO build
+check's bad patch, which no sign-off configuration names), where the lock check
+compares the locked limits, on this run's databases, with
+``runs/signoff.csv`` holding this run's recorded rows:
+
+- base (``-D run=final-repair``), 20:15 to 21:20 beside the tie-break route:
+  ``SIGNOFF PASS moonrise_me: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`` (lock and record among the passed).
+- tie-break (``-D run=final``), 22:24 to 23:28 beside the background-skip
+  route: ``SIGNOFF PASS moonrise_me_tiebreak: 30 passed; not applicable:
+  antenna, rebuilt, levels, faults``.
+- ECO revision: see the end of this record.
+
 Open
 ----
 
-- Both ECO steps, the ECO steps' sign-off runs and the own checks have not
-  run. No figure of this run is signed off yet.
-- The release runs (``signoff run --release``) of the three configurations
-  follow the sign-off runs of this run.
+- Release 1.0 needs one ``make signoff`` whose own checks all pass. Run rel2,
+  ``make signoff RUN=final JOBS_BESIDE=8`` in a fresh clone of 3c49e00 over
+  this run's build folder, started at 23:40: every layout stage is skipped
+  (their inputs are unchanged), and the three sign-off runs and the own
+  checks run again because a committed file that they may read changed.
