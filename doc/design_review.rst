@@ -113,7 +113,9 @@ been made yet, the entry says so.
        that equality is a zero test, and room for 300 cells beside the loops.
      - The ECO run's added, resized and moved cells against 300 and 500.
        Run c2-tiebreak: 260 added (202 patch cells, 56 flops, two hold
-       buffers), 0 resized, 0 moved, and SIGNOFF PASS. The distance compare's
+       buffers), 0 resized, 0 moved, and SIGNOFF PASS. Run rel-tiebreak, the
+       same step in a whole ``make signoff``: 260 added, 0 resized, 0 moved,
+       SIGNOFF PASS with setup +4.5 ps at SS. The distance compare's
        borrow joins each loop's carry chain at bit 8, so only the eight low
        cost bits need an equality test.
    * - R10

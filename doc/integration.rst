@@ -350,7 +350,11 @@ costs, while its vectors and SAD can change. The specification (Revisions)
 defines both changes. No other figure in this note applies to the ECO
 revision. Its layout is run c2-eco-4, whose record gives its sign-off figures
 and the read-back of its views (made as for the base, with
-``RUN=final-eco VIEWS=build/views/eco``).
+``RUN=final-eco VIEWS=build/views/eco``). Run rel, a whole ``make signoff`` of
+commit c5491cc, rebuilt the base with every sign-off figure equal to c2's and
+laid out both ECO steps anew (run rel-eco: setup +5.1 ps at SS, hold +4.0 ps
+at FF, 267 cells added); the release's ECO views are to come from that
+database.
 
 Hand-off views
 --------------
@@ -405,6 +409,7 @@ its SDC. A flat analysis of the chip, with the block's SPEF read for its
 instance, gives the block's paths the chip's slews and clock tree, and hold
 inside the block can then read a few picoseconds worse than in the block's
 own sign-off. The margins left are small: hold at FF is +8.4 ps in the base
-(c2) and +3.0 ps in the ECO revision (c2-eco-4). The chip's flat hold analysis
+(c2, and run rel) and +3.0 ps in the ECO revision (c2-eco-4; +4.0 ps in run
+rel-eco). The chip's flat hold analysis
 should therefore take in the block's internal paths, not only its ports; no
 such analysis has been run here.

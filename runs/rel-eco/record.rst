@@ -109,3 +109,25 @@ from 23:10 to 23:50, beside run rel's own checks::
 
 The c2-eco-4 column is its record and its row in ``runs/signoff.csv`` before
 this run replaced it.
+
+Worst paths and hand-off views
+------------------------------
+
+``make views RUN=final-eco VIEWS=build/views/eco`` (11 minutes 45 seconds,
+beside run rel2's base sign-off and this configuration's release run) and
+``make views-check RUN=final-eco VIEWS=build/views/eco`` against this run's
+sign-off report (3 minutes 22 seconds) gave the worst paths and read every
+view back::
+
+   database: the sign-off report is for the same database (0ce0834c3cef)
+   models: the same arcs at SS, TT and FF
+   timing func SS: worst setup +5.1 ps, u_queue/head_slot[0]$_SDFFE_PP0P_/QN to u_mvpred/u_clock_gate/u_icg/ENA
+   timing func SS: worst hold +15.9 ps, u_rate/in_first$_DFF_P_/QN to u_rate/count_first$_DFF_P_/D
+   timing func FF: worst hold +4.0 ps, u_cfg/cfg_wdata_q[30]$_DFF_P_/QN to u_cfg/bg_skip_threshold[14]$_SDFF_PP0_/D
+   timing shift SS: worst setup +417.2 ps, core_rst_n to u_queue/pix_ready$_SDFF_PP0_/D
+   not read back: the netlist's timing at TT, and shift at FF
+   VIEWS CHECK PASS (0 failed, 0 could not run)
+
+The worst setup path at SS is a base path, as in c2-eco-4; the worst hold
+path at FF is the register port's write data into the new threshold field,
+also as in c2-eco-4 (+3.0 ps there).

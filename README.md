@@ -11,74 +11,78 @@ about 62,000 cells at synthesis. It comes in two revisions: the base, and the
 ECO revision, which adds an equal-cost tie-break and background skip by two
 edits of the base's routed database.
 
-![Routed layout, run c2](runs/c2/layout.png)
+![Routed layout, run rel](runs/rel/layout.png)
 
-The picture shows the base, run c2: the 16 window banks in the middle band,
+The picture shows the base, run rel: the 16 window banks in the middle band,
 SAD columns 0 to 7 north of it and 8 to 15 south of it, the queue at the west
 end, the MV row memory, tracker and mode decision at the east end, and the
 register block in the north-east corner under its pins. The ECO revision's
-cells are in `runs/c2-tiebreak/eco_cells.png` and `runs/c2-eco-4/eco_cells.png`.
+cells are in `runs/rel-tiebreak/eco_cells.png` and `runs/rel-eco/eco_cells.png`.
 
 ## Status
 
-The base revision is **signed off**. Run c2 is one `make signoff` in a fresh
-clone of commit 36830a0 with an empty build folder: synthesis to GDS, the
-repair on the routed database, the whole `signoff` run and our own checks, in
-2 hours 34 minutes, with the verdict SIGNOFF PASS (27 checks passed, none
-pending) and every own check passing.
+Every `signoff` run of run rel, the base's and both ECO steps', gave
+**SIGNOFF PASS**, and every own check passed but one, so release 1.0 is **not
+made**. Run rel (`runs/rel/record.rst`) is one `make signoff RUN=final` in a
+fresh clone of commit c5491cc with an empty build folder: synthesis to GDS,
+the repair on the routed database, both ECO steps on the databases that it
+had just made, the `signoff` run of each of the three configurations and our
+own checks. The machine stopped once during the run, in the base's sign-off;
+the same command, started again in a fresh clone of the same commit over the
+same build folder, skipped every finished stage (their inputs' content
+unchanged) and went on. Every figure below comes from run rel.
 
-The ECO revision is **signed off**. Its two steps were made with the
-committed scripts on c2's databases, each with its own routed database and
-sign-off:
+| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict | `signoff run --release` |
+|---|---|---|---|---|---|
+| base | rel (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
+| tie-break | rel-tiebreak | rel's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
+| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | see `runs/rel/record.rst` |
 
-| Step | Run | Start | Cells added, resized, moved | Verdict |
-|---|---|---|---|---|
-| tie-break | c2-tiebreak | c2's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 29 checks passed |
-| background skip (ECO revision) | c2-eco-4 | c2-tiebreak's database | 269, 0, 0 | SIGNOFF PASS, 29 checks passed |
+The release runs were made from the main checkout, where the lock check
+compares the locked limits (in run rel's own clone it has nothing to compare,
+N/A). The own check that failed is `make eco-check-bad`: its tie-break bad
+patch had not followed a change of the step's patch, and the ECO build
+stopped on an error instead of reaching the simulation check that the case
+exists to show failing. By the specification's rule (Verification and
+sign-off) a run whose own scripts do not all pass does not sign the design
+off, so the base stays signed off by run c2 (commit 36830a0, whose
+`make signoff` had every own check pass), and the ECO revision has
+SIGNOFF PASS from the `signoff` runs above but no wholly passing
+`make signoff` yet. Commit 3c49e00 renews the bad patch, and
+`make eco-check-bad` then passed on run rel's databases (3 minutes). Release
+1.0 needs one `make signoff` whose own checks all pass: run rel2, the same
+command on 3c49e00 over run rel's build folder, skips every layout stage and
+runs the sign-off runs and own checks again (`runs/rel/record.rst`, Open).
 
-The background-skip step took four layouts (`runs/index.rst`): c2-eco bound
-the frame threshold copy's load to a tie cell and failed equivalence, c2-eco-2
-missed setup at SS by 97 ps through a hold buffer at that copy's D pin,
-c2-eco-3 put 14 new loads on one scan-enable net and missed the slew limit on
-two pins by 0.2 ps, and c2-eco-4, the one in the table, passed.
-
-Release 1.0 is **not made**. It needs one `make signoff` from a clean checkout
-that rebuilds the base and both ECO steps and signs off all three. On the
-machine that now runs the project the detailed router takes about twice as
-long as it did for c2 (85 minutes for the base against 41.5), and the whole
-run about nine and a half hours (an estimate), longer than the machine runs at
-a time. From commit c5491cc every stage of `make signoff` is skipped when its
-inputs' content is unchanged (Commands, below), so that the same command,
-started again over the same build folder, goes on where it stopped. Run rel
-(`runs/rel/record.rst`), from a fresh clone of c5491cc with an empty build
-folder, is that run: its base flow from synthesis to GDS repeats c2's (the same
-router passes and clock arrivals) and took 2 hours 26 minutes, its repair
-repeats c2's (67 hold buffers, the same router passes) and took 1 hour 50
-minutes, and the base's sign-off run was running when this README was
-written. The figures below therefore still
-come from three runs: c2 at commit 36830a0, and the two ECO steps at commits
-358c849 (tie-break) and 90b5504 (background skip), each run on the previous
-step's database. Every layout run uses 12 threads, fixed in `flow/Makefile`,
-because detailed routing differs with the thread count.
+The base's flow in run rel repeats run c2's (commit 36830a0) exactly: the
+same router passes, clock arrivals and 67 hold buffers, and every recorded
+sign-off figure equal. The ECO steps were laid out anew with c5491cc's
+scripts; runs c2-tiebreak and c2-eco-4, on c2's databases, came before
+(`runs/index.rst`). On this machine the detailed router takes about twice as
+long as it did for c2 (85 minutes for the base against 41.5), and run rel
+took 10 hours 4 minutes over its two starts, 57 minutes of which were the
+base's sign-off run lost at the stop. Every layout run uses
+12 threads, fixed in `flow/Makefile`, because detailed routing differs with
+the thread count.
 
 The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
 um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
 The ECO revision's RTL is that RTL with the patches in `eco/`.
 
-| Target | Specification | Base (c2) | ECO revision (c2-eco-4) | Source |
+| Target | Specification | Base (rel) | ECO revision (rel-eco) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +7.2 ps (TT +228.8, FF +278.2) | +8.5 ps (TT +225.3, FF +277.9) | `signoff` |
-| Hold, func | >= 0 at every corner | +16.2 ps SS, +14.3 TT, +8.4 FF | +16.1 ps SS, +12.4 TT, +3.0 FF | `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +411.6 ps SS; hold as in func | setup +414.4 ps SS; hold as in func | `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 14.6 ps SS, 14.3 TT, 18.5 FF, none of 371 over | 14.8 ps SS, 14.1 TT, 18.4 FF, none of 371 over | `signoff` |
-| Clock slew at TT | <= 60 ps | 57.8 ps | 57.0 ps | `signoff` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +7.2 ps (TT +228.8, FF +278.2) | +5.1 ps (TT +229.4, FF +278.1) | `signoff` |
+| Hold, func | >= 0 at every corner | +16.2 ps SS, +14.3 TT, +8.4 FF | +15.9 ps SS, +13.2 TT, +4.0 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +411.6 ps SS; hold as in func | setup +417.2 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 14.6 ps SS, 14.3 TT, 18.5 FF, none of 371 over | 14.2 ps SS, 14.6 TT, 18.7 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 57.8 ps | 57.4 ps | `signoff` |
 | Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
 | Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.1% | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
 | Final utilization | | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,538 routed | `signoff` |
+| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,536 routed | `signoff` |
 | SLVT share | <= 28% of cells | 13.1% | 13.0% | `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.6 ps, 119.3 ps at SS | 329.0 ps, 118.7 ps at SS | `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.6 ps, 119.3 ps at SS | 329.0 ps, 119.8 ps at SS | `scripts/check_layout.tcl` |
 | Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open, global route 18.8% with no overflow | 0 router markers, no short or open | `signoff` |
 | DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
 | Static IR drop | <= 2% per rail | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
@@ -87,13 +91,13 @@ The ECO revision's RTL is that RTL with the patches in `eco/`.
 | Testbench | BENCH PASS on every run | 12 runs pass | 12 runs pass, with `ties` and `bg_skip` | `signoff` bench |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
-| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 269 and 0 | `signoff` goals |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 267 and 0 | `signoff` goals |
 | Floorplan, macros, tree, grid frozen | unchanged by each ECO | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
 | Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
 
-`runs/c2/record.rst`, `runs/c2-tiebreak/record.rst` and
-`runs/c2-eco-4/record.rst` give the tool output behind these figures, and
-`runs/signoff.csv` holds the figures that their sign-off runs recorded.
+`runs/rel/record.rst`, `runs/rel-tiebreak/record.rst` and
+`runs/rel-eco/record.rst` give the tool output behind these figures, and
+`runs/signoff.csv` holds the figures that run rel's sign-off runs recorded.
 `runs/index.rst` is the table of all runs. CI's `make test` took 21.1 minutes in a
 fresh clone of commit c5491cc with an empty home directory, on this machine.
 
@@ -103,8 +107,9 @@ The flow repairs hold against its own wire estimate, and extraction can take
 that margin away (c2's flow database read -1.7 ps at FF in sign-off). The last
 stage of the flow (`make -C flow repair`, `flow/routed_repair.tcl`) reads
 sign-off's SPEF of the routed run, repairs hold to 10 ps at SS and FF with the
-unchanged cells locked, and routes the design again. On c2 it added 67 buffers
-and took 55 minutes with its final report and GDS. The specification (Repair
+unchanged cells locked, and routes the design again. In run rel, as in c2,
+it added 67 buffers; it took 110 minutes with its final report and GDS on this
+machine (55 for c2). The specification (Repair
 after routing) derives the margin.
 
 ## The ECO revision
@@ -124,9 +129,9 @@ to the start design by function, maps it and checks the edited netlist against
 the reference by random simulation, and the repair stage applies the edit,
 puts the new flops on existing clock leaves, scan-enable nets and scan chains,
 repairs hold to 5 ps and routes again. The specification (ECO steps on the
-routed database) describes the method. The tie-break costs 260 cells (202
-patch cells, 56 flops, 2 hold buffers) and background skip 269 (161 patch
-cells, 67 flops, 41 hold buffers), none resized or moved. Background skip
+routed database) describes the method. In run rel the tie-break costs 260
+cells (202 patch cells, 56 flops, 2 hold buffers) and background skip 267
+(161 patch cells, 67 flops, 39 hold buffers), none resized or moved. Background skip
 reports a skip's cost by changing only the cost multiplexer's mode selects,
 which the build finds by where their fan-out ends, and its hold repair keeps
 off the frame threshold copy's D nets, whose load path is the step's longest.
@@ -141,9 +146,12 @@ the SDC of each mode and a Liberty model at SS, TT and FF, and
 `make views-check` reads each back once with the tool that takes it: LEF and
 Liberty into OpenROAD, and the netlist with its SPEF timed in OpenSTA at SS and
 FF against the sign-off report of the same database (`doc/integration.rst`,
-Hand-off views). For the base (run views-base, on c2) and for the ECO
-revision (c2-eco-4, `RUN=final-eco VIEWS=build/views/eco`) setup at SS and hold
-at SS and FF equal sign-off's to the picosecond.
+Hand-off views). For run rel's base (`RUN=final-repair
+VIEWS=build/views/base`) the check passed, with setup at SS and hold at SS and
+FF equal to sign-off's to the picosecond (`runs/rel/record.rst`); the ECO
+revision's views of run rel (`RUN=final-eco VIEWS=build/views/eco`) passed the
+same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
+(run views-base) and on c2-eco-4.
 
 ## What is open
 
@@ -154,22 +162,16 @@ at SS and FF equal sign-off's to the picosecond.
   them on c2-eco-3 and c2-eco-4; `make cones-check` shows that the step keeps
   every SAD register's logic as the tie-break step has it
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
-- Release 1.0. `make signoff` rebuilds the base, both ECO steps, their
-  sign-off runs and our checks on each database. Run rel, from a clean
-  checkout of c5491cc, has finished the base's flow to GDS and its repair, and
-  has not yet made the ECO steps or finished any sign-off. Every ECO figure above comes from runs
-  of the steps' parts one by one on c2's databases, and the background-skip
-  step's scripts changed after the tie-break step was made (scan-enable nets,
-  hold repair kept off named nets), so run rel lays out the tie-break step
-  anew. After its sign-off runs, `signoff run --release` on the three
-  configurations remains to be run.
-- The repair stage routes every net again, in the ECO steps too (30,828 of
-  68,661 nets changed in c2-tiebreak), about 55 minutes a step. A route that
+- Release 1.0. Run rel's `make eco-check-bad` failed on a stale bad patch
+  (Status); run rel2 on 3c49e00 and the release runs of its three
+  configurations remain.
+- The repair stage routes every net again, in the ECO steps too (31,457 nets
+  rerouted in rel-eco), about 100 minutes a step on this machine. A route that
   keeps the untouched nets' wires did not converge after the base's repair
   (`runs/r11-repair/record.rst`), and after c2-eco-2's edit it stopped on a
-  pin without access (`runs/c2-eco-2/record.rst`). The tie-break step's
-  route moved c2's worst setup path at SS from +7.2 to +2.0 ps, and the
-  background-skip step's ended at +8.5 ps.
+  pin without access (`runs/c2-eco-2/record.rst`). In run rel the tie-break
+  step's route moved the worst setup path at SS from +7.2 to +4.5 ps, and the
+  background-skip step's ended at +5.1 ps.
 - The repair stage times an edit on the start's SPEF, which has no wires for
   the new nets. It missed the first tie-break trial's setup failure, which a
   placement estimate of those wires showed before the route.
