@@ -36,7 +36,7 @@ unchanged) and went on. Every figure below comes from run rel.
 |---|---|---|---|---|---|
 | base | rel (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
 | tie-break | rel-tiebreak | rel's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
-| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | see `runs/rel/record.rst` |
+| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | running: 24 checks passed, none failed, at 00:46 UTC |
 
 The release runs were made from the main checkout, where the lock check
 compares the locked limits (in run rel's own clone it has nothing to compare,
