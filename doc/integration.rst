@@ -9,7 +9,11 @@ at 100 MHz. This note gives what the chip team needs to place, connect, time
 and power the block. The function and the ports are in the specification and
 the interface document. Every figure here comes from the signed-off base
 database, run c2 (commit 36830a0), or from the views read back from it, run
-views-base, as named.
+views-base, as named. Release 1.0 (commit 3c49e00) ships the databases of run
+rel, whose base repeats c2's layout: the same router passes, clock arrivals
+and hold buffers, every sign-off figure equal, and the pin positions of the table below
+(``scripts/report_pins.tcl`` on rel's database). The figures here therefore
+hold for the release's base.
 
 Pins
 ----
@@ -319,10 +323,10 @@ and check the timing and power figures again with their views.
 Revisions
 ---------
 
-The block has a base revision, which run c2 signed off, and an ECO revision,
-made later on the routed design in two steps. The ECO revision has the same
-ports. Its layout is an edit of the base's routed database that keeps the
-outline, the macros and the power grid.
+The block has a base revision and an ECO revision, both signed off in
+release 1.0. The ECO revision was made on the base's routed design in two
+steps and has the same ports. Its layout is an edit of the base's routed
+database that keeps the outline, the macros and the power grid.
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +352,10 @@ At a threshold of 0 the ECO revision gives the results of the tie-break step
 alone. The tie-break never changes a best cost, so an MB keeps its mode and
 costs, while its vectors and SAD can change. The specification (Revisions)
 defines both changes. No other figure in this note applies to the ECO
-revision. Its layout is run c2-eco-4, whose record gives its sign-off figures
-and the read-back of its views (made as for the base, with
-``RUN=final-eco VIEWS=build/views/eco``). Run rel, a whole ``make signoff`` of
-commit c5491cc, rebuilt the base with every sign-off figure equal to c2's and
-laid out both ECO steps anew (run rel-eco: setup +5.1 ps at SS, hold +4.0 ps
-at FF, 267 cells added); the release's ECO views are to come from that
-database.
+revision. Its layout in release 1.0 is run rel-eco, whose record gives its
+sign-off figures (setup +5.1 ps at SS, hold +4.0 ps at FF, 267 cells added
+to the tie-break step) and the read-back of its views, made as for the base
+with ``RUN=final-eco VIEWS=build/views/eco``.
 
 Hand-off views
 --------------
@@ -409,7 +410,7 @@ its SDC. A flat analysis of the chip, with the block's SPEF read for its
 instance, gives the block's paths the chip's slews and clock tree, and hold
 inside the block can then read a few picoseconds worse than in the block's
 own sign-off. The margins left are small: hold at FF is +8.4 ps in the base
-(c2, and run rel) and +3.0 ps in the ECO revision (c2-eco-4; +4.0 ps in run
-rel-eco). The chip's flat hold analysis
+(c2, and run rel) and +4.0 ps in the ECO revision (run rel-eco). The chip's
+flat hold analysis
 should therefore take in the block's internal paths, not only its ports; no
 such analysis has been run here.

@@ -256,3 +256,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules, no short
      - 11,243 (routed)
      - SIGNOFF PASS, the ECO revision; 267 cells added (161 patch cells, 67 flops, 39 hold buffers), 0 resized, 0 moved; route 7 passes, 1 h 31 min
+   * - rel2
+     - ``make signoff`` from a clean checkout of 3c49e00 over rel's build folder, for release 1.0: layout stages skipped on unchanged inputs, three sign-off runs, own checks
+     - +7.2 base, +4.5 tie-break, +5.1 ECO revision (sign-off, func SS)
+     - 0
+     - +8.4, +5.6, +4.0 (FF, both modes)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules, no short
+     - 11,155, 11,200, 11,243 (routed)
+     - release 1.0: exit status 0, all three SIGNOFF PASS with rel's figures, every own check passed; ``--release`` SIGNOFF PASS on all three

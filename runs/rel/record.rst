@@ -239,19 +239,17 @@ compares the locked limits, on this run's databases, with
 - tie-break (``-D run=final``), 22:24 to 23:28 beside the background-skip
   route: ``SIGNOFF PASS moonrise_me_tiebreak: 30 passed; not applicable:
   antenna, rebuilt, levels, faults``.
-- ECO revision (``-D run=final``), from 23:53 beside run rel2's base
-  sign-off and the ECO views: running when this record was written, 24
-  checks passed and none failed at 00:46.
+- ECO revision (``-D run=final``), 23:53 to 01:03 beside run rel2's base
+  sign-off and the ECO views: ``SIGNOFF PASS moonrise_me_eco: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``.
 
-Open
-----
+Run rel2
+--------
 
-- Release 1.0 needs one ``make signoff`` whose own checks all pass. Run rel2,
-  ``make signoff RUN=final JOBS_BESIDE=8`` in a fresh clone of 3c49e00 over
-  this run's build folder, started at 23:40: every layout stage is skipped
-  (their inputs are unchanged), and the three sign-off runs and the own
-  checks run again because a committed file that they may read changed. Its
-  base sign-off ran from 23:41 to 00:14 (8 jobs) and gave SIGNOFF PASS, 27
-  checks passed, with the same recorded figures as run rel's; its tie-break
-  sign-off started at 00:14. The release runs then follow from the main
-  checkout.
+Release 1.0 needs one ``make signoff`` whose own checks all pass. Run rel2
+(``runs/rel2/record.rst``) is ``make signoff RUN=final JOBS_BESIDE=8`` in a
+fresh clone of 3c49e00 over this run's build folder. Every layout stage was
+skipped on unchanged inputs, the three sign-off runs gave SIGNOFF PASS with
+the same recorded figures as this run's, and every own check passed, with
+exit status 0 after 1 hour 56 minutes. The databases of this run are those
+of release 1.0.

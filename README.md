@@ -21,38 +21,36 @@ cells are in `runs/rel-tiebreak/eco_cells.png` and `runs/rel-eco/eco_cells.png`.
 
 ## Status
 
-Every `signoff` run of run rel, the base's and both ECO steps', gave
-**SIGNOFF PASS**, and every own check passed but one, so release 1.0 is **not
-made**. Run rel (`runs/rel/record.rst`) is one `make signoff RUN=final` in a
-fresh clone of commit c5491cc with an empty build folder: synthesis to GDS,
-the repair on the routed database, both ECO steps on the databases that it
-had just made, the `signoff` run of each of the three configurations and our
-own checks. The machine stopped once during the run, in the base's sign-off;
-the same command, started again in a fresh clone of the same commit over the
-same build folder, skipped every finished stage (their inputs' content
-unchanged) and went on. Every figure below comes from run rel.
+**Release 1.0 is commit 3c49e00.** The base and the ECO revision are signed
+off: `make signoff RUN=final` at that commit ended with exit status 0 (run
+rel2, `runs/rel2/record.rst`), with SIGNOFF PASS from the `signoff` run of
+each of the three configurations and every own check passing, and
+`signoff run --release` then gave SIGNOFF PASS on each configuration with
+nothing pending.
 
-| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict | `signoff run --release` |
+Run rel2 is a fresh clone of 3c49e00 over the build folder of run rel
+(`runs/rel/record.rst`), which was one `make signoff` of commit c5491cc from
+an empty build folder (stopped once with the machine, and started again over
+the same folder, which went on from the first unfinished stage). The two commits differ only in documents and in a bad
+patch of the ECO build check that no layout stage reads, so every layout
+stage of rel2 was skipped on unchanged input content, and the databases of
+the release are run rel's. Run rel2 ran the three sign-off runs and the own
+checks again. Every figure below comes from these databases and their
+sign-off runs, whose recorded figures were the same in rel and rel2.
+
+| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel2) | `signoff run --release` |
 |---|---|---|---|---|---|
 | base | rel (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
 | tie-break | rel-tiebreak | rel's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
-| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | running: 24 checks passed, none failed, at 00:46 UTC |
+| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
 
 The release runs were made from the main checkout, where the lock check
-compares the locked limits (in run rel's own clone it has nothing to compare,
-N/A). The own check that failed is `make eco-check-bad`: its tie-break bad
-patch had not followed a change of the step's patch, and the ECO build
-stopped on an error instead of reaching the simulation check that the case
-exists to show failing. By the specification's rule (Verification and
-sign-off) a run whose own scripts do not all pass does not sign the design
-off, so the base stays signed off by run c2 (commit 36830a0, whose
-`make signoff` had every own check pass), and the ECO revision has
-SIGNOFF PASS from the `signoff` runs above but no wholly passing
-`make signoff` yet. Commit 3c49e00 renews the bad patch, and
-`make eco-check-bad` then passed on run rel's databases (3 minutes). Release
-1.0 needs one `make signoff` whose own checks all pass: run rel2, the same
-command on 3c49e00 over run rel's build folder, skips every layout stage and
-runs the sign-off runs and own checks again (`runs/rel/record.rst`, Open).
+compares the locked limits (in a clone of the repository it has nothing to
+compare, N/A), on files whose content equals 3c49e00's but for documents and
+run records. No layout stage was run at 3c49e00 from an empty build folder;
+that takes about nine and a half hours on this machine. Run rel itself
+failed one own check, `make eco-check-bad`, on a stale bad patch that 3c49e00
+renews.
 
 The base's flow in run rel repeats run c2's (commit 36830a0) exactly: the
 same router passes, clock arrivals and 67 hold buffers, and every recorded
@@ -162,9 +160,6 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   them on c2-eco-3 and c2-eco-4; `make cones-check` shows that the step keeps
   every SAD register's logic as the tie-break step has it
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
-- Release 1.0. Run rel's `make eco-check-bad` failed on a stale bad patch
-  (Status); run rel2 on 3c49e00 and the release runs of its three
-  configurations remain.
 - The repair stage routes every net again, in the ECO steps too (31,457 nets
   rerouted in rel-eco), about 100 minutes a step on this machine. A route that
   keeps the untouched nets' wires did not converge after the base's repair
