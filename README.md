@@ -95,9 +95,10 @@ The ECO revision's RTL is that RTL with the patches in `eco/`.
 
 `runs/rel/record.rst`, `runs/rel-tiebreak/record.rst` and
 `runs/rel-eco/record.rst` give the tool output behind these figures, and
-`runs/signoff.csv` holds the figures that run rel's sign-off runs recorded.
-`runs/index.rst` is the table of all runs. CI's `make test` took 21.1 minutes in a
-fresh clone of commit c5491cc with an empty home directory, on this machine.
+`runs/signoff.csv` holds the figures that run rel's sign-off runs recorded,
+which run rel2's repeated. `runs/index.rst` is the table of all runs. CI's
+`.ci/run` (`make test`) passed in 19.9 minutes in a fresh clone of commit
+9d11b07 with an empty home directory, on this machine.
 
 ## Repair on the routed database
 
