@@ -776,16 +776,37 @@ repair, and every other net keeps sign-off's extraction.
 Route after the repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
-By default the stage routes every net again from its guides. With
-``REPAIR_ROUTE=changed`` it routes only the nets whose pins were added,
-removed or moved, and the nets on pins whose access points the edit moved (a
-cell that a new cell abuts can get other access points, and a kept wire that
-ends off them stops the router with DRT-1231). The router's pin access runs
-on the routed cells before the edit and again after it, and the two are
-compared pin by pin. The router may still rip up nets next to its markers.
-The bound for an ECO step is ``nets_rerouted`` at most twice the nets with
-changed pins: each changed net once, and at most as many again for ripped
-and moved-access nets. This route has not yet passed on the full design.
+By default (``REPAIR_ROUTE=full``) the stage routes every net again from its
+guides, the changed nets from their new guides and all others from their own,
+as release 1.0 did. A route that keeps the untouched nets' wires and vias, the
+clock nets' included, is wanted, and three attempts at it failed on this
+design (trials t1-repair, t2-repair, t3-repair and t4-repair):
+
+* The router's incremental mode, with the kept nets routed, stops with
+  DRT-1231. In its first pass it takes every routed net into each worker, and
+  a pin joins a worker's net where a kept wire ends on the pin's shape inside
+  the worker's box; the worker then needs one of the pin's access points
+  inside the same box. The scan flops' SE, SI and D pins are M2 bars across
+  the cell with one access point at one end, and kept wires often meet them
+  at the other end, so a worker edge between the two stops the route, on
+  unchanged SAD flops far from any edit. The access points themselves do not
+  change: pin access before and after the edit agree on every pin.
+* With every kept net made special for the route, its wire copied as special
+  wiring (``REPAIR_ROUTE=changed``, ``flow/held_route.tcl``), the router sees
+  the kept wires as fixed shapes and routes only the changed nets, in minutes.
+  It does not weigh corner spacing between its new wires and special wiring,
+  and left seven corner-spacing violations on the base's repair, which
+  sign-off's routing check and deck found. Checking each route with the
+  router's own checker (``drt::check_drc``) and routing the kept partners of
+  each violation again did not converge in three rounds (9, 4, then 6 shared
+  violations), since each net routed again lands beside other held nets.
+
+The bound that an ECO step's route is meant to meet, ``nets_rerouted`` at
+most twice the nets with changed pins (each changed net once, and at most as
+many again for nets that the router must move beside them), is therefore not
+met and not a goal of the ECO steps' sign-off: with the full reroute every
+routed net counts. The held route, where it ends, routes the changed nets
+and a few more (134 and 2 on the base's repair in t3-repair).
 
 The longest path
 ~~~~~~~~~~~~~~~~

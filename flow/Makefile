@@ -91,7 +91,7 @@ PARASITICS := $(ROOT)/build/signoff/$(RUN)-parasitics
 
 repair: finish
 	$(STAGE) repair-$(RUN) build/flow/stamps/$(REPAIR_RUN)/repair -i $(addprefix $(R)/,6_final.odb 6_final.sdc \
-		1_synth.odb 1_2_yosys.v 1_synth.sdc clock_period.txt) flow/config.mk flow/routed_repair.tcl $(SDCS) \
+		1_synth.odb 1_2_yosys.v 1_synth.sdc clock_period.txt) flow/config.mk flow/routed_repair.tcl flow/held_route.tcl flow/check_route.tcl $(SDCS) \
 		signoff/moonrise_me.toml signoff/moonrise_me.limits.toml \
 		-o $(addprefix $(LAYOUTS)/$(REPAIR_RUN)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) \
 		-- $(MAKE) -C flow repair-run
@@ -142,7 +142,7 @@ eco-edit:
 	test -f $(ECO_START_RESULTS)/6_final.odb
 	$(STAGE) eco-$(ECO_NAME)-$(RUN) build/flow/stamps/$(ECO_RUN)/eco-edit \
 		-i $(addprefix $(ECO_START_R)/,6_final.odb 6_final.sdc 6_final.v) $(LAYOUTS)/$(ECO_RUN)/1_2_yosys.v \
-		flow/config.mk flow/routed_repair.tcl flow/eco_edit.tcl $(SDCS) scripts/eco_build.py scripts/eco_netlist.py \
+		flow/config.mk flow/routed_repair.tcl flow/held_route.tcl flow/check_route.tcl flow/eco_edit.tcl $(SDCS) scripts/eco_build.py scripts/eco_netlist.py \
 		scripts/eco_check.py eco/$(ECO)/bindings.py eco/$(ECO)/patch.v eco/$(ECO)/design.json \
 		signoff/moonrise_me.toml signoff/moonrise_me_tiebreak.toml signoff/moonrise_me.limits.toml \
 		-o $(addprefix $(LAYOUTS)/$(ECO_RUN)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) \

@@ -94,40 +94,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIR_ROUTE=full (the default) routes every net again from its guides, as
-# release 1.0 did; REPAIR_ROUTE=changed routes only the nets whose pins
-# changed and those whose pins lost their access points, and every other net
-# keeps its wires. The default is set here rather than in the flow's
-# configuration, so that changing it reruns this stage and no other.
+# release 1.0 did. REPAIR_ROUTE=changed routes only the nets whose pins
+# changed, with every other net held (see below); it has not passed on this
+# design (trials t3-repair and t4-repair left corner-spacing violations). The
+# default is set here rather than in the flow's configuration, so that
+# changing it reruns this stage and no other.
 set route_mode [expr {[env_var_exists_and_non_empty REPAIR_ROUTE] ? $::env(REPAIR_ROUTE) : "full"}]
 if {$route_mode ni {full changed}} {
   error "Repair: REPAIR_ROUTE is $route_mode, not full or changed"
 }
 
-# each signal pin's preferred access points, as the router's pin access
-# stored them in the database
-proc access_points {block} {
-  set points {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set list {}
-      foreach ap [$iterm getPrefAccessPoints] {
-        lappend list [list [[$ap getLayer] getName] {*}[$ap getPoint]]
-      }
-      dict set points "[$inst getName]/[[$iterm getMTerm] getName]" [lsort $list]
-    }
-  }
-  return $points
-}
-
-# Pin access for the cells as routed, before any edit. A kept wire ends on
-# one of these points.
-if {$route_mode eq "changed"} {
-  pin_access
-  set access_before [access_points $block]
-  puts "Repair: access points of [dict size $access_before] pins read before the edit"
-}
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/held_route.tcl
 
 global_route -start_incremental
 
@@ -294,74 +272,104 @@ if {$route_mode eq "full"} {
   detailed_route -output_drc $::env(REPORTS_DIR)/7_repair_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/repair_maze.log -droute_end_iter 64 -verbose 1
 } else {
-  # Pin access again, on the edited placement. A cell that a new cell now
-  # abuts may get other access points than it had; a kept wire that ends on
-  # a point that is no longer an access point stops the router (DRT-1231).
-  # The nets on such pins are routed again with the changed ones.
-  pin_access
-  set access_after [access_points $block]
-  set ripped {}
-  set no_access 0
-  dict for {pin points} $access_before {
-    if {![dict exists $access_after $pin]} continue
-    set now [dict get $access_after $pin]
-    if {$now eq $points} continue
-    if {![llength $now]} { incr no_access }
-    set iterm [$block findITerm $pin]
-    set net [$iterm getNet]
-    set name [$net getName]
-    if {[lsearch -exact $changed $name] < 0 && ![dict exists $ripped $name]} {
-      dict set ripped $name $pin
+  # Only the nets with changed pins are routed, every other net is held as
+  # special wiring (flow/held_route.tcl). The router does not weigh every
+  # rule between its new wires and held shapes (corner spacing on M2 and M3
+  # was missed in trial t3-repair), so after each route the held nets are
+  # released and the router's own checker (drt::check_drc) reads the boxes
+  # of the routed nets, in a session of its own (flow/check_route.tcl). A kept net that
+  # shares a violation with a net routed here, or that the router itself
+  # reports, is routed in the next round with all others from this one, up
+  # to three rounds. Such a violation left after the last round stops the
+  # stage. The checker also reports markers on nets that no route here
+  # touched, or on routed nets alone (645 of the 652 on trial t3-repair's
+  # database); those are counted, not acted on.
+  set reroute $changed
+  set drc_report $::env(REPORTS_DIR)/7_repair_route_drc.rpt
+  for {set round 0} {1} {incr round} {
+    foreach name $reroute {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-  }
-  puts "Repair: [dict size $ripped] kept nets on pins whose access points moved, $no_access pins left without one"
-  dict for {name pin} $ripped {
-    puts "Repair: access moved on $pin, net $name routed again"
-  }
-  set reroute [concat $changed [dict keys $ripped]]
-  foreach name $reroute {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  # A pin that the router still finds without an access point is shown with
-  # its cell's neighbours, its net is routed again, and the route restarts,
-  # up to three times.
-  # The error's text names the pin only in the log, so each route's log is
-  # kept in a file of its own.
-  for {set restart 0} {1} {incr restart} {
-    set route_log $::env(LOG_DIR)/7_repair_route_$restart.log
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/7_repair_route_drc.rpt \
-                         -output_maze $::env(RESULTS_DIR)/repair_maze.log -droute_end_iter 64 -verbose 1} message]
+    set held {}
+    set shapes 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      incr shapes [hold_net $net]
+      dict set held [$net getName] $net
+    }
+    puts "Repair: route round $round, [llength $reroute] nets routed,\
+      [dict size $held] held as special wiring ($shapes shapes)"
+    file delete -force $drc_report
+    # The router keeps its design between runs in a session; pin access
+    # reads it again from the database.
+    if {$round > 0} { pin_access }
+    utl::teeFileBegin $::env(LOG_DIR)/7_repair_route_$round.log
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/repair_maze.log \
+      -droute_end_iter 64 -verbose 1
     utl::teeFileEnd
-    if {!$failed} break
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    if {$restart == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-      error "Repair: detailed route failed: $message"
+    dict for {name net} $held {
+      release_net $net
     }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm eq "NULL"} { error "Repair: DRT-1231 on $pin, which is not in the design" }
-    set net [$iterm getNet]
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    puts "Repair: DRT-1231 on $pin ([[$inst getMaster] getName]), net [$net getName],\
-      [expr {[lsearch -exact $reroute [$net getName]] >= 0 ? {routed again} : {kept}}],\
-      [llength [$iterm getPrefAccessPoints]] preferred access points"
-    foreach other [$block getInsts] {
-      set obox [$other getBBox]
-      if {$other eq $inst || [$obox yMin] != [$box yMin]} continue
-      if {[$obox xMax] == [$box xMin] || [$obox xMin] == [$box xMax]} {
-        set name [$other getName]
-        puts "Repair:   abutting [$other getName] ([[$other getMaster] getName]),\
-          [expr {[dict exists $before $name] ? {kept} : {new}}]"
+    set check_report $::env(REPORTS_DIR)/7_repair_check_$round.rpt
+    set check_odb $::env(RESULTS_DIR)/7_repair_check.odb
+    write_db $check_odb
+    set ::env(CHECK_ODB) $check_odb
+    set ::env(CHECK_REPORT) $check_report
+    set ::env(CHECK_NETS) $::env(RESULTS_DIR)/7_repair_check_nets.txt
+    set handle [open $::env(CHECK_NETS) w]
+    puts $handle [join $reroute \n]
+    close $handle
+    exec $::env(OPENROAD_EXE) -no_splash -threads $::env(NUM_CORES) -exit \
+      $flow_dir/check_route.tcl >@ stdout 2>@ stderr
+    file delete $check_odb
+    if {![file exists $check_report]} { error "Repair: the route check wrote no report" }
+    # nets that this stage routed, or whose wires differ from the start's
+    set routed_here {}
+    foreach name $reroute { dict set routed_here $name 1 }
+    set violations 0
+    set start_violations 0
+    set next {}
+    set reports [list $drc_report [report_groups $drc_report] $check_report [report_groups $check_report]]
+    foreach {report groups} $reports {
+      foreach group $groups {
+        set ours 0
+        set kept {}
+        foreach name $group {
+          if {[dict exists $routed_here $name]} { set ours 1; continue }
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [dict exists $wires_before $name] \
+                && [dict get $wires_before $name] ne [net_wire $net]} {
+            dict set routed_here $name 1
+            set ours 1
+            continue
+          }
+          lappend kept $name
+        }
+        # The router judged its own wires against each other, against the
+        # cells and against itself; what it may have missed is a rule
+        # between a wire routed here and a held one.
+        if {$report eq $check_report && (!$ours || ![llength $kept])} {
+          incr start_violations
+          continue
+        }
+        if {!$ours} { incr start_violations; continue }
+        incr violations
+        foreach name $kept {
+          if {[lsearch -exact $next $name] < 0} { lappend next $name }
+        }
       }
     }
-    lappend reroute [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "Repair: route round $round, $violations violations on nets routed here,\
+      $start_violations others, [llength $next] kept nets to route next"
+    if {!$violations || ![llength $next] || $round == 2} break
+    foreach name $next {
+      puts "Repair: kept net $name routed in the next round"
+      lappend reroute $name
+    }
+  }
+  if {$violations} {
+    error "Repair: $violations violations left on nets routed here, see $drc_report and $check_report"
   }
 }
 if {![design_is_routed]} {
@@ -374,7 +382,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[lsearch -exact $changed $name] >= 0 || ![dict exists $wires_before $name]} continue
-  if {[dict get $wires_before $name] ne [net_wire $net]} { incr rerouted }
+  if {[dict get $wires_before $name] ne [net_wire $net]} {
+    incr rerouted
+    if {$rerouted <= 50} { puts "Repair: $name routed again, its pins unchanged" }
+  }
 }
 puts "Repair: [llength $changed] nets with changed pins routed, $rerouted other nets routed again"
 check_antennas -report_file $::env(REPORTS_DIR)/7_repair_antennas.log

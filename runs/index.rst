@@ -274,3 +274,30 @@ Records of the runs are in the folders named after them.
      - route not ended
      - not measured
      - 68 hold buffers, 136 nets with changed pins; the route stopped on DRT-1231 at the scan enable of an unchanged SAD-column flop in its first pass; log lost with the machine
+   * - t2-repair
+     - repair stage on run final's routed database (commit d5c94b7's flow, this machine): route of the changed nets with pin access before and after the edit, and a restart on DRT-1231 (second attempt)
+     - +28.1 (stage's own reading with global-route estimates, func SS)
+     - 0
+     - +10.1 (FF, stage's own reading)
+     - 0
+     - route not ended
+     - not measured
+     - 68 hold buffers, 136 nets with changed pins, no pin's access points moved; DRT-1231 on unchanged SDFHx1 pins (SE, then SI, then D) in each of three routes, violations rising from one restart to the next; stopped by hand. Cause: a kept wire meets the pin's M2 bar away from its only access point, across a worker's edge
+   * - t3-repair
+     - repair stage on run final's routed database: route of the changed nets with every other net held as special wiring (third attempt, first run), whole sign-off
+     - +28.2 (sign-off, func SS)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 7 corner-spacing violations (M2, M3) between a new wire and a held one; 1 deck marker (M3.S.6) at one of them
+     - 11,155 (routed)
+     - 67 hold buffers, 134 nets with changed pins, 2 other nets routed again; route 6.3 + 1.4 minutes at 16.4 GB; SIGNOFF FAIL on routing, drc and record (setup moved from +7.2); clock slew at TT 57.62 ps
+   * - t4-repair
+     - repair stage on run final's routed database: held route with the router's checker between up to three rounds (third attempt, second run)
+     - +28.1 (stage's own reading with global-route estimates, func SS)
+     - 0
+     - +10.1 (FF, stage's own reading)
+     - 0
+     - stage stopped: 6 violations between routed and held nets after round 2 (9, 4, 6 in rounds 0 to 2)
+     - not measured
+     - 12 kept nets joined the 134 changed ones, 2 of them clock nets; rounds 9.3, 3.8 and 3.4 minutes, checker 4 minutes each; the third attempt failed, the full reroute stays the default

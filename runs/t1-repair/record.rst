@@ -65,8 +65,12 @@ Findings
 * An access-point set computed before the edit does not keep the router
   going: the same error as in trials r11-repair and c2-eco-2 came back, again
   on a scan pin of an unchanged SAD-column flop. Pin access on the cells as
-  routed is therefore not the cause by itself; what changes a kept pin's
-  access points is the edit.
+  routed is therefore not the cause by itself. This record first concluded
+  that the edit changes a kept pin's access points; trial t2-repair showed
+  that it does not (no pin's access points changed, and the pin's access
+  point is the one the route stage stored): the router's incremental mode
+  stops where a kept wire meets a wide pin away from its access points
+  (``runs/t2-repair/record.rst``).
 
 Not run
 -------

@@ -163,24 +163,31 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
 - Every figure above is release 1.0's (commit 3c49e00, runs rel and rel2).
   The repair stage at the current commit differs from release 1.0's in three
-  ways and has not yet run to its end in this form, so no signed-off figure
-  comes from it: its hold repair keeps a setup floor at SS (the start's worst
-  setup slack), it times an edit with estimates for the new and changed nets
-  before the route, and it counts the nets it routes again. Trial t1-repair
-  (`runs/t1-repair/record.rst`) held setup at +28.1 ps at SS on its own
-  reading with 68 hold buffers, where release 1.0's repair had +7.2 ps at
-  sign-off; its route did not end.
-- The repair stage still routes every net again by default, in the ECO steps
-  too (31,457 nets rerouted in rel-eco), about 100 minutes a step on this
-  machine, and the clock nets with them (clock slew at TT 45.0 ps before the
-  base's repair, 57.8 ps after it). Three routes that keep the untouched nets'
-  wires stopped on DRT-1231 (a pin without access point) on scan pins of
-  unchanged SAD-column flops: r11-repair, c2-eco-2 and t1-repair, the last
-  with the router's pin access run before the edit. `REPAIR_ROUTE=changed`
-  now also routes the nets on pins whose access points moved with the edit
-  and restarts on a DRT-1231 with that pin's net; it has run only on a small
-  test layout so far. The bound on `nets_rerouted` (twice the nets with
-  changed pins) is not yet a goal of the ECO steps' sign-off configurations.
+  ways, and no signed-off figure comes from it yet: its hold repair keeps a
+  setup floor at SS (the start's worst setup slack), it times an edit with
+  estimates for the new and changed nets before the route, and it counts the
+  nets it routes again. On run final's routed database (this machine) it held
+  setup at +28.1 ps at SS with 67 hold buffers and hold +10.1 ps at FF on its
+  own reading, where release 1.0's repair had +7.2 ps at sign-off; sign-off of
+  trial t3-repair, whose route kept the other nets' wires, read setup +28.2 ps
+  at SS and hold +9.3 ps at FF, and failed on that route's corner spacing
+  (`runs/t3-repair/record.rst`). Release 1.1 (one `make signoff` in a fresh
+  clone) has not run.
+- Pending: a route that keeps the untouched nets' wires, and the bound on
+  `nets_rerouted` (at most twice the nets with changed pins) for the ECO
+  steps. The repair stage still routes every net again by default, in the ECO
+  steps too (31,457 nets rerouted in rel-eco, about 100 minutes a step on the
+  machine of run rel), and the clock nets with them. Three attempts failed:
+  the router's incremental mode stops with DRT-1231 where a kept wire meets a
+  scan flop's M2 bar pin away from its only access point across a worker's
+  edge (t1-repair, t2-repair; also r11-repair and c2-eco-2), and a route with
+  every kept net held as special wiring (`REPAIR_ROUTE=changed`) ends in
+  minutes but leaves corner-spacing violations between new and held wires that
+  the router does not check, which routing the kept partners again did not
+  clear in three rounds (t3-repair, t4-repair). Best figure: the base's repair
+  routed its 134 changed nets and 2 others, with 7 corner-spacing violations
+  (t3-repair). The bound is not a goal of the ECO steps' sign-off
+  configurations. The specification (Route after the repair) gives the cause.
 - Five hold buffers of the tree stage sit in front of SRAM inputs (none in
   r11).
 - A core reset shorter than 8 cycles that lands while a statistics copy
