@@ -301,3 +301,12 @@ Records of the runs are in the folders named after them.
      - stage stopped: 6 violations between routed and held nets after round 2 (9, 4, 6 in rounds 0 to 2)
      - not measured
      - 12 kept nets joined the 134 changed ones, 2 of them clock nets; rounds 9.3, 3.8 and 3.4 minutes, checker 4 minutes each; the third attempt failed, the full reroute stays the default
+   * - t5-repair
+     - repair stage as committed at edfa002 (full reroute, setup floor) on run final's routed database, whole sign-off
+     - +34.7 (sign-off, func SS)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,155 (routed)
+     - 67 hold buffers, 134 nets with changed pins, 32,272 other nets routed again; route 5 passes, 32.0 minutes, 29.7 GB; every check passed but record (setup moved from release 1.0's +7.2); clock slew at TT 56.6 ps

@@ -163,16 +163,15 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
 - Every figure above is release 1.0's (commit 3c49e00, runs rel and rel2).
   The repair stage at the current commit differs from release 1.0's in three
-  ways, and no signed-off figure comes from it yet: its hold repair keeps a
-  setup floor at SS (the start's worst setup slack), it times an edit with
-  estimates for the new and changed nets before the route, and it counts the
-  nets it routes again. On run final's routed database (this machine) it held
-  setup at +28.1 ps at SS with 67 hold buffers and hold +10.1 ps at FF on its
-  own reading, where release 1.0's repair had +7.2 ps at sign-off; sign-off of
-  trial t3-repair, whose route kept the other nets' wires, read setup +28.2 ps
-  at SS and hold +9.3 ps at FF, and failed on that route's corner spacing
-  (`runs/t3-repair/record.rst`). Release 1.1 (one `make signoff` in a fresh
-  clone) has not run.
+  ways: its hold repair keeps a setup floor at SS (the start's worst setup
+  slack), it times an edit with estimates for the new and changed nets before
+  the route, and it counts the nets it routes again. Trial t5-repair ran it
+  (full reroute) on run final's routed database on this machine: sign-off
+  passed every check but `record`, which compares with release 1.0's figures,
+  at setup +34.7 ps at SS (release 1.0: +7.2), hold +8.1 ps at FF, clock slew
+  56.6 ps at TT, 67 hold buffers (`runs/t5-repair/record.rst`). The ECO steps
+  have not yet run with this stage, and release 1.1 (one `make signoff` in a
+  fresh clone) has not run.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
   steps. The repair stage still routes every net again by default, in the ECO
