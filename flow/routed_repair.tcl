@@ -124,6 +124,15 @@ if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
       lappend edited $name
     }
   }
+  # The estimate of a single net crashes (in
+  # est::EstimateParasitics::computeAverageCutResistance) until the design's
+  # parasitics have been estimated once, which the base's repair does in
+  # repair_timing before its estimates. So every net is estimated from
+  # placement here, sign-off's extraction is read again over it, and the
+  # edited nets are estimated again.
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(REPAIR_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(REPAIR_SPEF_DIR)/FF.spef
   estimate_nets $edited
   puts "Repair: the edit changes [llength $edited] nets, estimated from placement"
   report_slacks edited

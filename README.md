@@ -169,9 +169,12 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   (full reroute) on run final's routed database on this machine: sign-off
   passed every check but `record`, which compares with release 1.0's figures,
   at setup +34.7 ps at SS (release 1.0: +7.2), hold +8.1 ps at FF, clock slew
-  56.6 ps at TT, 67 hold buffers (`runs/t5-repair/record.rst`). The ECO steps
-  have not yet run with this stage, and release 1.1 (one `make signoff` in a
-  fresh clone) has not run.
+  56.6 ps at TT, 67 hold buffers (`runs/t5-repair/record.rst`). In the ECO
+  steps, the stage's estimate of the edited nets crashed OpenROAD
+  (`est::estimate_parasitic_net` before any full estimate); the stage now
+  estimates every net once, reads sign-off's extraction again and then
+  estimates the edited nets. The ECO steps have not yet signed off with this
+  stage, and release 1.1 (one `make signoff` in a fresh clone) has not run.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
   steps. The repair stage still routes every net again by default, in the ECO
