@@ -310,3 +310,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,155 (routed)
      - 67 hold buffers, 134 nets with changed pins, 32,272 other nets routed again; route 5 passes, 32.0 minutes, 29.7 GB; every check passed but record (setup moved from release 1.0's +7.2); clock slew at TT 56.6 ps
+   * - t5-tiebreak
+     - tie-break step with the stage of commit acda3f8 on t5-repair's database, whole sign-off
+     - +34.0 (sign-off, func SS)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,200 (routed)
+     - 258 cells added (202 patch cells, 56 flops, no hold buffer), 393 nets with changed pins, nets_rerouted 30,444; route 7 passes, 31.0 minutes, 30.2 GB; every check passed but record (setup moved from +4.5); the first start crashed in the edited nets' estimate (fixed in acda3f8)

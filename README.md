@@ -97,8 +97,8 @@ The ECO revision's RTL is that RTL with the patches in `eco/`.
 `runs/rel-eco/record.rst` give the tool output behind these figures, and
 `runs/signoff.csv` holds the figures that run rel's sign-off runs recorded,
 which run rel2's repeated. `runs/index.rst` is the table of all runs. CI's
-`.ci/run` (`make test`) passed in 19.9 minutes in a fresh clone of commit
-9d11b07 with an empty home directory, on this machine.
+`.ci/run` (`make test`) passed in 8 minutes in a fresh clone of commit
+020473e with an empty home directory, on this machine.
 
 ## Repair on the routed database
 
@@ -173,8 +173,12 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   steps, the stage's estimate of the edited nets crashed OpenROAD
   (`est::estimate_parasitic_net` before any full estimate); the stage now
   estimates every net once, reads sign-off's extraction again and then
-  estimates the edited nets. The ECO steps have not yet signed off with this
-  stage, and release 1.1 (one `make signoff` in a fresh clone) has not run.
+  estimates the edited nets. With that, trial t5-tiebreak (the tie-break
+  step on t5-repair's database) passed every sign-off check but `record`, at
+  setup +34.0 ps at SS and hold +5.5 ps at FF, 258 cells added and no hold
+  buffer (`runs/t5-tiebreak/record.rst`). The background-skip step has not
+  signed off with this stage, and release 1.1 (one `make signoff` in a fresh
+  clone) has not run.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
   steps. The repair stage still routes every net again by default, in the ECO
