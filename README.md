@@ -97,8 +97,8 @@ The ECO revision's RTL is that RTL with the patches in `eco/`.
 `runs/rel-eco/record.rst` give the tool output behind these figures, and
 `runs/signoff.csv` holds the figures that run rel's sign-off runs recorded,
 which run rel2's repeated. `runs/index.rst` is the table of all runs. CI's
-`.ci/run` (`make test`) passed in 8 minutes in a fresh clone of commit
-020473e with an empty home directory, on this machine.
+`.ci/run` (`make test`) passed in 12 minutes in a fresh clone of commit
+9e72dc6 with an empty home directory, on this machine.
 
 ## Repair on the routed database
 
@@ -176,8 +176,9 @@ same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
   estimates the edited nets. With that, trial t5-tiebreak (the tie-break
   step on t5-repair's database) passed every sign-off check but `record`, at
   setup +34.0 ps at SS and hold +5.5 ps at FF, 258 cells added and no hold
-  buffer (`runs/t5-tiebreak/record.rst`). The background-skip step has not
-  signed off with this stage, and release 1.1 (one `make signoff` in a fresh
+  buffer (`runs/t5-tiebreak/record.rst`). Trial t5-eco (background skip on it) failed
+  sign-off: hold -2.5 ps at FF on res_ready to u_mode/res_data[52], and the
+  rtl check's 288 SAD registers (`runs/t5-eco/record.rst`), not yet diagnosed; and release 1.1 (one `make signoff` in a fresh
   clone) has not run.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
