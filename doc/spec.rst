@@ -753,6 +753,21 @@ paths between 8 and 10 ps, and at 10 ps the first tie-break trial spent 38 of
 its 300 cells on buffering them again, one of them on a path of the edit.
 Five picoseconds is still three times the base's d.
 
+An edit's own paths need more, because the stage times the edit's new and
+changed nets from placement estimates until the route. Such an estimate is
+off by up to 40% of a net's wire capacitance either way: on the background
+skip's routed database, one in ten nets of two to twelve pins had less than
+0.62 of the estimated wire capacitance in sign-off's extraction. On trial
+t5-eco the path from ``res_ready`` through three of the edit's cells to
+``u_mode/res_data[52]`` read +8.0 ps of hold at FF on the estimate and -2.2
+ps on the extraction, so hold repair to 5 ps left it 2.5 ps short at
+sign-off. A flop whose hold paths below 13 ps pass through an edited net is
+therefore repaired to 13 ps, 8 ps above the step's margin, which covers that
+10.2 ps error with 2.8 ps to spare. The stage gives each such flop's clock pin
+a hold uncertainty of 16 ps in place of the constraints' 8 ps during the hold
+repair only, and checks on one flop that its slack moved by exactly 8 ps.
+On the tie-break this concerns 6 flops, and each took one more delay cell.
+
 The hold repair keeps a setup floor F at SS, the worst setup slack of the
 database that the stage starts from (zero if that is negative). No endpoint
 may end more than 1 ps below F, or below its own slack before the stage where

@@ -132,6 +132,9 @@ ECO_FILES = $(addprefix $(ROOT)/,$(ECO_FILES_REL))
 # paths end 8 to 10 ps after its route, and a margin of 10 spent 38 of the
 # tie-break's 300 cells on them.
 ECO_HOLD_MARGIN := 5
+# The flops that an edit's nets reach are repaired to 8 ps more, since those
+# nets are timed from placement estimates (flow/routed_repair.tcl).
+ECO_EDIT_HOLD_MARGIN := 8
 
 eco: eco-synth
 	$(MAKE) eco-edit
@@ -142,7 +145,8 @@ eco-edit:
 	test -f $(ECO_START_RESULTS)/6_final.odb
 	$(STAGE) eco-$(ECO_NAME)-$(RUN) build/flow/stamps/$(ECO_RUN)/eco-edit \
 		-i $(addprefix $(ECO_START_R)/,6_final.odb 6_final.sdc 6_final.v) $(LAYOUTS)/$(ECO_RUN)/1_2_yosys.v \
-		flow/config.mk flow/routed_repair.tcl flow/held_route.tcl flow/check_route.tcl flow/eco_edit.tcl $(SDCS) scripts/eco_build.py scripts/eco_netlist.py \
+		flow/Makefile flow/config.mk flow/routed_repair.tcl flow/held_route.tcl flow/check_route.tcl flow/eco_edit.tcl $(SDCS) \
+		scripts/eco_build.py scripts/eco_netlist.py \
 		scripts/eco_check.py eco/$(ECO)/bindings.py eco/$(ECO)/patch.v eco/$(ECO)/design.json \
 		signoff/moonrise_me.toml signoff/moonrise_me_tiebreak.toml signoff/moonrise_me.limits.toml \
 		-o $(addprefix $(LAYOUTS)/$(ECO_RUN)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) \
@@ -168,7 +172,8 @@ eco-route:
 	mkdir -p $(WORK)/logs/asap7/moonrise_me/$(ECO_RUN) $(WORK)/reports/asap7/moonrise_me/$(ECO_RUN)
 	$(MAKE) orfs-run RUN=$(ECO_RUN) RUN_SCRIPT=$(ROOT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=7_eco \
 		REPAIR_SPEF_DIR=$(ECO_PARASITICS)/parasitics REPAIR_EDITS=$(ROOT)/flow/eco_edit.tcl \
-		ECO_EDITS=$(ECO_WORK)/edits.tcl REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_EDITS=$(ECO_WORK)/edits.tcl REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		REPAIR_EDIT_HOLD_MARGIN=$(ECO_EDIT_HOLD_MARGIN)
 	$(MAKE) orfs-do-6_report orfs-do-gds RUN=$(ECO_RUN)
 	cd $(ROOT) && python3 scripts/eco_check.py $(ECO) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/routed
 

@@ -68,6 +68,41 @@ proc net_wire {net} {
   return $codes
 }
 
+# flops (by name, with the pin reached) that the named nets reach through
+# logic; clock pins, clock gates and macros are left out
+proc reached_flops {names} {
+  set block [ord::get_db_block]
+  set flops {}
+  set seen {}
+  set nets [lmap name $names { $block findNet $name }]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$master findMTerm CLK] ne "NULL"} {
+          set pin [[$iterm getMTerm] getName]
+          set name [$inst getName]
+          if {$pin ne "CLK" && (![dict exists $flops $name] || $pin ni [dict get $flops $name])} {
+            dict lappend flops $name $pin
+          }
+          continue
+        }
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
 proc estimate_nets {names} {
   foreach name $names {
     set net [sta::find_net $name]
@@ -136,6 +171,8 @@ if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
   estimate_nets $edited
   puts "Repair: the edit changes [llength $edited] nets, estimated from placement"
   report_slacks edited
+  set edit_flops [reached_flops $edited]
+  puts "Repair: the edited nets reach [dict size $edit_flops] flops"
 }
 
 # The platform bars the HB delay cells with its other small cells. Hold
@@ -166,8 +203,77 @@ set setup_floor [expr {max(0.0, $setup_before)}]
 set floor_ends [setup_ends_below $setup_floor]
 puts [format "Repair: setup floor %.1f ps at SS, %d endpoints below it before hold repair" \
   $setup_floor [dict size $floor_ends]]
+
+# A placement estimate of a single net is off by up to 40% of its wire
+# capacitance either way (on trial t5-eco's database, one in ten nets of two
+# to twelve pins had less than 0.62 of it in sign-off's extraction), and on
+# trial t5-eco one edited path
+# (res_ready to u_mode/res_data[52]) read +8.0 ps of hold at FF estimated
+# and -2.2 ps extracted. So a flop whose hold paths below the higher margin
+# pass through an edited net is repaired to REPAIR_EDIT_HOLD_MARGIN above the
+# stage's margin, given as a hold uncertainty on its clock pin for the hold
+# repair only. A pin's uncertainty replaces the clock's (8 ps in the
+# constraints), which the first such flop's slack must show.
+set edit_clock_pins {}
+if {[info exists edit_flops] && [dict size $edit_flops] && [env_var_exists_and_non_empty REPAIR_EDIT_HOLD_MARGIN]} {
+  set extra $::env(REPAIR_EDIT_HOLD_MARGIN)
+  set edit_margin [expr {$::env(REPAIR_HOLD_MARGIN) + $extra}]
+  set edited_sta {}
+  foreach name $edited {
+    dict set edited_sta [get_full_name [sta::find_net $name]] 1
+  }
+  set reached_pins {}
+  dict for {name pins} $edit_flops {
+    foreach pin $pins {
+      set sta_pin [sta::find_pin $name/$pin]
+      if {$sta_pin eq "NULL"} { error "Repair: no pin $name/$pin on an edited flop" }
+      lappend reached_pins $sta_pin
+    }
+  }
+  # flop name and one endpoint pin of each path through an edited net
+  set margin_flops {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $reached_pins \
+                        -slack_max $edit_margin -group_path_count 100000 -endpoint_path_count 10] {
+      set endpoint [get_property $path_end endpoint]
+      set flop [get_full_name [$endpoint instance]]
+      if {[dict exists $margin_flops $flop]} continue
+      foreach point [get_property $path_end points] {
+        # a port's own pin has no net inside the design
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {[llength $net] && $net ne "NULL" && [dict exists $edited_sta [get_full_name $net]]} {
+          dict set margin_flops $flop $endpoint
+          break
+        }
+      }
+    }
+  }
+  dict for {flop endpoint} $margin_flops {
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $flop]/CLK]
+    if {$pin eq "NULL"} { error "Repair: no clock pin on edited flop $flop" }
+    lappend edit_clock_pins $pin
+  }
+  if {[llength $edit_clock_pins]} {
+    set probe [lindex [dict values $margin_flops] 0]
+    set probe_slack [get_property $probe slack_min]
+    set_clock_uncertainty -hold [expr {8 + $extra}] $edit_clock_pins
+    set shift [expr {$probe_slack - [get_property $probe slack_min]}]
+    if {abs($shift - $extra) > 0.01} {
+      error "Repair: an edited flop's hold slack moved by $shift ps, not $extra ps, with its pin uncertainty"
+    }
+  }
+  puts "Repair: [llength $edit_clock_pins] flops with hold paths through edited nets repaired to $edit_margin ps"
+}
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $setup_floor \
   -skip_pin_swap -verbose
+if {[llength $edit_clock_pins]} {
+  unset_clock_uncertainty -hold $edit_clock_pins
+  set worst_edit 1e9
+  dict for {flop endpoint} $margin_flops {
+    set worst_edit [expr {min($worst_edit, [get_property $endpoint slack_min])}]
+  }
+  puts [format "Repair: worst hold of those flops %.1f ps, estimated" $worst_edit]
+}
 report_slacks "hold repaired"
 if {[llength $kept_off]} {
   unset_dont_touch [get_nets [lmap entry $kept_off { lindex $entry 0 }]]
