@@ -319,3 +319,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,200 (routed)
      - 258 cells added (202 patch cells, 56 flops, no hold buffer), 393 nets with changed pins, nets_rerouted 30,444; route 7 passes, 31.0 minutes, 30.2 GB; every check passed but record (setup moved from +4.5); the first start crashed in the edited nets' estimate (fixed in acda3f8)
+   * - t5-eco
+     - background-skip step with the stage of commit acda3f8 on t5-tiebreak's database, whole sign-off
+     - +29.8 (sign-off, func SS)
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - not measured
+     - 261 cells added (228 edit, 33 hold buffers), 427 nets with changed pins, nets_rerouted 31,039; route 5 passes, 38.4 minutes, 30.0 GB; SIGNOFF FAIL on slack (hold -2.5 ps at FF, res_ready to u_mode/res_data[52], the placement estimate of the edit's nets read +8.0 ps), rtl (288 SAD registers) and record; the edited paths' hold margin followed (272774d)
