@@ -52,6 +52,26 @@ Stages
        route (5 passes, 44.3 minutes, peak 29.8 GB), final report and GDS
      - 05:09, 06:06
      - 57
+   * - base sign-off (4 jobs, beside the tie-break step): SIGNOFF PASS
+     - 06:06, 06:45
+     - 39
+   * - tie-break step: sign-off's parasitics of the base, edit, hold repair,
+       route (5 passes, 47.0 minutes, peak 30.5 GB), final report, GDS and
+       the routed netlist's simulation check
+     - 06:06, 07:12
+     - 66
+   * - tie-break sign-off (4 jobs, beside the background-skip step): SIGNOFF
+       PASS
+     - 07:12, 08:07
+     - 55
+   * - background-skip step (route 5 passes, 42.8 minutes, peak 30.4 GB)
+     - 07:12, 08:11
+     - 59
+   * - own checks (xcheck, crossing, scan on three databases, targets,
+       frozen, ECO build's bad patches, cones), beside the ECO revision's
+       sign-off
+     - 08:11, 08:22
+     - 11
 
 The base's route repeated release 1.0's exactly: the router's seven passes
 (19,788, 1,887, 923, 20, 3, 3, 0 violations) are run rel's, at 46.2 minutes
@@ -84,4 +104,60 @@ hold +16.0 ps at SS, +14.1 at TT and +8.1 at FF, IR drop 1.78% on VDD and
 1.46% on VSS, 190.6 mW, 0 router markers and no deck marker outside the
 stock rules.
 
-The run was still in its ECO steps when this part was written (07:10 UTC).
+The tie-break step
+------------------
+
+::
+
+   Repair: before slow setup 34.7 ps, hold 16.0 ps
+   Repair: before fast setup 278.0 ps, hold 8.1 ps
+   ECO: 258 cells added, 56 of them flops
+   Repair: the edit changes 393 nets, estimated from placement
+   Repair: edited fast setup 278.2 ps, hold 6.0 ps
+   Repair: the edited nets reach 2365 flops
+   Repair: setup floor 34.7 ps at SS, 1 endpoints below it before hold repair
+   Repair: 6 flops with hold paths through edited nets repaired to 13 ps
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   Repair: hold repaired fast setup 278.2 ps, hold 8.1 ps
+   Repair: 264 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 399 nets with changed pins
+   Repair: estimated slow setup 34.7 ps, hold 16.0 ps
+   Repair: 399 nets with changed pins routed, 32784 other nets routed again
+   eco_build: simulation check, 14353 registers, 0 differ, 0 absent
+
+The six buffers went on scan and data paths of the tracker's new distance
+registers (the worst before them was ``u_tracker/best_distance[4]`` on SI at
++5.95 ps). The route from the guides converged in five passes (20,003,
+1,906, 983, 15, 0 violations). Sign-off gave SIGNOFF PASS with 28 checks
+passed: setup +27.0 ps at SS (``u_cfg/set_qp_base[5]`` to
+``u_rate/admitted[16]``), hold +17.0 ps at SS and +8.3 ps at FF, clock slew
+57.5 ps at TT, 264 cells added and none resized or moved, ``nets_rerouted``
+30,647, and the frozen check with no change to ports, pins, outline or clock
+tree. The stage's estimate before the route read setup +34.7 ps at SS and
+hold +8.1 ps at FF, 7.7 ps above and 0.2 ps below sign-off's figures.
+
+The background-skip step
+------------------------
+
+::
+
+   Repair: before slow setup 27.0 ps, hold 17.0 ps
+   Repair: before fast setup 278.1 ps, hold 8.3 ps
+   ECO: 228 cells added, 67 of them flops
+   Repair: the edit changes 392 nets, estimated from placement
+   Repair: edited slow setup 27.0 ps, hold -70.6 ps
+   Repair: edited fast setup 278.0 ps, hold -55.0 ps
+   Repair: hold repair keeps off 16 nets
+   Repair: setup floor 27.0 ps at SS, 1 endpoints below it before hold repair
+   Repair: 37 flops with hold paths through edited nets repaired to 13 ps
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   Repair: hold repaired fast setup 278.0 ps, hold 8.3 ps
+   Repair: 284 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 463 nets with changed pins
+   Repair: estimated slow setup 27.0 ps, hold 17.0 ps
+   Repair: 463 nets with changed pins routed, 32569 other nets routed again
+
+The edit's new paths before their buffers (-55.0 ps at FF) and the 37 flops
+at the higher margin took 56 hold buffers, 23 more than trial t5-eco's 33,
+for 284 cells in all against the budget of 300. The route from the guides
+converged in five passes (20,606, 1,978, 1,136, 15, 0 violations).
