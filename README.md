@@ -11,94 +11,112 @@ about 62,000 cells at synthesis. It comes in two revisions: the base, and the
 ECO revision, which adds an equal-cost tie-break and background skip by two
 edits of the base's routed database.
 
-![Routed layout, run rel](runs/rel/layout.png)
+![Routed layout, run rel11](runs/rel11/layout.png)
 
-The picture shows the base, run rel: the 16 window banks in the middle band,
+The picture shows the base, run rel11: the 16 window banks in the middle band,
 SAD columns 0 to 7 north of it and 8 to 15 south of it, the queue at the west
 end, the MV row memory, tracker and mode decision at the east end, and the
-register block in the north-east corner under its pins. The ECO revision's
-cells are in `runs/rel-tiebreak/eco_cells.png` and `runs/rel-eco/eco_cells.png`.
+register block in the north-east corner under its pins.
 
 ## Status
 
-**Release 1.0 is commit 3c49e00.** The base and the ECO revision are signed
-off: `make signoff RUN=final` at that commit ended with exit status 0 (run
-rel2, `runs/rel2/record.rst`), with SIGNOFF PASS from the `signoff` run of
-each of the three configurations and every own check passing, and
-`signoff run --release` then gave SIGNOFF PASS on each configuration with
-nothing pending.
+**Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
+ran at that commit in a fresh clone with an empty build folder (run rel11,
+`runs/rel11/record.rst`), from 03:49 to 08:31 UTC in one piece. The base and
+the tie-break step gave SIGNOFF PASS, and every own check passed. The ECO
+revision (background skip) passed every sign-off check but one: the `rtl`
+check reported 288 SAD registers different from the RTL and 128 of the
+netlist's SAD registers without a partner, as on three earlier runs of the
+same step. We take this as a fault of the check, since the same tool's
+`equiv` check proves all 14,420 registers against the patched RTL's
+synthesis, the `rtl` check proves every register of the tie-break step, and
+`make cones-check` finds every SAD register's logic unchanged from the
+tie-break step. The item stands in `signoff/pending` with that reason, so
+**the ECO revision is not signed off**, and `make signoff` ended with exit
+status 2 on it. `signoff run --release` gave SIGNOFF PASS on the base.
 
-Run rel2 is a fresh clone of 3c49e00 over the build folder of run rel
-(`runs/rel/record.rst`), which was one `make signoff` of commit c5491cc from
-an empty build folder (stopped once with the machine, and started again over
-the same folder, which went on from the first unfinished stage). The two commits differ only in documents and in a bad
-patch of the ECO build check that no layout stage reads, so every layout
-stage of rel2 was skipped on unchanged input content, and the databases of
-the release are run rel's. Run rel2 ran the three sign-off runs and the own
-checks again. Every figure below comes from these databases and their
-sign-off runs, whose recorded figures were the same in rel and rel2.
-
-| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel2) | `signoff run --release` |
+| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel11) | `signoff run --release` |
 |---|---|---|---|---|---|
-| base | rel (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
-| tie-break | rel-tiebreak | rel's `final-repair` | 260, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
-| background skip (ECO revision) | rel-eco | rel-tiebreak's database | 267, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
+| base | rel11 (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
+| tie-break | rel11-tiebreak | rel11's `final-repair` | 264, 0, 0 | SIGNOFF PASS, 28 checks passed | under way when this was written |
+| background skip (ECO revision) | rel11-eco | rel11-tiebreak's database | 284, 0, 0 | SIGNOFF FAIL on `rtl` alone | not run (an item is open) |
 
-The release runs were made from the main checkout, where the lock check
-compares the locked limits (in a clone of the repository it has nothing to
-compare, N/A), on files whose content equals 3c49e00's but for documents and
-run records. No layout stage was run at 3c49e00 from an empty build folder;
-that takes about nine and a half hours on this machine. Run rel itself
-failed one own check, `make eco-check-bad`, on a stale bad patch that 3c49e00
-renews.
+Release 1.1 changes the repair stage on the routed database, which makes the
+base's last database and each ECO step, and nothing else: the RTL, the ECO
+patches, the constraints and every stage up to the base's route are release
+1.0's, and the base's route repeated release 1.0's passes exactly. The hold
+repair keeps the worst setup slack at SS of the database it starts from as a
+floor, so the base's worst setup is +34.7 ps at SS where release 1.0 had
++7.2 ps. An edit is timed before its route with placement estimates of its
+new and changed nets, and the flops whose hold paths pass through those nets
+are repaired to 13 ps instead of 5 ps, because such an estimate can be 10 ps
+optimistic on a short path. The stage also counts the nets that it routes
+again. Each route is still a full reroute from the guides, since a route that
+keeps the untouched wires failed three attempts (below, What is open).
 
-The base's flow in run rel repeats run c2's (commit 36830a0) exactly: the
-same router passes, clock arrivals and 67 hold buffers, and every recorded
-sign-off figure equal. The ECO steps were laid out anew with c5491cc's
-scripts; runs c2-tiebreak and c2-eco-4, on c2's databases, came before
-(`runs/index.rst`). On this machine the detailed router takes about twice as
-long as it did for c2 (85 minutes for the base against 41.5), and run rel
-took 10 hours 4 minutes over its two starts, 57 minutes of which were the
-base's sign-off run lost at the stop. Every layout run uses
-12 threads, fixed in `flow/Makefile`, because detailed routing differs with
-the thread count.
+| Step | Figure | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| base repair | nets with changed pins, nets routed again | not counted, every net | 134, 32,272 |
+| | router passes, minutes, peak memory | 5, 84.6 (another machine), 29.5 GB | 5, 44.3, 29.8 GB |
+| | cells added, resized, moved | 67, 0, 0 | 67, 0, 0 |
+| | setup at SS; hold at SS and FF | +7.2; +16.2, +8.4 ps | +34.7; +16.0, +8.1 ps |
+| | clock slew at TT; port registers' worst offset at SS, TT, FF | 57.8; 14.6, 14.3, 18.5 ps | 56.6; 14.0, 14.6, 18.7 ps |
+| tie-break | nets with changed pins, `nets_rerouted` | 395, not recorded | 399, 30,647 |
+| | router passes, minutes, peak memory | 5, 100 (another machine), 29.3 GB | 5, 47.0, 30.5 GB |
+| | cells added, resized, moved | 260, 0, 0 | 264, 0, 0 |
+| | setup at SS; hold at SS and FF | +4.5; +16.1, +5.6 ps | +27.0; +17.0, +8.3 ps |
+| | clock slew at TT; port registers' worst offset at SS, TT, FF | not in the record | 57.5; 13.7, 15.4, 19.5 ps |
+| background skip | nets with changed pins, `nets_rerouted` | 428, 31,457 | 463, 30,654 |
+| | router passes, minutes, peak memory | 7, 91 (another machine), 29.6 GB | 5, 42.8, 30.4 GB |
+| | cells added, resized, moved | 267, 0, 0 | 284, 0, 0 |
+| | setup at SS; hold at SS and FF | +5.1; +15.9, +4.0 ps | +24.7; +15.0, +5.9 ps |
+| | clock slew at TT; port registers' worst offset at SS, TT, FF | 57.4; 14.2, 14.6, 18.7 ps | 58.4; 15.9, 13.6, 17.9 ps |
+
+Release 1.0 is commit 3c49e00 (tag `release-1.0`, runs rel and rel2), which
+signed off the base and the ECO revision with SIGNOFF PASS on all three
+configurations and `signoff run --release` on each; its records stay in
+`runs/`. The release runs of 1.1 on the base and the tie-break step were made
+from the main checkout, where the lock check compares the locked limits, on
+rel11's databases and files whose content equals 272774d's but for documents,
+run records, the figures file that rel11 recorded and `signoff/pending`.
 
 The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
 um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
-The ECO revision's RTL is that RTL with the patches in `eco/`.
+The ECO revision's RTL is that RTL with the patches in `eco/`. Every layout
+run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
+differs with the thread count.
 
-| Target | Specification | Base (rel) | ECO revision (rel-eco) | Source |
+| Target | Specification | Base (rel11) | ECO revision (rel11-eco) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +7.2 ps (TT +228.8, FF +278.2) | +5.1 ps (TT +229.4, FF +278.1) | `signoff` |
-| Hold, func | >= 0 at every corner | +16.2 ps SS, +14.3 TT, +8.4 FF | +15.9 ps SS, +13.2 TT, +4.0 FF | `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +411.6 ps SS; hold as in func | setup +417.2 ps SS; hold as in func | `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 14.6 ps SS, 14.3 TT, 18.5 FF, none of 371 over | 14.2 ps SS, 14.6 TT, 18.7 FF, none of 371 over | `signoff` |
-| Clock slew at TT | <= 60 ps | 57.8 ps | 57.4 ps | `signoff` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +34.7 ps (TT +224.7, FF +278.0) | +24.7 ps (TT +227.7, FF +277.3) | `signoff` |
+| Hold, func | >= 0 at every corner | +16.0 ps SS, +14.1 TT, +8.1 FF | +15.0 ps SS, +13.6 TT, +5.9 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +416.8 ps SS; hold as in func | setup +411.4 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 15.9 ps SS, 13.6 TT, 17.9 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 56.6 ps | 58.4 ps | `signoff` |
 | Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
-| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.1% | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
+| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.5% at the start | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
 | Final utilization | | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,536 routed | `signoff` |
+| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,557 routed | `signoff` |
 | SLVT share | <= 28% of cells | 13.1% | 13.0% | `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.6 ps, 119.3 ps at SS | 329.0 ps, 119.8 ps at SS | `scripts/check_layout.tcl` |
-| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open, global route 18.8% with no overflow | 0 router markers, no short or open | `signoff` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.3 ps, 121.0 ps at SS | 328.9 ps, 120.1 ps at SS | `scripts/check_layout.tcl` |
+| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | 0 router markers, no short or open | `signoff` |
 | DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
 | Static IR drop | <= 2% per rail | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
 | Power | | 190.6 mW (estimate: the SRAMs have typical views only) | 190.8 mW (estimate) | `signoff` |
-| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | pass: 14,420 registers against the patched RTL's synthesis, 18,293 against the RTL; 24 gate-level runs | `signoff` |
-| Testbench | BENCH PASS on every run | 12 runs pass | 12 runs pass, with `ties` and `bg_skip` | `signoff` bench |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | equiv: 14,420 registers against the patched RTL's synthesis; `rtl` open (see above); 24 gate-level runs pass | `signoff` |
+| Testbench | BENCH PASS on every run | pass | pass, with `ties` and `bg_skip` | `signoff` bench |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
-| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 260 and 0, background skip 267 and 0 | `signoff` goals |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 264 and 0, background skip 284 and 0 | `signoff` goals |
 | Floorplan, macros, tree, grid frozen | unchanged by each ECO | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
 | Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
 
-`runs/rel/record.rst`, `runs/rel-tiebreak/record.rst` and
-`runs/rel-eco/record.rst` give the tool output behind these figures, and
-`runs/signoff.csv` holds the figures that run rel's sign-off runs recorded,
-which run rel2's repeated. `runs/index.rst` is the table of all runs. CI's
-`.ci/run` (`make test`) passed in 12 minutes in a fresh clone of commit
-9e72dc6 with an empty home directory, on this machine.
+`runs/rel11/record.rst` gives the tool output behind these figures, and
+`runs/signoff.csv` holds the figures that rel11's sign-off runs recorded.
+`runs/index.rst` is the table of all runs. CI's `.ci/run` (`make test`)
+passed in 16 minutes in a fresh clone of commit 272774d with an empty home
+directory, on this machine.
 
 ## Repair on the routed database
 
