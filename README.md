@@ -121,13 +121,14 @@ directory, on this machine.
 ## Repair on the routed database
 
 The flow repairs hold against its own wire estimate, and extraction can take
-that margin away (c2's flow database read -1.7 ps at FF in sign-off). The last
-stage of the flow (`make -C flow repair`, `flow/routed_repair.tcl`) reads
-sign-off's SPEF of the routed run, repairs hold to 10 ps at SS and FF with the
-unchanged cells locked, and routes the design again. In run rel, as in c2,
-it added 67 buffers; it took 110 minutes with its final report and GDS on this
-machine (55 for c2). The specification (Repair
-after routing) derives the margin.
+that margin away (the base's flow database read -1.7 ps at FF in sign-off).
+The last stage of the flow (`make -C flow repair`, `flow/routed_repair.tcl`)
+reads sign-off's SPEF of the routed run, repairs hold to 10 ps at SS and FF
+with the unchanged cells locked, without taking any endpoint's setup at SS
+below the worst setup slack of its start, and routes the design again. In
+run rel11 it added 67 buffers, kept the worst setup at SS at +28.1 ps before
+the route (+34.7 ps at sign-off), and took 57 minutes with its final report
+and GDS. The specification (Repair after routing) derives the margins.
 
 ## The ECO revision
 
@@ -145,79 +146,61 @@ RTL is synthesized as the reference, `scripts/eco_build.py` binds the patch
 to the start design by function, maps it and checks the edited netlist against
 the reference by random simulation, and the repair stage applies the edit,
 puts the new flops on existing clock leaves, scan-enable nets and scan chains,
-repairs hold to 5 ps and routes again. The specification (ECO steps on the
-routed database) describes the method. In run rel the tie-break costs 260
-cells (202 patch cells, 56 flops, 2 hold buffers) and background skip 267
-(161 patch cells, 67 flops, 39 hold buffers), none resized or moved. Background skip
-reports a skip's cost by changing only the cost multiplexer's mode selects,
-which the build finds by where their fan-out ends, and its hold repair keeps
-off the frame threshold copy's D nets, whose load path is the step's longest.
-The first tie-break trial joined the distance compare to the loops' carry
-chains too low and missed setup at SS by 151 ps
-(`runs/c2-tiebreak/record.rst`).
+times the edit with placement estimates of its nets, repairs hold to 5 ps (13
+ps on flops whose hold paths pass through the edit's nets) and routes again.
+The specification (ECO steps on the routed database) describes the method.
+In run rel11 the tie-break costs 264 cells (202 patch cells, 56 flops, 6 hold
+buffers) and background skip 284 (161 patch cells, 67 flops, 56 hold
+buffers), none resized or moved. Background skip reports a skip's cost by
+changing only the cost multiplexer's mode selects, which the build finds by
+where their fan-out ends, and its hold repair keeps off the frame threshold
+copy's D nets, whose load path is the step's longest. The first tie-break
+trial joined the distance compare to the loops' carry chains too low and
+missed setup at SS by 151 ps (`runs/c2-tiebreak/record.rst`).
 
 ## Hand-off views
 
 `make views RUN=<run> VIEWS=<folder>` writes GDS, abstract LEF, netlist, SPEF,
-the SDC of each mode and a Liberty model at SS, TT and FF, and
-`make views-check` reads each back once with the tool that takes it: LEF and
-Liberty into OpenROAD, and the netlist with its SPEF timed in OpenSTA at SS and
-FF against the sign-off report of the same database (`doc/integration.rst`,
-Hand-off views). For run rel's base (`RUN=final-repair
-VIEWS=build/views/base`) the check passed, with setup at SS and hold at SS and
-FF equal to sign-off's to the picosecond (`runs/rel/record.rst`); the ECO
-revision's views of run rel (`RUN=final-eco VIEWS=build/views/eco`) passed the
-same way (`runs/rel-eco/record.rst`). Before run rel the same held on c2
-(run views-base) and on c2-eco-4.
+the SDC of each mode and a Liberty model at SS, TT and FF, each corner's
+model in a session of its own, and `make views-check` reads each back once
+with the tool that takes it: LEF and Liberty into OpenROAD, and the netlist
+with its SPEF timed in OpenSTA at SS and FF against the sign-off report of
+the same database (`doc/integration.rst`, Hand-off views). For rel11's base
+(`RUN=final-repair VIEWS=build/views/base`) the check passed, with setup at
+SS and hold at SS and FF equal to sign-off's to the picosecond
+(`runs/rel11/record.rst`). The ECO revision's views of rel11 (`RUN=final-eco
+VIEWS=build/views/eco`) were being written when this was committed.
 
 ## What is open
 
+- The ECO revision is not signed off. Sign-off's `rtl` check reported 288 SAD
+  registers different from the RTL on run rel11-eco, with 128 of the
+  netlist's SAD registers left without a partner, as on runs c2-eco, c2-eco-2
+  and t5-eco, while it proved them on c2-eco-3, c2-eco-4 and rel-eco. The
+  step leaves the SAD array alone: `make cones-check` finds every SAD
+  register's cone as the tie-break step has it, the same check proves every
+  register of the tie-break step, and sign-off's `equiv` proves all 14,420
+  registers against the patched RTL's synthesis. The item stands in
+  `signoff/pending` as a fault of the check, with `make cones-check` in its
+  place. Every other check of the ECO revision passes.
 - The build's own random check passed on c2-eco's wrong edit, so that check
   alone does not prove an edit; sign-off's equivalence does.
-- Sign-off's `rtl` check reported 288 SAD registers different from the RTL on
-  runs c2-eco and c2-eco-2, whose edits leave the SAD array alone, and proved
-  them on c2-eco-3 and c2-eco-4; `make cones-check` shows that the step keeps
-  every SAD register's logic as the tie-break step has it
-  (`runs/c2-eco-2/record.rst`). The cause on the check's side is not known.
-- Every figure above is release 1.0's (commit 3c49e00, runs rel and rel2).
-  The repair stage at the current commit differs from release 1.0's in three
-  ways: its hold repair keeps a setup floor at SS (the start's worst setup
-  slack), it times an edit with estimates for the new and changed nets before
-  the route, and it counts the nets it routes again. Trial t5-repair ran it
-  (full reroute) on run final's routed database on this machine: sign-off
-  passed every check but `record`, which compares with release 1.0's figures,
-  at setup +34.7 ps at SS (release 1.0: +7.2), hold +8.1 ps at FF, clock slew
-  56.6 ps at TT, 67 hold buffers (`runs/t5-repair/record.rst`). In the ECO
-  steps, the stage's estimate of the edited nets crashed OpenROAD
-  (`est::estimate_parasitic_net` before any full estimate); the stage now
-  estimates every net once, reads sign-off's extraction again and then
-  estimates the edited nets. With that, trial t5-tiebreak (the tie-break
-  step on t5-repair's database) passed every sign-off check but `record`, at
-  setup +34.0 ps at SS and hold +5.5 ps at FF, 258 cells added and no hold
-  buffer (`runs/t5-tiebreak/record.rst`). Trial t5-eco (background skip on
-  it) failed sign-off on hold, -2.5 ps at FF on res_ready to
-  u_mode/res_data[52], a path through the edit's cells that the placement
-  estimate had read at +8.0 ps; since commit 272774d the flops whose hold
-  paths pass through an edit's nets are repaired to 13 ps
-  (`runs/t5-eco/record.rst`, specification, Repair after routing). Run rel11,
-  one `make signoff` of 272774d from an empty build folder, was under way
-  when this was written: the base and the tie-break step gave SIGNOFF PASS
-  (`runs/rel11/record.rst`).
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
-  steps. The repair stage still routes every net again by default, in the ECO
-  steps too (31,457 nets rerouted in rel-eco, about 100 minutes a step on the
-  machine of run rel), and the clock nets with them. Three attempts failed:
-  the router's incremental mode stops with DRT-1231 where a kept wire meets a
-  scan flop's M2 bar pin away from its only access point across a worker's
-  edge (t1-repair, t2-repair; also r11-repair and c2-eco-2), and a route with
-  every kept net held as special wiring (`REPAIR_ROUTE=changed`) ends in
-  minutes but leaves corner-spacing violations between new and held wires that
-  the router does not check, which routing the kept partners again did not
-  clear in three rounds (t3-repair, t4-repair). Best figure: the base's repair
-  routed its 134 changed nets and 2 others, with 7 corner-spacing violations
-  (t3-repair). The bound is not a goal of the ECO steps' sign-off
-  configurations. The specification (Route after the repair) gives the cause.
+  steps. The repair stage still routes every net again, in the ECO steps too
+  (30,654 nets rerouted for 463 with changed pins in rel11-eco, 43 minutes of
+  routing a step on this machine), and the clock nets with them. Three
+  attempts failed: the router's incremental mode stops with DRT-1231 where a
+  kept wire meets a scan flop's M2 bar pin away from its only access point
+  across a worker's edge (t1-repair, t2-repair; also r11-repair and
+  c2-eco-2), and a route with every kept net held as special wiring
+  (`REPAIR_ROUTE=changed`) ends in minutes but leaves corner-spacing
+  violations between new and held wires that the router does not check,
+  which routing the kept partners again did not clear in three rounds
+  (t3-repair, t4-repair). Best figure: the base's repair routed its 134
+  changed nets and 2 others, with 7 corner-spacing violations (t3-repair).
+  The bound is not a goal of the ECO steps' sign-off configurations. The
+  specification (Route after the repair) gives the cause.
 - Five hold buffers of the tree stage sit in front of SRAM inputs (none in
   r11).
 - A core reset shorter than 8 cycles that lands while a statistics copy
