@@ -328,3 +328,30 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules
      - not measured
      - 261 cells added (228 edit, 33 hold buffers), 427 nets with changed pins, nets_rerouted 31,039; route 5 passes, 38.4 minutes, 30.0 GB; SIGNOFF FAIL on slack (hold -2.5 ps at FF, res_ready to u_mode/res_data[52], the placement estimate of the edit's nets read +8.0 ps), rtl (288 SAD registers) and record; the edited paths' hold margin followed (272774d)
+   * - rel11
+     - release 1.1: ``make signoff`` of commit 272774d in a fresh clone with an empty build folder, base to GDS and the repair on the routed database
+     - +34.7 (sign-off, func SS)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,155 (routed)
+     - base route repeats run rel's seven passes; repair: 67 hold buffers, 134 nets with changed pins, 32,272 other nets routed again, route 5 passes, 44.3 minutes, 29.8 GB; SIGNOFF PASS (27 checks), --release SIGNOFF PASS; clock slew at TT 56.6 ps
+   * - rel11-tiebreak
+     - release 1.1: tie-break step of run rel11
+     - +27.0 (sign-off, func SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,200 (routed)
+     - 264 cells added (202 patch cells, 56 flops, 6 hold buffers), 399 nets with changed pins, nets_rerouted 30,647; route 5 passes, 47.0 minutes, 30.5 GB; SIGNOFF PASS (28 checks); clock slew at TT 57.5 ps
+   * - rel11-eco
+     - release 1.1: background-skip step of run rel11 (the ECO revision)
+     - +24.7 (sign-off, func SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,245 (routed)
+     - 284 cells added (161 patch cells, 67 flops, 56 hold buffers), 463 nets with changed pins, nets_rerouted 30,654; route 5 passes, 42.8 minutes, 30.4 GB; SIGNOFF FAIL on rtl alone (288 SAD registers, taken as a fault of the check and listed in signoff/pending); clock slew at TT 58.4 ps

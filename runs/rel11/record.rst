@@ -72,6 +72,9 @@ Stages
        sign-off
      - 08:11, 08:22
      - 11
+   * - ECO revision's sign-off (8 jobs): SIGNOFF FAIL on ``rtl`` alone
+     - 08:11, 08:31
+     - 20
 
 The base's route repeated release 1.0's exactly: the router's seven passes
 (19,788, 1,887, 923, 20, 3, 3, 0 violations) are run rel's, at 46.2 minutes
@@ -161,3 +164,52 @@ The edit's new paths before their buffers (-55.0 ps at FF) and the 37 flops
 at the higher margin took 56 hold buffers, 23 more than trial t5-eco's 33,
 for 284 cells in all against the budget of 300. The route from the guides
 converged in five passes (20,606, 1,978, 1,136, 15, 0 violations).
+
+The edit's estimate before the route read setup +27.0 ps at SS and hold
++8.3 ps at FF, 2.3 ps above and 2.4 ps above sign-off's figures. Sign-off::
+
+   FAIL  rtl          5 of 6 items passed, 1178 s
+        fail registers: 288 of 14445 registers' next states differ from the RTL: u_sad.g_column[0].u_column.diff_q[1][0], ...
+        note: 128 registers of the final netlist have no partner: u_sad.g_column[0].u_column.diff_q[0][10], ...
+   SIGNOFF FAIL moonrise_me_eco (not signed off): 27 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +24.7 ps at SS (``u_cfg/set_qp_base[5]`` to
+``u_rate/admitted[16]``), hold +15.0 ps at SS, +13.6 at TT and +5.9 at FF,
+clock slew 58.4 ps at TT, equiv on all 14,420 registers against the patched
+RTL's synthesis, the 24 gate-level runs, DRC, LVS, IR drop (1.78% VDD, 1.46%
+VSS), power (190.8 mW), the frozen check (67 listed clock-tree changes, the
+new flops) and the goals (284 cells added, 0 moved), with ``nets_rerouted``
+30,654. The hold miss of trial t5-eco did not come back: the result register
+``u_mode/res_data[52]`` is not among the worst hold paths at FF.
+
+The ``rtl`` item has the same names and counts as on runs c2-eco, c2-eco-2
+and t5-eco: the RTL's ``diff_q[1]`` and ``quad_q[0]`` registers of each SAD
+column are reported different or unmatched, and 128 of the netlist's
+``diff_q`` registers have no partner. The step does not touch the SAD
+array. ``make cones-check`` in this run compared the fan-in cone of each of
+the 9,207 SAD registers with the tie-break step's netlist and found none
+different, the tie-break step's own ``rtl`` check proved all 14,377 of its
+registers against the RTL, and this step's ``equiv`` proved all 14,420
+registers against the synthesis of its patched RTL. We take the item as a
+fault of the check and list it in ``signoff/pending`` with that reason; the
+ECO revision is therefore not signed off.
+
+Own checks
+----------
+
+Every own check of ``make signoff`` passed, and each bad input failed::
+
+   xcheck: PASS, outputs known in 2453 core and 235 cfg cycles after power-up, core reset and register reset
+   crossing: PASS, both handshakes across each reset, at 10 ns and at each bound
+   crossing: PASS, each run past its bound fails
+   scan: PASS, 8 chains, 14297 of 14297 scan flops on the chains (base), 14353 (tie-break), 14420 (ECO revision)
+   check_layout: pass (base: utilization 55.1%, SLVT 13.1%, core_clk insertion 328.3 ps, spread 121.0 ps at SS)
+   check_layout: pass (ECO revision: 55.4%, SLVT 13.0%, 328.9 ps, 120.1 ps)
+   check_layout: 1 failures (the SLVT-heavy copy, as it must)
+   check_frozen: PASS (19 macros in place, 80640 power grid shapes unchanged, each ECO step)
+   check_frozen: FAIL (the copy with a moved macro, as it must)
+   cones: PASS, 9207 registers matching u_sad\..*, 0 cones differ, 0 missing from the start
+   cones: FAIL, 9207 registers matching u_sad\..*, 1 cones differ (the bad copy, as it must)
+
+``make signoff`` ended at 08:31:18 with exit status 2, from the ECO
+revision's sign-off alone.
