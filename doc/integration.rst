@@ -7,13 +7,14 @@ SRAM macros of the kit: 18 ``fakeregfile_64x64`` and one ``fakeram7_256x32``.
 The core runs on ``core_clk`` at 1.0 GHz and the register port on ``cfg_clk``
 at 100 MHz. This note gives what the chip team needs to place, connect, time
 and power the block. The function and the ports are in the specification and
-the interface document. Every figure here comes from the signed-off base
-database, run c2 (commit 36830a0), or from the views read back from it, run
-views-base, as named. Release 1.0 (commit 3c49e00) ships the databases of run
-rel, whose base repeats c2's layout: the same router passes, clock arrivals
-and hold buffers, every sign-off figure equal, and the pin positions of the table below
-(``scripts/report_pins.tcl`` on rel's database). The figures here therefore
-hold for the release's base.
+the interface document. Release 1.1 (commit 272774d) ships the databases of
+run rel11, and every figure here comes from its signed-off base or from the
+views read back from it, unless another run is named. The base's floorplan,
+pins, clock tree and route are those of release 1.0 and of run c2: the same
+router passes and clock arrivals, and the pin positions of the table below
+(``scripts/report_pins.tcl`` gives the same table on rel11's base and ECO
+revision). Release 1.1 changed only the repair on the routed database, which
+leaves more setup slack.
 
 Pins
 ----
@@ -23,12 +24,12 @@ north and south edges. The streams come in from the west, results and bit
 counts go out east, the register port is on the north edge above the register
 block, and clocks, resets and scan are on the south edge, except ``cfg_clk``
 and ``cfg_rst_n``, which are on the north edge beside the register port. The
-table was read from c2's routed database by ``scripts/report_pins.tcl``. A span
+table was read from rel11's routed database by ``scripts/report_pins.tcl``. A span
 is the first and last pin centre along the edge, in um from the die's
 south-west corner (y on the west and east edges, x on the north and south
 edges).
 
-.. list-table:: Pins of run c2
+.. list-table:: Pins of run rel11
    :header-rows: 1
 
    * - Port group
@@ -152,9 +153,10 @@ Clocks and resets
 ``core_clk`` and ``cfg_clk`` are asynchronous to each other. Every crossing
 between them is a handshake through two-flop synchronizers inside the block,
 so the chip needs no relation between the clocks. Each clock has its own tree
-inside the block. On c2 the mean arrival at the registers is 355.0 ps for
-``core_clk`` and 150.1 ps for ``cfg_clk`` at SS (212.9 and 87.9 ps at FF), and
-the registers next to the ports are clocked within 14.6 ps of the mean at SS.
+inside the block. On rel11 the mean arrival at the registers is 354.8 ps for
+``core_clk`` and 150.1 ps for ``cfg_clk`` at SS (212.6 and 87.9 ps at FF), and
+the registers next to the ports are clocked within 14.0 ps of the mean at SS
+and 18.7 ps at FF.
 The clock pins were timed with a BUFx4 driver, the other inputs with a BUFx2,
 and every output with a 4 fF load.
 
@@ -233,18 +235,17 @@ directly. The SDC views hold the reference registers resolved at SS:
      - ``core_clk`` reference
      - ``cfg_clk`` reference
    * - ``func``
-     - ``u_sad/g_column[14].u_column/carry_q[12]$_DFF_P_/CLK``
-     - ``u_cfg/zsad_b[8]$_SDFF_PP0_/CLK``
+     - ``u_sad/g_column[14].u_column/ref_q[0]$_DFF_P_/CLK``
+     - ``u_cfg/zsad_b[0]$_SDFF_PP0_/CLK``
    * - ``shift``
      - ``u_rate/count_clamped[16]$_SDFF_PP1_/CLK``
      - ``u_cfg/cfg_rdata[1]$_SDFFE_PP0P_/CLK``
 
-Sign-off picks the reference again at each corner. At FF its ``core_clk``
-reference is clocked 1.15 ps earlier than the SS one, so the input path from
-``bits_count[18]`` reads +277.0 ps of setup with the SDC view and +278.2 ps in
-sign-off (run views-base).
+Sign-off picks the reference again at each corner, and its FF reference is
+not the one of the SDC view, so the input path from ``bits_count[18]`` reads
++277.3 ps of setup at FF with the SDC view and +278.0 ps in sign-off (rel11).
 
-Sign-off of c2, in ps:
+Sign-off of rel11's base, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -255,32 +256,32 @@ Sign-off of c2, in ps:
      - Hold WNS
    * - ``func``
      - SS
-     - +7.2
-     - +16.2
+     - +34.7
+     - +16.0
    * - ``func``
      - TT
-     - +228.8
-     - +14.3
+     - +224.7
+     - +14.1
    * - ``func``
      - FF
-     - +278.2
-     - +8.4
+     - +278.0
+     - +8.1
    * - ``shift``
      - SS
-     - +411.6
-     - +16.2
+     - +416.8
+     - +16.0
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, with no switched or retained
-domain. Sign-off of c2 estimated 190.6 mW at TT on the workload run in
+domain. Sign-off of rel11 estimated 190.6 mW at TT on the workload run in
 ``func`` (about 272 mA at 0.70 V, 6.3 W/mm2 over the die). The SRAMs take
-140.1 mW of it, the registers 22.0 mW, the clock tree 15.3 mW and the logic
-13.2 mW. The activity comes from a simulation without cell delays, so glitch
+140.1 mW of it (2 mW a macro of that from the sign-off configuration), the
+registers 22.0 mW, and the clock tree and the logic about 14 mW each. The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
-Sign-off's static IR drop of c2 inside the block:
+Sign-off's static IR drop of rel11 inside the block:
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,7 @@ estimates:
 
 * The SRAMs' own delays, setup and hold at SS and FF. The SDC derates the SRAM
   cells by 10% instead of 5% to cover part of this.
-* The power estimate, whose SRAM share (140.1 mW of 190.6 mW on c2) comes from
+* The power estimate, whose SRAM share (140.1 mW of 190.6 mW on rel11) comes from
   the typical view, and the IR drop that follows from it.
 * The Liberty models of the block at SS and FF, where a path runs through an
   SRAM.
@@ -323,8 +324,10 @@ and check the timing and power figures again with their views.
 Revisions
 ---------
 
-The block has a base revision and an ECO revision, both signed off in
-release 1.0. The ECO revision was made on the base's routed design in two
+The block has a base revision and an ECO revision. Both were signed off in
+release 1.0. In release 1.1 the base is signed off, and the ECO revision
+passes every sign-off check but one item of the ``rtl`` check, which we take
+as a fault of the check (see the README). The ECO revision was made on the base's routed design in two
 steps and has the same ports. Its layout is an edit of the base's routed
 database that keeps the outline, the macros and the power grid.
 
@@ -352,10 +355,11 @@ At a threshold of 0 the ECO revision gives the results of the tie-break step
 alone. The tie-break never changes a best cost, so an MB keeps its mode and
 costs, while its vectors and SAD can change. The specification (Revisions)
 defines both changes. No other figure in this note applies to the ECO
-revision. Its layout in release 1.0 is run rel-eco, whose record gives its
-sign-off figures (setup +5.1 ps at SS, hold +4.0 ps at FF, 267 cells added
-to the tie-break step) and the read-back of its views, made as for the base
-with ``RUN=final-eco VIEWS=build/views/eco``.
+revision. Its layout in release 1.1 is run rel11-eco, whose record
+(``runs/rel11/record.rst``) gives its sign-off figures (setup +24.7 ps at SS,
+hold +5.9 ps at FF, 284 cells added to the tie-break step) and the read-back
+of its views, made as for the base with ``RUN=final-eco
+VIEWS=build/views/eco``.
 
 Hand-off views
 --------------
@@ -366,9 +370,9 @@ them back. For the base::
 
    make views RUN=final-repair VIEWS=build/views/base
    make views-check RUN=final-repair VIEWS=build/views/base \
-       SIGNOFF_REPORT=build/signoff/c2/report.json
+       SIGNOFF_REPORT=build/signoff/moonrise_me/report.json
 
-.. list-table:: Views of run c2, read back in run views-base
+.. list-table:: Views of rel11's base, read back
    :header-rows: 1
 
    * - View
@@ -391,26 +395,27 @@ them back. For the base::
      - every loaded net annotated
    * - ``moonrise_me_func.sdc``
      - OpenSTA
-     - setup +7.2 ps at SS, hold +16.2 ps at SS and +8.4 ps at FF, equal to
+     - setup +34.7 ps at SS, hold +16.0 ps at SS and +8.1 ps at FF, equal to
        sign-off within 0.5 ps
    * - ``moonrise_me_shift.sdc``
      - OpenSTA
-     - setup +411.6 ps at SS, equal to sign-off
+     - setup +416.8 ps at SS, equal to sign-off
 
 The Liberty models cover ``func`` only. They hold ``scan_en`` and
 ``test_mode`` at 0, so those two pins have no arcs, and their supplies are
 ``pg_pin`` groups. The netlist has no supply ports and no filler, tap or decap
 cells. Two figures of the views differ from sign-off's for known reasons and
 are not compared: setup at FF (the reference register above) and hold in
-shift, where sign-off also counts the scan flops' D pins. The views-base run
-record gives the details and what was not checked.
+shift, where sign-off also counts the scan flops' D pins. The record of run
+views-base gives the details and what was not checked, and that of run rel11
+the read-back of release 1.1's views.
 
 Sign-off judges the block alone, with the input slews and clock arrivals of
 its SDC. A flat analysis of the chip, with the block's SPEF read for its
 instance, gives the block's paths the chip's slews and clock tree, and hold
 inside the block can then read a few picoseconds worse than in the block's
-own sign-off. The margins left are small: hold at FF is +8.4 ps in the base
-(c2, and run rel) and +4.0 ps in the ECO revision (run rel-eco). The chip's
+own sign-off. The margins left are small: hold at FF is +8.1 ps in the base
+and +5.9 ps in the ECO revision (rel11). The chip's
 flat hold analysis
 should therefore take in the block's internal paths, not only its ports; no
 such analysis has been run here.

@@ -213,3 +213,25 @@ Every own check of ``make signoff`` passed, and each bad input failed::
 
 ``make signoff`` ended at 08:31:18 with exit status 2, from the ECO
 revision's sign-off alone.
+
+Views
+-----
+
+``make views`` wrote the hand-off views of the base (``RUN=final-repair
+VIEWS=build/views/base``, 08:26 to 08:36) and of the ECO revision
+(``RUN=final-eco VIEWS=build/views/eco``, 08:39 to 08:48), beside the
+release runs, and ``make views-check`` read each back against the sign-off
+report of the same database::
+
+   base: setup_slack_func_SS_ns +34.7 ps against sign-off's +34.7 ps, agrees
+   base: hold_slack_func_FF_ns +8.1 ps against sign-off's +8.1 ps, agrees
+   base: model SS, TT, FF: 812 arcs, 110 Reg Clk to Q, 351 hold, 351 setup
+   base: VIEWS CHECK PASS (0 failed, 0 could not run)
+   ECO revision: setup_slack_func_SS_ns +24.7 ps against sign-off's +24.7 ps, agrees
+   ECO revision: hold_slack_func_FF_ns +5.9 ps against sign-off's +5.9 ps, agrees
+   ECO revision: VIEWS CHECK PASS (0 failed, 0 could not run)
+
+Setup at FF (a port path against the SS reference register) and hold in
+shift (sign-off also counts the scan flops' D pins) are not compared, as
+before. ``scripts/report_pins.tcl`` gives the same pin table on both
+databases as on c2's.
