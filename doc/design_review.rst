@@ -115,9 +115,11 @@ been made yet, the entry says so.
        Run c2-tiebreak: 260 added (202 patch cells, 56 flops, two hold
        buffers), 0 resized, 0 moved, and SIGNOFF PASS. Run rel-tiebreak, the
        same step in a whole ``make signoff``: 260 added, 0 resized, 0 moved,
-       SIGNOFF PASS with setup +4.5 ps at SS. The distance compare's
-       borrow joins each loop's carry chain at bit 8, so only the eight low
-       cost bits need an equality test.
+       SIGNOFF PASS with setup +4.5 ps at SS. Run rel11-tiebreak (release
+       1.1): 264 added (202 patch cells, 56 flops, six hold buffers), 0
+       resized, 0 moved, SIGNOFF PASS with setup +27.0 ps at SS. The
+       distance compare's borrow joins each loop's carry chain at bit 8, so
+       only the eight low cost bits need an equality test.
    * - R10
      - Every pass starts at a multiple of 8 pixels at 16 columns, so the
        248-bit byte shifter (about 800 cells) and the fifth word would serve
