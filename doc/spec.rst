@@ -766,7 +766,10 @@ therefore repaired to 13 ps, 8 ps above the step's margin, which covers that
 10.2 ps error with 2.8 ps to spare. The stage gives each such flop's clock pin
 a hold uncertainty of 16 ps in place of the constraints' 8 ps during the hold
 repair only, and checks on one flop that its slack moved by exactly 8 ps.
-On the tie-break this concerns 6 flops, and each took one more delay cell.
+In run rel11 this concerned 6 flops of the tie-break, each of which took one
+delay cell, and 37 of background skip, whose hold repair took 56 cells in
+all against 33 in trial t5-eco. Both steps stayed within their budget (264
+and 284 cells), and hold at FF after the route was +8.3 and +5.9 ps.
 
 The hold repair keeps a setup floor F at SS, the worst setup slack of the
 database that the stage starts from (zero if that is negative). No endpoint
@@ -912,7 +915,9 @@ new loads a net. Hold repair keeps off the D nets that the step's bindings
 name, so that its buffers stay off a path that shares those pins (the frame
 copy's load in background skip). The new flops of each clock are spliced into the scan chain after the
 nearest register of that clock whose output feeds one scan input, nearest
-first. Hold is then repaired to 5 ps, and the design is routed again.
+first. Hold is then repaired to 5 ps, or 13 ps on a flop whose hold paths
+pass through the edit's nets (Repair after routing), and the design is
+routed again.
 
 Power and layers
 ----------------
