@@ -14,20 +14,20 @@ moonrise_me,synth_cells,61609
 moonrise_me,timed_endpoints,60414
 moonrise_me,wire_length_um,413599
 moonrise_me_eco,bench_mb_cycles,1683
-moonrise_me_eco,cell_area_um2,11243.3
+moonrise_me_eco,cell_area_um2,11245.4
 moonrise_me_eco,core_area_um2,28829.9
 moonrise_me_eco,die_area_um2,30345.8
-moonrise_me_eco,eco_cells,267
+moonrise_me_eco,eco_cells,284
 moonrise_me_eco,excepted_endpoints,2274
 moonrise_me_eco,exceptions,20
-moonrise_me_eco,hold_slack_ns,0.003959
+moonrise_me_eco,hold_slack_ns,0.005944
 moonrise_me_eco,max_delays_ns,1
 moonrise_me_eco,period_ns,1
-moonrise_me_eco,power_mw,190.787
-moonrise_me_eco,setup_slack_ns,0.005109
+moonrise_me_eco,power_mw,190.792
+moonrise_me_eco,setup_slack_ns,0.024706
 moonrise_me_eco,synth_cells,62427
 moonrise_me_eco,timed_endpoints,60906
-moonrise_me_eco,wire_length_um,419468
+moonrise_me_eco,wire_length_um,419466
 moonrise_me_tiebreak,bench_mb_cycles,1683
 moonrise_me_tiebreak,cell_area_um2,11200.2
 moonrise_me_tiebreak,core_area_um2,28829.9
