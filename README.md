@@ -33,12 +33,13 @@ synthesis, the `rtl` check proves every register of the tie-break step, and
 `make cones-check` finds every SAD register's logic unchanged from the
 tie-break step. The item stands in `signoff/pending` with that reason, so
 **the ECO revision is not signed off**, and `make signoff` ended with exit
-status 2 on it. `signoff run --release` gave SIGNOFF PASS on the base.
+status 2 on it. `signoff run --release` gave SIGNOFF PASS on the base and the
+tie-break step.
 
 | Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel11) | `signoff run --release` |
 |---|---|---|---|---|---|
 | base | rel11 (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
-| tie-break | rel11-tiebreak | rel11's `final-repair` | 264, 0, 0 | SIGNOFF PASS, 28 checks passed | under way when this was written |
+| tie-break | rel11-tiebreak | rel11's `final-repair` | 264, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
 | background skip (ECO revision) | rel11-eco | rel11-tiebreak's database | 284, 0, 0 | SIGNOFF FAIL on `rtl` alone | not run (an item is open) |
 
 Release 1.1 changes the repair stage on the routed database, which makes the
