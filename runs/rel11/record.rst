@@ -214,6 +214,26 @@ Every own check of ``make signoff`` passed, and each bad input failed::
 ``make signoff`` ended at 08:31:18 with exit status 2, from the ECO
 revision's sign-off alone.
 
+Release runs
+------------
+
+``signoff run --release`` ran from the main checkout (where the lock check
+compares the locked limits), on rel11's databases, with ``runs/signoff.csv``
+holding the figures that rel11 recorded::
+
+   signoff run signoff/moonrise_me.toml -D run=final-repair --release -j 4 --out build/signoff/release-base
+   SIGNOFF PASS moonrise_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/moonrise_me_tiebreak.toml -D run=final --release -j 4 --out build/signoff/release-tiebreak
+   SIGNOFF PASS moonrise_me_tiebreak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+No release run was made on the ECO revision, since its ``rtl`` item is open.
+A first run of its configuration with the item in ``signoff/pending`` read
+the figures file before the ECO revision's rows had been copied from rel11's
+clone, and failed ``record`` on them (284 cells against release 1.0's 267),
+with ``rtl`` shown as open and every other check passing::
+
+   SIGNOFF FAIL moonrise_me_eco (not signed off): 28 passed; failed: record; open: rtl; not applicable: antenna, rebuilt, levels, faults
+
 Views
 -----
 
