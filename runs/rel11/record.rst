@@ -234,6 +234,11 @@ with ``rtl`` shown as open and every other check passing::
 
    SIGNOFF FAIL moonrise_me_eco (not signed off): 28 passed; failed: record; open: rtl; not applicable: antenna, rebuilt, levels, faults
 
+Run again with the ECO revision's recorded rows in place (``--out
+build/signoff/rel11-eco-open2``, 09:08 to 09:28), it gave::
+
+   SIGNOFF OPEN moonrise_me_eco (not signed off): 29 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults
+
 Views
 -----
 

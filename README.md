@@ -40,7 +40,7 @@ tie-break step.
 |---|---|---|---|---|---|
 | base | rel11 (`final-repair`) | | 67 hold buffers on the routed database | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
 | tie-break | rel11-tiebreak | rel11's `final-repair` | 264, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
-| background skip (ECO revision) | rel11-eco | rel11-tiebreak's database | 284, 0, 0 | SIGNOFF FAIL on `rtl` alone | not run (an item is open) |
+| background skip (ECO revision) | rel11-eco | rel11-tiebreak's database | 284, 0, 0 | SIGNOFF FAIL on `rtl` alone; SIGNOFF OPEN (29 checks passed) with it pending | not run (an item is open) |
 
 Release 1.1 changes the repair stage on the routed database, which makes the
 base's last database and each ECO step, and nothing else: the RTL, the ECO
