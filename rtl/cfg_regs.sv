@@ -1,8 +1,10 @@
 // Register port on cfg_clk and the crossings that carry settings to the core
 // and statistics back. A COMMIT copies the live registers into the snapshot and
 // sends it to the core's staging registers by a four-phase level handshake, and
-// the host sees the acknowledge only when that handshake has finished. After its
-// own reset the core asks for the snapshot again by a third level crossing.
+// the host sees the acknowledge only when the core has taken the set. After its
+// own reset the core refuses transfers until a fence handshake shows that the
+// register side has seen the reset end while idle, and then asks for the
+// snapshot by a request level.
 module cfg_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
@@ -206,39 +208,36 @@ module cfg_regs (
   end
 
   // settings handshake, cfg side
+  // The core answers a transfer with settings_ack when it takes the set and
+  // with settings_refuse when it drops it after a core reset. A refused
+  // commit is sent again, so the host sees the acknowledge only for a set
+  // that the core holds.
   logic settings_req;
   logic settings_release;
+  logic settings_taken;
   logic commit_sent;
-  logic commit_check;
   logic settings_ack_sync;
+  logic settings_refuse_sync;
   logic snapshot_request_sync;
   logic core_reset_sync;
   logic settings_idle;
+  logic settings_answered;
   logic commit_start;
   logic settings_start;
   logic settings_finish;
   logic commit_done;
 
-  assign settings_idle = !settings_req & !settings_release & !settings_ack_sync;
-  assign commit_start = settings_idle & commit_wait & !commit_sent & !commit_check;
-  // The core's request for the snapshot is served only once the core is out of
-  // reset, so that a commit written during the reset goes first and reaches
-  // the first frame after it.
-  assign settings_start = commit_start | (settings_idle & snapshot_request_sync & !core_reset_sync);
-  assign settings_finish = settings_release & !settings_ack_sync;
-
-  // A core reset also drops the core's acknowledge, so a handshake can finish
-  // while the core is in reset. The reset status is judged one cycle after the
-  // finish, when it has crossed as well, and the commit is sent again if set.
-  assign commit_done = commit_check & !core_reset_sync;
+  assign settings_answered = settings_ack_sync | settings_refuse_sync;
+  assign settings_idle = !settings_req & !settings_release & !settings_answered;
+  assign commit_start = settings_idle & commit_wait & !commit_sent;
+  assign settings_start = commit_start | (settings_idle & snapshot_request_sync & !cfg_rst);
+  assign settings_finish = settings_release & !settings_answered;
+  assign commit_done = settings_finish & commit_sent & settings_taken;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      settings_req <= 1'b0;
-      settings_release <= 1'b0;
       commit_wait <= 1'b0;
       commit_sent <= 1'b0;
-      commit_check <= 1'b0;
     end else begin
       if (commit_write)
         commit_wait <= 1'b1;
@@ -249,26 +248,51 @@ module cfg_regs (
         commit_sent <= 1'b1;
       else if (settings_finish)
         commit_sent <= 1'b0;
-
-      commit_check <= settings_finish & commit_sent;
-
-      if (settings_start) begin
-        settings_req <= 1'b1;
-      end else if (settings_req && settings_ack_sync) begin
-        settings_req <= 1'b0;
-        settings_release <= 1'b1;
-      end else if (settings_finish) begin
-        settings_release <= 1'b0;
-      end
     end
+  end
+
+  // A transfer runs to its end through a register reset, because a request
+  // cut short could reach the core late and its answer be taken for that of
+  // the next transfer. Only with the core in reset as well, as at power-up,
+  // is the handshake cleared.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst && core_reset_sync) begin
+      settings_req <= 1'b0;
+      settings_release <= 1'b0;
+      settings_taken <= 1'b0;
+    end else if (settings_start) begin
+      settings_req <= 1'b1;
+    end else if (settings_req && settings_answered) begin
+      settings_req <= 1'b0;
+      settings_release <= 1'b1;
+      settings_taken <= settings_ack_sync;
+    end else if (settings_finish) begin
+      settings_release <= 1'b0;
+    end
+  end
+
+  // fence, cfg side
+  // The acknowledge rises only while no transfer is in flight and the core's
+  // request is seen low, so no transfer that served a request from before
+  // the core's reset is still to come.
+  logic fence_sync;
+  logic fence_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      fence_ack <= 1'b0;
+    else if (!fence_sync)
+      fence_ack <= 1'b0;
+    else if (settings_idle && !snapshot_request_sync)
+      fence_ack <= 1'b1;
   end
 
   // snapshot
   //
-  // The snapshot has no reset. It is loaded only as a transfer starts, while
-  // the request and the synchronized acknowledge are low, so a core that saw
-  // the request before a register reset still copies one whole set. The first
-  // transfer after a register reset loads the defaults unless it is a commit.
+  // The snapshot has no reset and is loaded only as a transfer starts, so a
+  // transfer that runs on through a register reset carries one whole set. The
+  // first transfer after a register reset loads the defaults unless it is a
+  // commit.
   logic        defaults_due;
   logic        snapshot_load;
   logic [7:0]  snapshot_width_m1;
@@ -408,7 +432,10 @@ module cfg_regs (
   // synchronizers
 
   logic settings_ack;
+  logic settings_refuse;
   logic settings_req_sync;
+  logic fence;
+  logic fence_ack_sync;
   logic snapshot_request;
   logic stat_req;
   logic stat_ack_sync;
@@ -421,11 +448,34 @@ module cfg_regs (
     .q     (settings_req_sync)
   );
 
+  // The answers keep crossing through a register reset, for the transfer
+  // that runs on.
   sync_2ff u_sync_settings_ack (
     .clk   (cfg_clk),
-    .reset (cfg_rst),
+    .reset (1'b0),
     .d     (settings_ack),
     .q     (settings_ack_sync)
+  );
+
+  sync_2ff u_sync_settings_refuse (
+    .clk   (cfg_clk),
+    .reset (1'b0),
+    .d     (settings_refuse),
+    .q     (settings_refuse_sync)
+  );
+
+  sync_2ff u_sync_fence (
+    .clk   (cfg_clk),
+    .reset (cfg_rst),
+    .d     (fence),
+    .q     (fence_sync)
+  );
+
+  sync_2ff u_sync_fence_ack (
+    .clk   (core_clk),
+    .reset (core_rst),
+    .d     (fence_ack),
+    .q     (fence_ack_sync)
   );
 
   sync_2ff u_sync_snapshot_request (
@@ -466,18 +516,42 @@ module cfg_regs (
   end
 
   // settings handshake, core side
+  // After a core reset the core refuses every transfer. It lowers the fence
+  // until the acknowledge is seen low, raises it, and once the acknowledge is
+  // high again it raises the request and takes the next transfer. That is the
+  // newest commit or the snapshot sent for this request.
+  logic settings_offered;
   logic snapshot_land;
+  logic refusing;
 
-  assign snapshot_land = settings_req_sync & !settings_ack;
+  assign settings_offered = settings_req_sync & !settings_ack & !settings_refuse;
+  assign snapshot_land = settings_offered & !refusing;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       settings_ack <= 1'b0;
+      settings_refuse <= 1'b0;
       settings_valid <= 1'b0;
-      snapshot_request <= 1'b1;
+      snapshot_request <= 1'b0;
+      refusing <= 1'b1;
+      fence <= 1'b0;
     end else begin
-      settings_ack <= settings_req_sync;
-      if (snapshot_land) begin
+      if (!settings_req_sync) begin
+        settings_ack <= 1'b0;
+        settings_refuse <= 1'b0;
+      end else if (snapshot_land) begin
+        settings_ack <= 1'b1;
+      end else if (settings_offered) begin
+        settings_refuse <= 1'b1;
+      end
+
+      if (refusing && !fence && !fence_ack_sync)
+        fence <= 1'b1;
+
+      if (refusing && fence && fence_ack_sync) begin
+        refusing <= 1'b0;
+        snapshot_request <= 1'b1;
+      end else if (snapshot_land) begin
         settings_valid <= 1'b1;
         snapshot_request <= 1'b0;
       end

@@ -3,9 +3,9 @@
 // right half of the row, address 16 x slot + row). The search reads one row a
 // cycle from its MB's slot, and slots are freed in order. Rows of a
 // background-refresh frame are dropped. After a core reset we drop beats up to
-// a header with frame_start and hold the first such header of an ordinary
-// frame until the fetch stream has reached a frame start too. That header then
-// enters the queue, or its whole frame is dropped and the next one is held.
+// a header with frame_start and leave the first such header of an ordinary
+// frame on the port until the fetch stream has reached a frame start too. That
+// header is then taken into the queue, or taken and dropped with its frame.
 module mb_queue (
   input  logic         clk,
   input  logic         rst,
@@ -56,8 +56,8 @@ module mb_queue (
 
   // write side
   logic       dropping;
-  logic       waiting;
   logic       aligned;
+  logic       discard;
   logic       frame_refresh;
   logic       expect_rows;
   logic [1:0] write_slot;
@@ -68,51 +68,45 @@ module mb_queue (
   logic [1:0] free_slot;
   logic       header_refresh;
   logic       beat;
-  logic       hold_header;
+  logic       waiting_start;
   logic       header_beat;
   logic       header_write;
-  logic       header_enter;
   logic       enter_refresh;
   logic       row_beat;
 
-  // A refresh frame needs no fetch, so its frame start is not held.
   assign beat        = in_valid && ready_q;
-  assign hold_header = beat && in_first && in_data[18] && !in_data[19] && !aligned;
-  assign header_beat = beat && in_first && (!dropping || in_data[18]) && !hold_header;
+  assign header_beat = beat && in_first && (!dropping || in_data[18]) && !discard;
   assign row_beat    = beat && !in_first && !dropping && expect_rows;
 
+  // An ordinary frame start waits on the port, so a core reset cannot lose
+  // it. With ready low for two cycles the pin register shows the beat that
+  // the port still offers. A refresh frame needs no fetch and goes on.
+  assign waiting_start = !aligned && !discard && in_valid && !ready_q &&
+                         in_first && in_data[18] && !in_data[19];
+
+  assign frame_held   = waiting_start;
+  assign frame_number = in_data[23:20];
+
   assign header_refresh = in_data[18] ? in_data[19] : frame_refresh;
+  assign header_write   = header_beat;
+  assign enter_refresh  = header_beat && header_refresh;
 
-  // A held header has its fields written at once but enters the queue only
-  // with frame_go. Its slot was free when it was taken, and no other header is
-  // taken while it waits.
-  assign header_write  = header_beat || hold_header;
-  assign header_enter  = header_beat || frame_go;
-  assign enter_refresh = header_beat && header_refresh;
-
+  // A skipped frame start is taken and dropped with the rest of its frame.
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting <= 1'b0;
       aligned <= 1'b0;
+      discard <= 1'b0;
     end else begin
-      if (hold_header) begin
-        waiting <= 1'b1;
-      end else if (frame_go || frame_skip) begin
-        waiting <= 1'b0;
-      end
       if (frame_go) begin
         aligned <= 1'b1;
       end
+      if (frame_skip) begin
+        discard <= 1'b1;
+      end else if (beat) begin
+        discard <= 1'b0;
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (hold_header) begin
-      frame_number <= in_data[23:20];
-    end
-  end
-
-  assign frame_held = waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,12 +120,10 @@ module mb_queue (
       admit_slot    <= '0;
       free_slot     <= '0;
     end else begin
-      if (hold_header) begin
-        dropping <= 1'b0;
-      end else if (frame_skip) begin
+      if (frame_skip) begin
         dropping <= 1'b1;
       end
-      if (header_enter) begin
+      if (header_beat) begin
         dropping                  <= 1'b0;
         frame_refresh             <= enter_refresh;
         slot_used[write_slot]     <= 1'b1;
@@ -162,17 +154,20 @@ module mb_queue (
 
   // Ready is registered and two beats may already be on their way when it
   // falls, so it stays high only while the next two beats fit. Until the
-  // streams are aligned it is high at most every other cycle and only with a
-  // free slot, so that nothing follows a frame start that is to be held.
-  logic       next_waiting;
+  // streams are aligned it rises only for a beat that waits in the pin
+  // register, after two cycles low, and never for a frame start that is to
+  // wait, so a beat arrives at most every third cycle.
   logic       next_aligned;
+  logic       next_discard;
   logic       next_expect_rows;
   logic [1:0] next_write_slot;
   logic [3:0] next_write_row;
   logic [3:0] next_free;
+  logic       offered_start;
 
-  assign next_waiting = hold_header || (waiting && !frame_go && !frame_skip);
-  assign next_aligned = aligned || frame_go;
+  assign next_aligned  = aligned || frame_go;
+  assign next_discard  = discard || frame_skip;
+  assign offered_start = in_first && in_data[18] && !in_data[19];
 
   always_comb begin
     next_expect_rows = expect_rows;
@@ -182,7 +177,7 @@ module mb_queue (
     if (release_slot) begin
       next_free[free_slot] = 1'b1;
     end
-    if (header_enter) begin
+    if (header_beat) begin
       next_expect_rows      = !enter_refresh;
       next_write_row        = '0;
       next_free[write_slot] = 1'b0;
@@ -201,10 +196,9 @@ module mb_queue (
   always_ff @(posedge clk) begin
     if (rst) begin
       pix_ready <= 1'b0;
-    end else if (next_waiting) begin
-      pix_ready <= 1'b0;
     end else if (!next_aligned) begin
-      pix_ready <= !pix_ready && next_free[next_write_slot];
+      pix_ready <= !pix_ready && !ready_q && in_valid && next_free[next_write_slot] &&
+                   (!offered_start || next_discard);
     end else if (next_expect_rows) begin
       pix_ready <= (next_write_row <= 4'd14) || next_free[next_write_slot + 2'd1];
     end else begin

@@ -142,8 +142,8 @@ module moonrise_me (
   );
 
   // frame alignment after a core reset
-  // Each stream holds a frame start, the pixel stream only that of an ordinary
-  // frame. Equal numbers let both go on, otherwise the stream 1 to 8 frames
+  // Each stream leaves a frame start waiting on its port, the pixel stream
+  // only that of an ordinary frame. Equal numbers let both go on, otherwise the stream 1 to 8 frames
   // behind drops its frame. At exactly 8 both would qualify, and we take the
   // pixel stream as the older one.
   logic       pix_frame_held;

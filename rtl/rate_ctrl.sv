@@ -1,10 +1,11 @@
 // Rate controller. Each waiting MB gets its QP and lambda from the deviation
-// S - E of its frame, where S sums the frame's accepted bit counts from the
-// one marked bits_first and E grows by the per-MB target T at each admission
-// past the lag. T comes from a serial multiplier and divider started at the
-// frame's first admission, and the bit counts are let in no faster than the
-// lag rule allows. The QP arithmetic is a free-running pipeline whose result
-// is marked valid once its inputs have held still for the pipeline's depth.
+// S - E of its frame, where S sums the frame's used bit counts from the one
+// marked bits_first and E grows by the per-MB target T at each admission past
+// the lag. T comes from a serial multiplier and divider started at the
+// frame's first admission. Counts are taken into a queue as they arrive and
+// leave it no faster than the lag rule allows. The QP arithmetic is a
+// free-running pipeline whose result is marked valid once its inputs have
+// held still for the pipeline's depth.
 module rate_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -98,7 +99,53 @@ module rate_ctrl (
       result_pending <= 1'b0;
   end
 
-  // count clamp stage
+  // count queue
+  // A count is taken whenever there is room and is marked late if it was
+  // taken after the first result since the reset had left. Rate control
+  // needs at most L counts ahead of the waiting MB, so 16 entries let every
+  // count that a coder sends after its MB's result in.
+  localparam int QUEUE_DEPTH = 16;
+
+  logic        queue_write;
+  logic        queue_take;
+  logic [4:0]  queue_head;
+  logic [4:0]  queue_tail;
+  logic [4:0]  queue_used;
+  logic        queue_room;
+  logic        queue_valid;
+  logic [25:0] queue_entry [QUEUE_DEPTH];
+  logic [25:0] head_entry;
+  logic        head_first;
+  logic        head_late;
+
+  assign queue_write = in_valid & in_taken;
+  assign queue_used = queue_tail - queue_head;
+  assign queue_room = !queue_used[4];
+  assign queue_valid = queue_used != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= 5'd0;
+      queue_tail <= 5'd0;
+    end else begin
+      if (queue_write)
+        queue_tail <= queue_tail + 5'd1;
+      if (queue_take)
+        queue_head <= queue_head + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write)
+      queue_entry[queue_tail[3:0]] <= {in_first, !result_pending,
+                                       (|in_count[31:24]) ? COUNT_MAX : in_count[23:0]};
+  end
+
+  assign head_entry = queue_entry[queue_head[3:0]];
+  assign head_first = head_entry[25];
+  assign head_late = head_entry[24];
+
+  // count in use
   logic        count_valid;
   logic        count_first;
   logic        count_late;
@@ -108,13 +155,13 @@ module rate_ctrl (
     if (rst)
       count_valid <= 1'b0;
     else
-      count_valid <= in_valid & in_taken;
+      count_valid <= queue_take;
   end
 
   always_ff @(posedge clk) begin
-    count_first <= in_first;
-    count_late <= !result_pending;
-    count_clamped <= (|in_count[31:24]) ? COUNT_MAX : in_count[23:0];
+    count_first <= head_first;
+    count_late <= head_late;
+    count_clamped <= head_entry[23:0];
   end
 
   // count bookkeeping
@@ -355,37 +402,31 @@ module rate_ctrl (
       expected <= expected + {16'd0, target};
   end
 
-  // count acceptance
-  // Whether a count starts a frame decides which frame it belongs to, so ready
-  // rises only for a count that is already waiting in the pin register. The
-  // sender holds it there until it is taken.
+  // count use
+  // A count leaves the queue only once the lag rule lets it in, and the next
+  // one waits until its update of the state has landed.
   logic lead_reached;
   logic all_admitted;
   logic count_older;
   logic count_current;
-  logic take_any;
-  logic accept_allowed;
+  logic head_dropped;
+  logic take_allowed;
 
   assign lead_reached = (lead[16:4] != 13'd0) | (lead[3:0] >= frame_lag);
   assign all_admitted = total_known & (admitted == mb_total);
-  assign count_older = in_first ? ahead_many : !ahead_zero;
-  assign count_current = in_first ? ahead_one : ahead_zero;
+  assign count_older = head_first ? ahead_many : !ahead_zero;
+  assign count_current = head_first ? ahead_one : ahead_zero;
+  assign head_dropped = drop_mode & !(head_first & head_late);
 
-  // Before the first result leaves any count may go, except while its last
-  // beat is offered. A count taken in the cycle after the handshake already
-  // counts as late and must pass the lag rule if it starts a frame.
-  assign take_any = result_pending & !result_left & !(res_valid & res_last);
+  assign take_allowed = head_dropped | count_older | (count_current & (lead_reached | all_admitted));
+  assign queue_take = queue_valid & take_allowed & !count_valid;
 
-  assign accept_allowed = take_any | (drop_mode & !in_first) | count_older |
-                          (count_current & (lead_reached | all_admitted));
-
-  // A count taken now updates the state three edges later, so ready stays low
-  // until then to keep the rule exact.
+  // ready only for a count already waiting in the pin register
   always_ff @(posedge clk) begin
     if (rst)
       bits_ready <= 1'b0;
     else
-      bits_ready <= accept_allowed & in_valid & !in_taken & !bits_ready & !count_valid;
+      bits_ready <= queue_room & in_valid & !in_taken & !bits_ready;
   end
 
   // QP pipeline inputs

@@ -3,8 +3,8 @@
 // each beat goes as two words into two banks by the bank map. A stripe is
 // taken only while its slot is free (index at most the window's limit + 4),
 // and each window reports how many of its stripes are complete. After a core
-// reset the first beat with fetch_first is written and then held until the
-// pixel stream has reached a frame start too.
+// reset the first beat with fetch_first waits on the port until the pixel
+// stream has reached a frame start too.
 module window_loader (
   input  logic         clk,
   input  logic         rst,
@@ -73,35 +73,36 @@ module window_loader (
   logic       beat;
   logic       keep;
 
+  // frame start waiting after a core reset
+  // The beat stays on the port, so a core reset cannot lose it. With ready
+  // low for two cycles the pin register shows the beat that the port still
+  // offers. A matched frame start is then taken as stripe 0 row 0, and a
+  // skipped one is taken and dropped with the rest of its frame.
+  logic pass;
+  logic discard;
+  logic next_pass;
+  logic next_discard;
+
   assign beat = in_valid && ready_q;
-  assign keep = beat && (in_first || order != DROP);
+  assign keep = beat && (order != DROP || (in_first && pass));
 
-  // frame start held after a core reset
-  // Dropping the held frame only has to rewind the order. The held beat went
-  // to row 0 of stripe 0, which the next fetch_first overwrites, and no
-  // stripe has been completed since the reset.
-  logic hold_start;
-  logic waiting;
-  logic next_waiting;
-
-  assign hold_start   = keep && order == DROP;
-  assign next_waiting = hold_start || (waiting && !frame_go && !frame_skip);
+  assign frame_held   = order == DROP && !pass && !discard && in_valid && !ready_q && in_first;
+  assign frame_number = in_frame;
+  assign next_pass    = pass || frame_go;
+  assign next_discard = discard || frame_skip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      waiting <= 1'b0;
+      pass    <= 1'b0;
+      discard <= 1'b0;
+    end else if (beat) begin
+      pass    <= 1'b0;
+      discard <= 1'b0;
     end else begin
-      waiting <= next_waiting;
+      pass    <= next_pass;
+      discard <= next_discard;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (hold_start) begin
-      frame_number <= in_frame;
-    end
-  end
-
-  assign frame_held = waiting;
 
   // NEXT_B is resolved by the frame width only once its stripe is in
   // progress. By then the first MB of the frame has finished its background
@@ -229,8 +230,9 @@ module window_loader (
 
   // Ready is registered and two beats may already be on their way when it
   // falls, so it stays high only while the stripe in progress is free and,
-  // on its last row, the stripe after it as well. While dropping it is high
-  // every other cycle, so that no beat follows a frame start.
+  // on its last row, the stripe after it as well. While dropping it rises only
+  // for a beat that waits in the pin register, after two cycles low, and
+  // never for a frame start that is to wait.
   function automatic logic stripe_free(input logic [4:0] stripe, input logic [4:0] limit);
     logic [4:0] distance;
     distance = (stripe >= limit) ? stripe - limit : stripe + 5'd20 - limit;
@@ -267,10 +269,8 @@ module window_loader (
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ready <= 1'b0;
-    end else if (fill_order == DROP || frame_skip) begin
-      fetch_ready <= !fetch_ready;
-    end else if (next_waiting) begin
-      fetch_ready <= 1'b0;
+    end else if (fill_order == DROP) begin
+      fetch_ready <= !fetch_ready && !ready_q && in_valid && (!in_first || next_pass || next_discard);
     end else begin
       fetch_ready <= fill_free && (fill_row <= 6'd46 || follow_free);
     end

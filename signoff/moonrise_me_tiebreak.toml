@@ -50,8 +50,8 @@ reason = "test mode bypasses the reset synchronizers so that scan controls the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg/settings_req", "u_cfg/settings_ack", "u_cfg/snapshot_request", "u_cfg/stat_req", "u_cfg/stat_ack", "u_cfg/core_reset_level"]
-reason = "four-phase handshake levels and the core reset level, each through sync_2ff"
+from = ["u_cfg/settings_req", "u_cfg/settings_ack", "u_cfg/snapshot_request", "u_cfg/stat_req", "u_cfg/stat_ack", "u_cfg/core_reset_level", "u_cfg/settings_refuse", "u_cfg/fence", "u_cfg/fence_ack"]
+reason = "four-phase handshake levels, the fence after a core reset and the core reset level, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

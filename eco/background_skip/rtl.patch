@@ -1,6 +1,6 @@
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -28,6 +28,7 @@
+@@ -30,6 +30,7 @@
    output logic [31:0] set_budget_p,
    output logic [31:0] set_budget_bg,
    output logic [7:0]  set_skip_mult,
@@ -8,7 +8,7 @@
  
    input  logic        stat_update,
    input  logic [15:0] stat_frame_count,
-@@ -60,6 +61,7 @@
+@@ -62,6 +63,7 @@
    localparam logic [31:0] DEFAULT_BUDGET_P  = 32'h0006_0000;
    localparam logic [31:0] DEFAULT_BUDGET_BG = 32'h0020_0000;
    localparam logic [7:0]  DEFAULT_SKIP_MULT = 8'd16;
@@ -16,7 +16,7 @@
  
    // cfg_clk domain
  
-@@ -97,6 +99,7 @@
+@@ -99,6 +101,7 @@
    logic [31:0] budget_p;
    logic [31:0] budget_bg;
    logic [7:0]  skip_mult;
@@ -24,7 +24,7 @@
  
    logic frame_size_clk;
    logic qp_ctrl_clk;
-@@ -199,10 +202,13 @@
+@@ -201,10 +204,13 @@
    );
  
    always_ff @(posedge skip_mult_clk) begin
@@ -40,7 +40,7 @@
    end
  
    // settings handshake, cfg side
-@@ -281,6 +287,7 @@
+@@ -305,6 +311,7 @@
    logic [31:0] snapshot_budget_p;
    logic [31:0] snapshot_budget_bg;
    logic [7:0]  snapshot_skip_mult;
@@ -48,7 +48,7 @@
    logic        snapshot_clk;
  
    assign snapshot_load = settings_start & (commit_start | defaults_due) & !cfg_rst;
-@@ -314,6 +321,7 @@
+@@ -338,6 +345,7 @@
        snapshot_budget_p <= budget_p;
        snapshot_budget_bg <= budget_bg;
        snapshot_skip_mult <= skip_mult;
@@ -56,7 +56,7 @@
      end else begin
        snapshot_width_m1 <= DEFAULT_WIDTH_M1;
        snapshot_height_m1 <= DEFAULT_HEIGHT_M1;
-@@ -325,6 +333,7 @@
+@@ -349,6 +357,7 @@
        snapshot_budget_p <= DEFAULT_BUDGET_P;
        snapshot_budget_bg <= DEFAULT_BUDGET_BG;
        snapshot_skip_mult <= DEFAULT_SKIP_MULT;
@@ -64,7 +64,7 @@
      end
    end
  
-@@ -380,7 +389,7 @@
+@@ -404,7 +413,7 @@
        ADDR_RC_LAG:      read_value = {28'd0, rc_lag};
        ADDR_BUDGET_P:    read_value = budget_p;
        ADDR_BUDGET_BG:   read_value = budget_bg;
@@ -73,7 +73,7 @@
        ADDR_STATUS:      read_value = {31'd0, core_reset_sync};
        ADDR_FRAME_COUNT: read_value = {16'd0, frame_count};
        ADDR_ZSAD_P:      read_value = zsad_p;
-@@ -495,6 +504,7 @@
+@@ -569,6 +578,7 @@
    logic [31:0] staged_budget_p;
    logic [31:0] staged_budget_bg;
    logic [7:0]  staged_skip_mult;
@@ -81,7 +81,7 @@
    logic        staged_clk;
  
    // The snapshot_* to staged_* and stat_hold_* to statistics paths carry no
-@@ -524,6 +534,7 @@
+@@ -598,6 +608,7 @@
      staged_budget_p <= snapshot_budget_p;
      staged_budget_bg <= snapshot_budget_bg;
      staged_skip_mult <= snapshot_skip_mult;
@@ -89,7 +89,7 @@
    end
  
    assign set_width_m1 = staged_width_m1;
-@@ -536,6 +547,7 @@
+@@ -610,6 +621,7 @@
    assign set_budget_p = staged_budget_p;
    assign set_budget_bg = staged_budget_bg;
    assign set_skip_mult = staged_skip_mult;
