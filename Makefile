@@ -41,7 +41,8 @@ SIGNED := $(RUN)-repair
 RESULTS := build/flow/results/asap7/moonrise_me/$(SIGNED)
 LAYOUTS := build/flow/results/asap7/moonrise_me
 
-# both crossings across each reset, at the design's clocks and at each bound of their ratio
+# both crossings across each reset, at the design's clocks, at each bound of their
+# ratio and with any one or two synchronizers resolving a cycle late
 crossing-check:
 	tests/crossing/run.sh
 

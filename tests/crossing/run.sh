@@ -38,6 +38,14 @@ for file in $block_files "$root"/macros/*.sv; do
 done
 register_files="$rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/cfg_regs.sv"
 
+# The skew test wraps the design's synchronizer in its own sync_2ff, so the
+# RTL copy is renamed.
+if [ $mode = bound ]; then
+  sed 's/^module sync_2ff\b/module sync_2ff_rtl/' "$rtl/sync_2ff.sv" >"$out/sync_2ff_rtl.sv"
+  grep -q '^module sync_2ff_rtl\b' "$out/sync_2ff_rtl.sv" || broken "cannot rename sync_2ff for the skew test"
+fi
+skew_files="$root/tests/crossing/sync_skew.sv $out/sync_2ff_rtl.sv $rtl/clock_gate.sv $rtl/cfg_regs.sv"
+
 # builds, side by side
 build() {
   local bench=$1
@@ -50,10 +58,12 @@ build() {
 # The whole block runs for a few seconds only, so it is built unoptimized,
 # which takes a fraction of the compile time.
 benches=(ratio_tb block_tb)
-[ $mode = bound ] && benches+=(crossing_tb)
+[ $mode = bound ] && benches+=(crossing_tb skew_tb)
 for bench in "${benches[@]}"; do
   if [ $bench = block_tb ]; then
     build $bench -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$root"/macros/*.sv $block_files &
+  elif [ $bench = skew_tb ]; then
+    build $bench $skew_files &
   else
     build $bench $register_files &
   fi
@@ -72,7 +82,7 @@ simulate() {
   timeout 120 "$out/$bench/V$bench" "$@" >"$out/$name.log" 2>&1
   status=$?
   [ $status -eq 124 ] && broken "$name: simulation time-out"
-  summary=$(grep -E '^(crossing|ratio|block): ' "$out/$name.log" | tail -n 1)
+  summary=$(grep -E '^(crossing|ratio|block|skew): ' "$out/$name.log" | tail -n 1)
   [ -n "$summary" ] || broken "$name: simulation ended without a result (exit status $status)"
   [ $status -eq 0 ] || broken "$name: simulation exit status $status"
   grep -E '^(ok|FAIL) ' "$out/$name.log"
@@ -96,8 +106,9 @@ if [ $mode = bound ]; then
   simulate core_bound ratio_tb +cfg_period=7.5 +core_period=1 \
     +cases=core_statistics,core_commit || failed=1
   simulate block block_tb +reset_low=6 || failed=1
+  simulate skew skew_tb || failed=1
   if [ $failed -eq 0 ]; then
-    echo "crossing: PASS, both handshakes across each reset, at 10 ns and at each bound"
+    echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound and with synchronizers a cycle apart"
     exit 0
   fi
   echo "crossing: FAIL (logs in $out)"
