@@ -48,13 +48,16 @@ crossing-check:
 
 # The crossing check must reject a snapshot that takes the defaults under a
 # register reset, and every run just past a bound of the clock ratio must fail.
-# Exit status 1 is a failed check, 2 a check that could not run.
+# Exit status 1 is a failed check, 2 a check that could not run. The settings
+# run itself must fail, because another run's failure would also give 1.
 crossing-check-bad:
 	rm -rf build/crossing_bad && mkdir -p build/crossing_bad && cp rtl/*.sv build/crossing_bad/
 	sed -i 's/  assign snapshot_load = settings_start & (commit_start | defaults_due) & !cfg_rst;/  assign snapshot_load = (settings_start \& (commit_start | defaults_due)) | cfg_rst;/' \
 		build/crossing_bad/cfg_regs.sv
 	! cmp -s rtl/cfg_regs.sv build/crossing_bad/cfg_regs.sv
-	tests/crossing/run.sh build/crossing_bad; test $$? -eq 1
+	tests/crossing/run.sh build/crossing_bad > build/crossing_bad.log; status=$$?; \
+		cat build/crossing_bad.log; \
+		test $$status -eq 1 && grep -Eq '^crossing: FAIL in .*\bsettings\b' build/crossing_bad.log
 	tests/crossing/run.sh --past-bound
 
 # the stage runner skips a stage only when its inputs' content is unchanged

@@ -93,25 +93,25 @@ simulate() {
 # shortest that reset_sync gives) and, after a core reset, a first frame
 # update 14 cycles after the release (the earliest that the block gives).
 if [ $mode = bound ]; then
-  failed=0
-  simulate settings crossing_tb || failed=1
+  failed=""
+  simulate settings crossing_tb || failed="$failed settings"
   simulate design ratio_tb +cfg_period=10 +core_period=1 \
-    +cases=register_commit,register_statistics,core_commit || failed=1
+    +cases=register_commit,register_statistics,core_commit || failed="$failed design"
   simulate design_core ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=8 \
-    +cases=core_statistics || failed=1
+    +cases=core_statistics || failed="$failed design_core"
   simulate commit_bound ratio_tb +cfg_period=0.8 +core_period=1 +phases=40 \
-    +cases=register_commit,core_commit || failed=1
+    +cases=register_commit,core_commit || failed="$failed commit_bound"
   simulate statistics_bound ratio_tb +cfg_period=1 +core_period=1 +phases=40 \
-    +cases=register_statistics || failed=1
+    +cases=register_statistics || failed="$failed statistics_bound"
   simulate core_bound ratio_tb +cfg_period=7.5 +core_period=1 \
-    +cases=core_statistics,core_commit || failed=1
-  simulate block block_tb +reset_low=6 || failed=1
-  simulate skew skew_tb || failed=1
-  if [ $failed -eq 0 ]; then
+    +cases=core_statistics,core_commit || failed="$failed core_bound"
+  simulate block block_tb +reset_low=6 || failed="$failed block"
+  simulate skew skew_tb || failed="$failed skew"
+  if [ -z "$failed" ]; then
     echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound and with synchronizers a cycle apart"
     exit 0
   fi
-  echo "crossing: FAIL (logs in $out)"
+  echo "crossing: FAIL in$failed (logs in $out)"
   exit 1
 fi
 
