@@ -523,9 +523,11 @@ module cfg_regs (
   logic settings_offered;
   logic snapshot_land;
   logic refusing;
+  logic fence_done;
 
+  assign fence_done = refusing & fence & fence_ack_sync;
   assign settings_offered = settings_req_sync & !settings_ack & !settings_refuse;
-  assign snapshot_land = settings_offered & !refusing;
+  assign snapshot_land = settings_offered & (!refusing | fence_done);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -548,12 +550,13 @@ module cfg_regs (
       if (refusing && !fence && !fence_ack_sync)
         fence <= 1'b1;
 
-      if (refusing && fence && fence_ack_sync) begin
+      if (snapshot_land) begin
         refusing <= 1'b0;
-        snapshot_request <= 1'b1;
-      end else if (snapshot_land) begin
         settings_valid <= 1'b1;
         snapshot_request <= 1'b0;
+      end else if (fence_done) begin
+        refusing <= 1'b0;
+        snapshot_request <= 1'b1;
       end
     end
   end

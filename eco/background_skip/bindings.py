@@ -63,9 +63,9 @@ def ports(ctx):
         "settings_req": [("value", "u_cfg.settings_req")],
         "settings_release": [("value", "u_cfg.settings_release")],
         "settings_ack_sync": [("value", "u_cfg.u_sync_settings_ack.q")],
+        "settings_refuse_sync": [("value", "u_cfg.u_sync_settings_refuse.q")],
         "commit_wait": [("value", "u_cfg.commit_wait")],
         "commit_sent": [("value", "u_cfg.commit_sent")],
-        "commit_check": [("value", "u_cfg.commit_check")],
         "request": [("value", "u_cfg.cfg_req_q")],
         "acknowledge": [("value", "u_cfg.cfg_ack")],
         "address": [("value", f"u_cfg.cfg_addr_q[{bit}]") for bit in range(8)],

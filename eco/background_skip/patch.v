@@ -13,9 +13,9 @@ module eco_patch (
   input  logic        settings_req,
   input  logic        settings_release,
   input  logic        settings_ack_sync,
+  input  logic        settings_refuse_sync,
   input  logic        commit_wait,
   input  logic        commit_sent,
-  input  logic        commit_check,
   input  logic        request,
   input  logic        acknowledge,
   input  logic [7:0]  address,
@@ -67,7 +67,7 @@ module eco_patch (
   logic [15:0] read_threshold;
 
   assign commit_start_n = !(!settings_req & !settings_release & !settings_ack_sync &
-                            commit_wait & !commit_sent & !commit_check);
+                            !settings_refuse_sync & commit_wait & !commit_sent);
 
   // A read of the skip multiplier's address returns the field in bits 31:16,
   // which read as zero before.
