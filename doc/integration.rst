@@ -172,17 +172,21 @@ input rises. The two resets can be used alone:
      - Lost
      - Kept
    * - ``core_rst_n`` alone
-     - MBs in flight, queued beats, unsent results. The streams resynchronize
-       on the next frame start of both the pixel and fetch streams.
+     - MBs in flight, queued beats and counts, unsent results, and the figures
+       of a frame that the register side has not yet copied, so the statistics
+       registers can keep an older frame's figures until a frame completes
+       after the reset. The streams resynchronize on the next frame start of
+       both the pixel and fetch streams.
      - Register values and the last committed settings, which the core asks
        for again after the release
    * - ``cfg_rst_n`` alone
      - Live registers (back to their defaults), statistics registers (read 0
-       until the next frame), a commit in progress
+       until the core's next figures arrive), the acknowledge of a commit in
+       progress
      - The core's staged settings and its traffic
 
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, or a
-statistics copy in flight can be lost or taken twice. Both resets together act
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, or the
+figures of the first frame after the reset can be lost or repeated. Both resets together act
 as power-up. In test mode (``test_mode`` high) both resets act on the
 registers directly, without their synchronizers. The interface document gives
 the full behaviour at the ports.

@@ -175,7 +175,8 @@ are both high. The sender must not make valid depend on ready, and must hold the
 beat's data and framing bit stable while valid is high and ready is low. The
 block never drops or duplicates a beat that it has accepted, except as described
 under Resets. Every ready output comes straight from a register, and every input
-is registered next to its pin.
+but ``res_ready`` is registered next to its pin. ``res_ready`` drives the load
+enable of the result output register directly.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -269,7 +270,8 @@ positive to the right and vy positive downwards.
      - 0 previous, 1 background, 2 skip, 3 intra
    * - 2
      - ``part8x8``
-     - For previous and background: the four 8x8 partitions were chosen
+     - For previous and background: the four 8x8 partitions were chosen. 0
+       for skip and intra
    * - 8:3
      - ``qp``
      - QP of this MB
@@ -386,12 +388,15 @@ Bit-count feedback
 The entropy coder returns one 32-bit count for every MB result, in MB order,
 with ``bits_first`` high on the count of a frame's first MB. Skipped and intra
 MBs get a count too, which may be 0, so a frame of W x H MBs has exactly W x H
-counts and an all-skip frame still marks its start. Counts of a frame
-are accepted only as fast as rate control needs them (see Rate control in the
-specification): count k of a frame is accepted once MB k + ``RC_LAG`` - 1 of
-that frame has been given its QP, or once every MB of the frame has. A coder
-that sends count k only after it has received MB k's result never deadlocks
-the block.
+counts and an all-skip frame still marks its start. The block accepts counts
+as they arrive and holds up to 16 of them, with ``bits_ready`` low while all 16
+wait. Rate control uses count k of a frame once MB k + L - 1 of that frame has
+been given its QP, or once every MB of the frame has, where L =
+max(``RC_LAG``, 2) (see Rate control in the specification). The coder must
+send count k without waiting for the result of MB k + L or a later MB. Such a
+coder, sending count k only after it has received MB k's result, never
+deadlocks the block, even if it holds ``res_ready`` low until that count is
+taken.
 
 Register port
 -------------
@@ -493,7 +498,8 @@ progress.
 ``FRAME_COUNT``, ``ZSAD_P`` and ``ZSAD_B`` are updated together, by a second
 handshake from the core, after the last MB of a frame has been decided. If a
 further frame completes while that handshake is busy, its figures replace the
-waiting ones, so the registers always end on the newest frame.
+waiting ones, so the registers always end on the newest frame unless a core
+reset comes first.
 
 Resets
 ------
@@ -508,41 +514,48 @@ are low during a register reset. In test mode (``test_mode`` high) the reset
 inputs act on the registers directly, without the synchronizer.
 
 ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. A shorter
-core reset can lose a statistics copy that is in flight, or take it twice,
-because the register side may still answer the request that the reset removed
-(Clocks, resets and crossings in the specification gives the bound). Note also
+core reset can lose or repeat the figures of the first frame after it, because
+the register side may still answer the statistics request that the reset
+removed (Clocks, resets and crossings in the specification gives the bound). Note also
 that a core reset shorter than two ``cfg_clk`` cycles can pass unseen by the
 register side, so a commit in progress is then acknowledged although the core
 was briefly in reset. The core keeps that commit in its staging registers.
 
 Core reset alone (``core_rst_n`` low):
 
-* Every MB in flight, every queued beat and every result not yet sent are
-  lost. The windows, the MV row memory and the rate controller's sums are
-  cleared (their contents are no longer used).
+* Every MB in flight, every queued beat and count, every result not yet sent
+  and the figures of any frame that the register side has not yet copied are
+  lost. The statistics registers can therefore keep an older frame's figures
+  until a frame completes after the reset. The windows, the MV row memory and
+  the rate controller's sums are cleared (their contents are no longer used).
 * After the release the core asks the register side for the last committed
   snapshot (the defaults if there has been no commit since the register side's
   own reset) and admits no MB before it has arrived. An MB of a
   background-refresh frame, which needs no fetch, waits too, so such a frame
   offered in the first cycle after the reset is coded with the committed
   settings.
-* The register side serves that request only once it has seen the core leave
-  reset. A commit written during the reset is therefore sent first, and the
-  first frame after the reset uses it.
+* Until the register side has shown, by a further handshake, that it has seen
+  the reset end with no transfer under way, the core refuses every transfer of
+  settings, and a refused commit is sent again. The first set that the core
+  takes is therefore sent after the reset, however closely resets follow each
+  other. A commit written during the reset is sent first, and the first frame
+  after the reset uses it.
 * The pixel stream accepts and drops beats until a header with
   ``frame_start`` = 1, and the fetch stream until a beat with ``fetch_first``
-  = 1. A stream that has reached such a beat accepts nothing beyond it until
-  the other stream has reached one too.
+  = 1. A stream leaves such a beat on its port, with ready low, until the other
+  stream has reached one too, so a further core reset cannot lose it.
 * If the two frame numbers are equal, both streams go on with that frame.
   Otherwise the stream whose frame is older, its number being 1 to 8 behind
   the other's modulo 16, drops that whole frame up to its next frame start, and
   the numbers are compared again. At a difference of exactly 8 the pixel
   stream drops. Both streams therefore restart on the same frame, whichever of
-  them was ahead at the reset.
+  them was ahead at the reset. When a core reset ends, the pixel source's next
+  ordinary frame must be at most 7 numbers ahead of the fetch source's next
+  frame and at most 8 behind it.
 * A background-refresh frame has no fetch, so its frame start is not held and
   its MBs go on at once. The next ordinary frame start is compared as above.
-* Until the streams have been matched, ``pix_ready`` and ``fetch_ready`` are
-  high at most every other cycle.
+* Until the streams have been matched, ``pix_ready`` and ``fetch_ready`` rise
+  only for a beat already offered, at most every third cycle.
 * The bit-count stream accepts and drops counts until the first MB result after
   the reset has left (its ``res_last`` beat accepted). From the cycle after
   that, it drops counts until one with ``bits_first`` = 1, which starts the new
@@ -550,19 +563,17 @@ Core reset alone (``core_rst_n`` low):
   result, every count that arrives before that point belongs to an older frame.
   The coder must have sent its counts of the results that it received before
   the reset by the time it receives the first result after it.
-  While the last beat of that first result waits for ``res_ready``, no count
-  is accepted, so the coder must not hold ``res_ready`` low until a count has
-  been taken.
 * The result stream starts with the first MB of the restarted frame.
-* ``FRAME_COUNT`` restarts at 0 with the next completed frame.
+* The statistics registers keep their figures until the first frame after the
+  reset completes, which reads ``FRAME_COUNT`` 1.
 
 Register reset alone (``cfg_rst_n`` low):
 
 * The live registers return to their defaults, and ``FRAME_COUNT``,
-  ``ZSAD_P`` and ``ZSAD_B`` read 0 until the core's next frame completes. A
-  commit in progress is abandoned without an acknowledge. If the core had
-  already seen its request, it takes the whole committed set, never a mixture
-  with the defaults.
+  ``ZSAD_P`` and ``ZSAD_B`` read 0 until the core's next figures arrive, which
+  can be those of a copy that was under way at the reset. A commit in progress
+  is abandoned without an acknowledge, but its transfer runs to its end, so
+  the core takes the whole committed set, never a mixture with the defaults.
 * The core keeps its staged settings and its traffic goes on unchanged.
 * If the core asks for a snapshot during or after the reset, it gets the
   defaults.

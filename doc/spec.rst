@@ -391,8 +391,10 @@ L = max(``rc_lag``, 2):
 * QP = min(min(max(``qp_base`` + dq, ``qp_min``), ``qp_max``), 51).
 
 Because counts arrive late, the QP reacts to what the coder spent L MBs
-earlier. Counts are accepted no faster than the rule needs them, so S never
-includes a count that the MB should not see.
+earlier. Counts wait in a queue of 16 as they arrive and are added to S no
+faster than the rule needs them, so S never includes a count that the MB should
+not see. Since L is at most 15, every count that the coder sends after its MB's
+result finds room.
 
 Scene statistics
 ----------------
@@ -460,7 +462,8 @@ Sequencing
 
 An MB is admitted to the search when all of these hold:
 
-* its header and 16 rows are in the queue,
+* its header and 16 rows are in the queue (for an MB of a background-refresh
+  frame, its header alone),
 * the core holds staged settings, which after a core reset means that the
   committed snapshot has arrived again (an MB of a background-refresh frame
   waits for it too), and for a first MB the frame's settings are taken then,
@@ -523,7 +526,7 @@ its domain's synchronized reset into its enable, so that reset reaches the
 registers behind it, and the reset is held for the synchronizer depth plus two
 cycles.
 
-Three crossings join the domains, each through ``sync_2ff`` on a level
+Five crossings join the domains, each through ``sync_2ff`` on a level
 signal:
 
 .. list-table::
@@ -535,6 +538,12 @@ signal:
    * - settings request and acknowledge
      - cfg to core, core to cfg
      - snapshot, from request to acknowledge
+   * - settings refusal after a core reset
+     - core to cfg
+     - none
+   * - fence request and acknowledge after a core reset
+     - core to cfg, cfg to core
+     - none
    * - snapshot request after a core reset
      - core to cfg
      - none
@@ -548,6 +557,17 @@ late copy by the other domain after a reset of either side still takes one
 complete set. After a register reset alone the snapshot keeps its contents, and
 the next transfer loads it with the defaults first if there has been no commit
 since.
+
+After a core reset the core answers every settings transfer with a refusal
+until the fence handshake completes. The register side acknowledges the fence
+only while no transfer is under way and the core's snapshot request reads low,
+so no transfer that served a request from before the reset can still reach the
+core. The core then raises the snapshot request and takes the next transfer,
+which is either a commit or the snapshot sent for that request. A refused
+commit is sent again, and the host sees a commit's acknowledge only once the
+core has taken it. No decision depends on two synchronized levels changing in
+the same cycle. A settings transfer runs to its end through a register reset,
+and the handshake is cleared only while both domains are in reset.
 
 Each crossing's data path has a maximum delay of one core period and no hold
 check.
