@@ -8,23 +8,7 @@
  
    // clocks
    real core_period;
-@@ -98,12 +99,13 @@
-   int case_count_shift [CaseMax];
-   string case_name [CaseMax];
- 
--  string test_name;
--  int seed;
-+  string test_name, test_list;
-+  int seed, test_start;
-   bit failed = 1'b0;
-   longint cycle = 0;
-   longint last_progress = 0;
-   longint cycle_limit = 3_000_000;
-+  longint run_start = 0;
- 
-   // stimulus profile
-   int pix_gap_percent = 0, pix_gap_max = 1;
-@@ -236,7 +238,7 @@
+@@ -237,7 +238,7 @@
    task automatic load_case(input string name);
      string dir;
      int pix_lines, fetch_lines, mb_lines, res_lines, cfg_lines, frame_lines, mb, frame, fetch_frames, loaded;
@@ -33,20 +17,10 @@
      if (n_cases == CaseMax) fail("too many cases");
      for (int i = 0; i < 6; i++) meta_mem[i] = '1;
      $readmemh({dir, "meta.hex"}, meta_mem);
-@@ -375,7 +377,7 @@
-     n_frames += frame_lines;
-     n_cases++;
-     bits_end = n_mb;
--    cycle_limit = 200_000 + 8_000 * longint'(n_mb);
-+    cycle_limit = run_start + 200_000 + 8_000 * longint'(n_mb);
-   endtask
- 
-   // reset windows
-@@ -1658,20 +1660,339 @@
+@@ -1659,6 +1660,306 @@
      finish_run(n_frames - 1);
    endtask
  
--  // main
 +  // flat frames
 +  // The current MB is flat, and the searched reference is a column term plus a
 +  // row term, each built so that the 16x16 SAD drops by exactly the vector
@@ -81,8 +55,7 @@
 +    while (((k + 1) >> (n + 1)) != 0) n++;
 +    return 2 * n + 1;
 +  endfunction
- 
--  initial begin
++
 +  // Value at coordinate c of a term for candidates first to last of one
 +  // component. Coordinates first + 16 to last + 15 follow from the one 16
 +  // before, the others are free.
@@ -348,86 +321,14 @@
 +    finish_run(1);
 +  endtask
 +
-+  // what a test leaves behind, cleared before the next test of the same run
-+  task automatic clear_run();
-+    repeat (4) @(negedge cfg_clk);
-+    test_mode = 1'b0;
-+    run_start = cycle;
-+    last_progress = cycle;
-+    cycle_limit = cycle + 3_000_000;
-+    n_pix = 0; n_fetch = 0; n_mb = 0; n_cfg = 0; n_frames = 0; n_cases = 0;
-+    pix_gap_percent = 0; pix_gap_max = 1; fetch_gap_percent = 0; fetch_gap_max = 1;
-+    res_ready_percent = 100; coder_delay_min = 3; coder_delay_max = 6;
-+    pix_pause_at = -1; fetch_pause_at = -1; number_shift = 0;
-+    hold_beats.delete(); hold_lengths.delete();
-+    hold_done = 1'b0; hold_left = 0; coder_hold = 1'b0;
-+    pix_index = 0; pix_limit = 0; pix_gap = 0; pix_stale = 1'b0; pix_fire = 1'b0;
-+    fetch_index = 0; fetch_limit = 0; fetch_gap = 0; fetch_stale = 1'b0; fetch_fire = 1'b0;
-+    res_index = 0; res_pend = 1'b0;
-+    bits_index = 0; bits_end = 0; bits_stale = 1'b0; bits_fire = 1'b0; bits_old_end = -1; bits_resume = -1;
-+    res_alt_beats = 0; res_alt_choice = -1;
-     for (int m = 0; m < MbMax; m++) begin
-       mb_done[m] = 1'b0;
-       mb_ready_at[m] = 0;
-       mb_first_cycle[m] = 0;
-     end
-+    static_first = MbMax;
-+    fill_watch = 1'b0;
-     for (int a = 1; a <= 6; a++) shadow[a] = reg_default(a[7:0]);
--    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
--    if (!$value$plusargs("seed=%d", seed)) seed = 1;
--    void'($urandom(seed));
--    $display("test %s, seed %0d", test_name, seed);
--    case (test_name)
-+    live_lost = 1'b0;
-+    count_base = 0;
-+    stats_exact = 1'b0;
-+  endtask
-+
-+  task automatic run_test(input string name);
-+    case (name)
-       "workload": test_workload();
-       "stalls": test_stalls();
-       "core_reset": test_core_reset();
-@@ -1685,10 +2006,39 @@
-       "chain": test_chain();
-       "restart": test_restart("all");
+   // what a test leaves behind, cleared before the next test of the same run
+   task automatic clear_run();
+     repeat (4) @(negedge cfg_clk);
+@@ -1707,6 +2008,7 @@
        "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy", "queue_fill":
--        test_restart(test_name);
-+        test_restart(name);
+         test_restart(name);
        "settings_race": test_settings_race();
--      default: fail({"unknown test ", test_name});
 +      "ties": test_ties();
-+      default: fail({"unknown test ", name});
+       default: fail({"unknown test ", name});
      endcase
-+  endtask
-+
-+  // main
-+
-+  initial begin
-+    for (int m = 0; m < MbMax; m++) begin
-+      mb_done[m] = 1'b0;
-+      mb_ready_at[m] = 0;
-+      mb_first_cycle[m] = 0;
-+    end
-+    for (int a = 1; a <= 6; a++) shadow[a] = reg_default(a[7:0]);
-+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
-+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-+    void'($urandom(seed));
-+    $display("test %s, seed %0d", test_list, seed);
-+
-+    // +test=A+B runs A, then B from a power-up
-+    test_start = 0;
-+    for (int i = 0; i <= test_list.len(); i++)
-+      if (i == test_list.len() || test_list[i] == "+") begin
-+        test_name = test_list.substr(test_start, i - 1);
-+        if (test_start > 0) begin
-+          clear_run();
-+          $display("test %s", test_name);
-+        end
-+        run_test(test_name);
-+        test_start = i + 1;
-+      end
-     $display("%0d MBs checked in %0d core cycles", mb_accepted, cycle);
-     $display("BENCH PASS");
-     $finish;
+   endtask
