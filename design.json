@@ -45,7 +45,7 @@
       "+test=widths",
       "+test=refresh",
       "+test=extremes",
-      "+test=rate",
+      "+test=rate+coder_wait",
       "+test=chain +seed=2",
       "+test=restart"
     ]

@@ -491,6 +491,26 @@ def case_queue_fill():
     return case
 
 
+# Frames of 3 x 2 MBs for a coder that takes no result while its count waits:
+# a refresh and an ordinary frame at rc_lag 4 (the default), an ordinary frame
+# at rc_lag 5 whose MB 5 takes its QP from count 0, and both kinds at rc_lag 15.
+def case_coder_wait():
+    writes = [[(REG_FRAME_SIZE, frame_size(3, 2))], [],
+              [(REG_RC_LAG, 5), (REG_QP_CTRL, qp_ctrl(28, 10, 51, 4)), (REG_BUDGET_P, 6 * 300)],
+              [(REG_RC_LAG, 15)], []]
+    case = scene_case(30, writes, refresh=(0, 3), flashes=[(2, 16, 0, 16, 16, 60)], first_number=1)
+
+    def lags(outcomes):
+        return [f.settings.rc_lag for f in case.frames] == [4, 4, 5, 15, 15]
+
+    def count_visible(outcomes):
+        settings = case.frames[2].settings
+        return model.rate_qp(settings, 5, [0] * 6, False) != outcomes[2].results[5].qp
+
+    case.conditions = [lags, count_visible]
+    return case
+
+
 # One picture coded under two settings sets, so that a run can accept either set
 # and nothing else. A mixture that takes one register from the other set or from
 # the defaults changes the results, except for BUDGET_BG, which only a refresh
@@ -565,6 +585,7 @@ CASES = {
     "statcopy": case_statcopy,
     "queue_fill": case_queue_fill,
     "cfg_race": case_cfg_race,
+    "coder_wait": case_coder_wait,
 }
 
 

@@ -119,6 +119,7 @@ module moonrise_me_tb;
   bit hold_done = 1'b0;
   int hold_left = 0;
   bit coder_hold = 1'b0;
+  bit coder_waits = 1'b0;
 
   // source and sink state
   int pix_index = 0, pix_limit = 0, pix_gap = 0;
@@ -497,7 +498,8 @@ module moonrise_me_tb;
     else if (hold_left > 0) begin
       hold_left--;
       res_ready = 1'b0;
-    end else res_ready = $urandom_range(99) < res_ready_percent;
+    end else if (coder_waits && bits_index < res_index / 4) res_ready = 1'b0;
+    else res_ready = $urandom_range(99) < res_ready_percent;
     res_pend = res_valid && !res_ready;
     res_pend_beat = {res_last, res_data};
     if (res_valid && res_ready) check_result();
@@ -1659,6 +1661,45 @@ module moonrise_me_tb;
     finish_run(n_frames - 1);
   endtask
 
+  // coder that waits for its count to be taken
+
+  // Each frame runs alone and must be done within its own limit, so that a
+  // deadlock between results and counts fails the run at once.
+  localparam int FrameCycles = 4000;
+  localparam int MbCycles = 3000;
+
+  task automatic test_coder_wait();
+    int mbs, allowed;
+    longint limit;
+    string kind;
+    set_profile("continuous");
+    coder_delay_min = 0;
+    coder_delay_max = 0;
+    coder_waits = 1'b1;
+    start_case("coder_wait");
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    for (int f = 0; f < n_frames; f++) begin
+      apply_settings(f);
+      commit();
+      open_frame(f);
+      mbs = frame_mb[f + 1] - frame_mb[f];
+      if (frame_refresh[f]) kind = "refresh";
+      else kind = "ordinary";
+      allowed = FrameCycles + MbCycles * mbs;
+      limit = cycle + allowed;
+      while (res_index < 4 * frame_mb[f + 1] || bits_index < frame_mb[f + 1] || bits_valid) begin
+        @(negedge core_clk);
+        if (cycle > limit)
+          fail($sformatf("%s frame %0d at rc_lag %0d not done within %0d cycles: %0d of %0d results and %0d of %0d counts taken, res_valid=%0d bits_valid=%0d bits_ready=%0d",
+                         kind, f, frame_regs[f][AddrRcLag], allowed,
+                         res_index / 4 - frame_mb[f], mbs, bits_index - frame_mb[f], mbs, res_valid, bits_valid, bits_ready));
+      end
+      check_stats(f);
+    end
+    finish_run(n_frames - 1);
+  endtask
+
   // what a test leaves behind, cleared before the next test of the same run
   task automatic clear_run();
     repeat (4) @(negedge cfg_clk);
@@ -1671,7 +1712,7 @@ module moonrise_me_tb;
     res_ready_percent = 100; coder_delay_min = 3; coder_delay_max = 6;
     pix_pause_at = -1; fetch_pause_at = -1; number_shift = 0;
     hold_beats.delete(); hold_lengths.delete();
-    hold_done = 1'b0; hold_left = 0; coder_hold = 1'b0;
+    hold_done = 1'b0; hold_left = 0; coder_hold = 1'b0; coder_waits = 1'b0;
     pix_index = 0; pix_limit = 0; pix_gap = 0; pix_stale = 1'b0; pix_fire = 1'b0;
     fetch_index = 0; fetch_limit = 0; fetch_gap = 0; fetch_stale = 1'b0; fetch_fire = 1'b0;
     res_index = 0; res_pend = 1'b0;
@@ -1707,6 +1748,7 @@ module moonrise_me_tb;
       "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy", "queue_fill":
         test_restart(name);
       "settings_race": test_settings_race();
+      "coder_wait": test_coder_wait();
       default: fail({"unknown test ", name});
     endcase
   endtask

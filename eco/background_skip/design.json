@@ -65,7 +65,7 @@
       "+test=commit",
       "+test=widths",
       "+test=refresh+extremes",
-      "+test=rate",
+      "+test=rate+coder_wait",
       "+test=chain +seed=2",
       "+test=restart",
       "+test=ties",

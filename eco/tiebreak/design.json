@@ -66,7 +66,7 @@
       "+test=status",
       "+test=widths",
       "+test=refresh+extremes",
-      "+test=rate",
+      "+test=rate+coder_wait",
       "+test=chain +seed=2",
       "+test=restart",
       "+test=ties"
