@@ -47,7 +47,7 @@
       "+test=extremes",
       "+test=rate+coder_wait",
       "+test=chain +seed=2",
-      "+test=restart"
+      "+test=restart+reset_storm"
     ]
   },
   "spec": "doc/spec.rst",

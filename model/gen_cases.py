@@ -511,6 +511,34 @@ def case_coder_wait():
     return case
 
 
+# Fifteen frames of 2 x 1 MBs at QP 25, which the testbench streams four times
+# over with the frame numbers counting on. Frame i + 16 of that stream is case
+# frame i + 1, so a frame searched in the references of the frame 16 before it
+# must come out different from one searched in its own. A flash in every frame
+# keeps the references of neighbouring frames apart.
+def case_reset_storm():
+    frames = 15
+    writes = [[(REG_FRAME_SIZE, frame_size(2, 1)), (REG_QP_CTRL, qp_ctrl(25, 25, 25, 10))]] + [[]] * (frames - 1)
+    rng = np.random.default_rng(131)
+    flashes = [(t, int(rng.integers(0, 24)), int(rng.integers(0, 8)), 10, 8, int(rng.integers(20, 230)))
+               for t in range(-1, frames)]
+    case = scene_case(31, writes, flashes=flashes, objects=4, speed=(3, 2))
+
+    def fixed_qp(outcomes):
+        return all(r.qp == 25 for o in outcomes for r in o.results)
+
+    def foreign_references(outcomes):
+        for index, frame in enumerate(case.frames):
+            other = case.frames[index - 1]
+            crossed = Frame(frame.settings, frame.cur, other.ref_p, other.ref_b, frame.intra)
+            if model.run_frame(crossed, lambda n, result: 0).results == outcomes[index].results:
+                return False
+        return True
+
+    case.conditions = [fixed_qp, foreign_references]
+    return case
+
+
 # One picture coded under two settings sets, so that a run can accept either set
 # and nothing else. A mixture that takes one register from the other set or from
 # the defaults changes the results, except for BUDGET_BG, which only a refresh
@@ -586,6 +614,7 @@ CASES = {
     "queue_fill": case_queue_fill,
     "cfg_race": case_cfg_race,
     "coder_wait": case_coder_wait,
+    "reset_storm": case_reset_storm,
 }
 
 

@@ -1700,6 +1700,79 @@ module moonrise_me_tb;
     finish_run(n_frames - 1);
   endtask
 
+  // core resets before the streams have met
+
+  localparam int StormCopies = 4;
+  localparam int StormResets = 24;
+
+  function automatic int pixel_frame_from(input int index);
+    for (int f = 0; f < n_frames; f++)
+      if (frame_pix[f] >= index) return f;
+    return n_frames;
+  endfunction
+
+  function automatic int fetch_frame_from(input int index);
+    for (int f = 0; f < n_frames; f++)
+      if (frame_fetch[f] >= index) return f;
+    return n_frames;
+  endfunction
+
+  // frames on which the two streams restart after a core reset, by the frame numbers
+  task automatic restart_frames(output int pixel, output int fetch);
+    logic [3:0] pixel_number, fetch_number;
+    pixel = pixel_frame_from(pix_index);
+    fetch = fetch_frame_from(fetch_index);
+    while (pixel < n_frames && fetch < n_frames) begin
+      pixel_number = pix_mem[frame_pix[pixel]][23:20];
+      fetch_number = fetch_mem[frame_fetch[fetch]][135:132];
+      if (pixel_number == fetch_number) return;
+      if (4'(fetch_number - pixel_number) <= 4'd8) pixel++;
+      else fetch++;
+    end
+  endtask
+
+  // Case reset_storm four times over, 60 frames numbered 0 to 59 modulo 16.
+  // Both sources send whenever they have a beat, through every reset. After
+  // each reset the numbers must bring both streams to the same frame, and the
+  // results that follow must be that frame's own.
+  task automatic test_reset_storm();
+    int pixel, fetch, gap;
+    set_profile("continuous");
+    start_case("reset_storm");
+    for (int c = 1; c < StormCopies; c++) load_case("reset_storm");
+    fetch_limit = n_fetch;
+    if (n_frames != 60 || frame_mb[n_frames] != 120 || frame_fetch[0] != 0)
+      fail("case reset_storm is not the one this run is written for");
+    for (int f = 0; f < n_frames; f++) begin
+      pix_mem[frame_pix[f]][23:20] = 4'(f);
+      fetch_mem[frame_fetch[f]][135:132] = 4'(f);
+    end
+    for (int c = 0; c < n_cases; c++) case_count_shift[c] = case_frame0[c];
+    power_up(1'b1);
+    apply_settings(0);
+    commit();
+    pix_limit = frame_pix[n_frames];
+    while (res_index < 4 * 4) @(negedge core_clk);
+
+    for (int r = 1; r <= StormResets; r++) begin
+      gap = $urandom_range(400, 300);
+      wait_core_cycles(gap);
+      core_reset_low();
+      restart_frames(pixel, fetch);
+      if (pixel != fetch)
+        fail($sformatf("core reset %0d of %0d: the frame numbers restart the pixel stream on frame %0d and the fetch stream on frame %0d, from next frame starts %0d and %0d",
+                       r, StormResets, pixel, fetch, pixel_frame_from(pix_index), fetch_frame_from(fetch_index)));
+      if (pixel >= n_frames) fail($sformatf("core reset %0d of %0d: no frame left to restart on", r, StormResets));
+      rewind_results(pixel);
+      count_base = pixel;
+      core_reset_release();
+    end
+    $display("after the last core reset both streams restart on frame %0d", pixel);
+
+    finish_frame(n_frames - 1);
+    finish_run(n_frames - 1);
+  endtask
+
   // what a test leaves behind, cleared before the next test of the same run
   task automatic clear_run();
     repeat (4) @(negedge cfg_clk);
@@ -1749,6 +1822,7 @@ module moonrise_me_tb;
         test_restart(name);
       "settings_race": test_settings_race();
       "coder_wait": test_coder_wait();
+      "reset_storm": test_reset_storm();
       default: fail({"unknown test ", name});
     endcase
   endtask

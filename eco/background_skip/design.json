@@ -67,7 +67,7 @@
       "+test=refresh+extremes",
       "+test=rate+coder_wait",
       "+test=chain +seed=2",
-      "+test=restart",
+      "+test=restart+reset_storm",
       "+test=ties",
       "+test=bg_skip"
     ]

@@ -49,9 +49,9 @@
      reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
      reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
      live_lost = 1'b1;
-@@ -1751,6 +1751,7 @@
-       "settings_race": test_settings_race();
+@@ -1825,6 +1825,7 @@
        "coder_wait": test_coder_wait();
+       "reset_storm": test_reset_storm();
        "ties": test_ties();
 +      "bg_skip": test_bg_skip();
        default: fail({"unknown test ", name});

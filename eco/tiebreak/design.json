@@ -68,7 +68,7 @@
       "+test=refresh+extremes",
       "+test=rate+coder_wait",
       "+test=chain +seed=2",
-      "+test=restart",
+      "+test=restart+reset_storm",
       "+test=ties"
     ]
   },

@@ -17,10 +17,10 @@
      if (n_cases == CaseMax) fail("too many cases");
      for (int i = 0; i < 6; i++) meta_mem[i] = '1;
      $readmemh({dir, "meta.hex"}, meta_mem);
-@@ -1749,6 +1750,7 @@
-         test_restart(name);
+@@ -1823,6 +1824,7 @@
        "settings_race": test_settings_race();
        "coder_wait": test_coder_wait();
+       "reset_storm": test_reset_storm();
 +      "ties": test_ties();
        default: fail({"unknown test ", name});
      endcase
