@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset",
+      "+test=core_reset+double_reset",
       "+test=cfg_reset",
       "+test=commit",
       "+test=status",

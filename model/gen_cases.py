@@ -539,6 +539,21 @@ def case_reset_storm():
     return case
 
 
+# One-MB frames: two at QP 30 (lambda 7), then a refresh frame and an ordinary
+# frame at QP 40 (lambda 23), whose set is committed during a core reset.
+def case_double_reset():
+    writes = [[(REG_FRAME_SIZE, frame_size(1, 1)), (REG_QP_CTRL, qp_ctrl(30, 30, 30, 10))], [],
+              [(REG_QP_CTRL, qp_ctrl(40, 40, 40, 10))], []]
+    case = scene_case(32, writes, refresh=(2,), first_number=5)
+
+    def sets_apart(outcomes):
+        return ([(o.results[0].qp, o.results[0].lam) for o in outcomes]
+                == [(30, 7), (30, 7), (40, 23), (40, 23)])
+
+    case.conditions = [sets_apart]
+    return case
+
+
 # One picture coded under two settings sets, so that a run can accept either set
 # and nothing else. A mixture that takes one register from the other set or from
 # the defaults changes the results, except for BUDGET_BG, which only a refresh
@@ -615,6 +630,7 @@ CASES = {
     "cfg_race": case_cfg_race,
     "coder_wait": case_coder_wait,
     "reset_storm": case_reset_storm,
+    "double_reset": case_double_reset,
 }
 
 

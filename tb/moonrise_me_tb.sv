@@ -1773,6 +1773,74 @@ module moonrise_me_tb;
     finish_run(n_frames - 1);
   endtask
 
+  // commit during a second core reset
+
+  localparam int DoubleTrials = 9;
+
+  // Case double_reset: frames 0 and 1 at QP 30, then QP 40 written without a
+  // commit. A first core reset of 8 cycles is followed, 10 to 50 cycles after
+  // its release, by a second one of 100 to 300 cycles, during which the commit
+  // is written and refresh frame 2 is offered. Frames 2 and 3 must both take
+  // the committed set. Each later trial first restores QP 30 and codes frame 1
+  // on it.
+  task automatic test_double_reset();
+    int gap, length;
+    realtime release_time;
+    set_profile("continuous");
+    start_case("double_reset");
+    if (n_frames != 4 || frame_refresh[1] || !frame_refresh[2] || frame_refresh[3] || frame_mb[4] != 4)
+      fail("case double_reset is not the one this run is written for");
+    fetch_limit = frame_fetch_end[1];
+    power_up(1'b1);
+    run_frames(0, 1, 1'b1);
+    wait_counts_done(1);
+
+    for (int t = 0; t < DoubleTrials; t++) begin
+      gap = 10 + 5 * t;
+      length = 100 + 25 * t;
+      if (t > 0) begin
+        write_setting(AddrQpCtrl, frame_regs[1][AddrQpCtrl]);
+        shadow[AddrQpCtrl] = frame_regs[1][AddrQpCtrl];
+        commit();
+        pix_index = frame_pix[1];
+        pix_limit = frame_pix[2];
+        fetch_index = frame_fetch[1];
+        fetch_limit = frame_fetch_end[1];
+        rewind_results(1);
+        wait_frame_done(1);
+        wait_counts_done(1);
+      end
+      apply_settings(2);
+      $display("double reset: second core reset %0d cycles after the first, %0d cycles long", gap, length);
+      core_reset_low();
+      core_reset_release();
+      wait_core_cycles(gap);
+      core_rst_n = 1'b0;
+      wait_core_cycles(8);
+      pix_index = frame_pix[2];
+      pix_limit = frame_pix[4];
+      fetch_index = frame_fetch[3];
+      fetch_limit = frame_fetch_end[3];
+      rewind_results(2);
+      count_base = int'(stats_mem[2][79:64]) - 1;
+      fork
+        commit();
+        begin
+          wait_core_cycles(length - 8);
+          if (!(pix_valid && pix_index == frame_pix[2]))
+            fail("the refresh frame's header is not offered during the second core reset");
+          core_reset_release();
+          release_time = $realtime;
+        end
+      join
+      if (access_ack_time < release_time) fail("commit acknowledged during the second core reset");
+      finish_frame(2);
+      finish_frame(3);
+      wait_counts_done(3);
+    end
+    finish_run(3);
+  endtask
+
   // what a test leaves behind, cleared before the next test of the same run
   task automatic clear_run();
     repeat (4) @(negedge cfg_clk);
@@ -1823,6 +1891,7 @@ module moonrise_me_tb;
       "settings_race": test_settings_race();
       "coder_wait": test_coder_wait();
       "reset_storm": test_reset_storm();
+      "double_reset": test_double_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -49,9 +49,77 @@
      reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
      reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
      live_lost = 1'b1;
-@@ -1825,6 +1825,7 @@
-       "coder_wait": test_coder_wait();
+@@ -2142,6 +2142,67 @@
+     finish_run(1);
+   endtask
+ 
++  // background skip
++
++  // Commit for frame f while frame f - 1 runs, before MB 3 of frame f - 1 has
++  // left, so that MBs 5 to 7 of that frame are admitted after the commit and
++  // would show a threshold taken at once.
++  task automatic commit_mid_frame(input int f);
++    wait_first_result(f - 1);
++    apply_settings(f);
++    commit();
++    if (res_index >= 4 * (frame_mb[f - 1] + 4))
++      fail($sformatf("the commit for frame %0d completed after MB 3 of frame %0d had left", f, f - 1));
++  endtask
++
++  // Case bg_skip with its thresholds committed mid-frame and read back, a
++  // live write after a commit, then a register reset alone in frame 0 and a
++  // core reset alone in frame 1.
++  task automatic test_bg_skip();
++    set_profile("continuous");
++    start_case("bg_skip");
++    if (n_frames != 4 || frame_mb[4] != 32 || frame_refresh[2] || !frame_refresh[3])
++      fail("case bg_skip is not the one this run is written for");
++    power_up(1'b1);
++    reg_expect(AddrSkipMult, reg_default(AddrSkipMult), "SKIP_MULT after power-up");
++    apply_settings(0);
++    commit();
++    open_frame(0);
++
++    // threshold 0 for frame 1, then 65535 for frame 2, and a live write that frame 2 must not see
++    commit_mid_frame(1);
++    open_frame(1);
++    finish_frame(0);
++    commit_mid_frame(2);
++    write_setting(AddrSkipMult, 32'h00050010);
++    live_lost = 1'b1;
++    open_frame(2);
++    finish_frame(1);
++    next_frame(3);
++    finish_frame(3);
++    wait_counts_done(3);
++
++    // The core keeps threshold 100 through the register reset. The top value
++    // written after it would make MBs 6 and 7 background skips, and the
++    // default would make MBs 3 and 5 previous and intra.
++    fresh_start(0, 0);
++    open_frame(0);
++    fetch_limit = frame_fetch_end[0];
++    cfg_reset_in_frame(0, AddrSkipMult, 32'hFFFF0010);
++    finish_frame(0);
++    wait_counts_done(0);
++
++    // frame 2's top threshold reaches the core only through the snapshot it asks for
++    core_reset_in_frame(1);
++    finish_frame(2);
++    wait_counts_done(2);
++    apply_settings(3);
++    commit();
++    open_frame(3);
++    finish_frame(3);
++    finish_run(3);
++  endtask
++
+   // what a test leaves behind, cleared before the next test of the same run
+   task automatic clear_run();
+     repeat (4) @(negedge cfg_clk);
+@@ -2194,6 +2255,7 @@
        "reset_storm": test_reset_storm();
+       "double_reset": test_double_reset();
        "ties": test_ties();
 +      "bg_skip": test_bg_skip();
        default: fail({"unknown test ", name});
