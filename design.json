@@ -38,16 +38,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset",
+      "+test=core_reset+double_reset",
       "+test=cfg_reset",
       "+test=commit",
       "+test=status",
       "+test=widths",
       "+test=refresh",
       "+test=extremes",
-      "+test=rate",
+      "+test=rate+coder_wait",
       "+test=chain +seed=2",
-      "+test=restart"
+      "+test=restart+reset_storm"
     ]
   },
   "spec": "doc/spec.rst",

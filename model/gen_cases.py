@@ -491,6 +491,69 @@ def case_queue_fill():
     return case
 
 
+# Frames of 3 x 2 MBs for a coder that takes no result while its count waits:
+# a refresh and an ordinary frame at rc_lag 4 (the default), an ordinary frame
+# at rc_lag 5 whose MB 5 takes its QP from count 0, and both kinds at rc_lag 15.
+def case_coder_wait():
+    writes = [[(REG_FRAME_SIZE, frame_size(3, 2))], [],
+              [(REG_RC_LAG, 5), (REG_QP_CTRL, qp_ctrl(28, 10, 51, 4)), (REG_BUDGET_P, 6 * 300)],
+              [(REG_RC_LAG, 15)], []]
+    case = scene_case(30, writes, refresh=(0, 3), flashes=[(2, 16, 0, 16, 16, 60)], first_number=1)
+
+    def lags(outcomes):
+        return [f.settings.rc_lag for f in case.frames] == [4, 4, 5, 15, 15]
+
+    def count_visible(outcomes):
+        settings = case.frames[2].settings
+        return model.rate_qp(settings, 5, [0] * 6, False) != outcomes[2].results[5].qp
+
+    case.conditions = [lags, count_visible]
+    return case
+
+
+# Fifteen frames of 2 x 1 MBs at QP 25, which the testbench streams four times
+# over with the frame numbers counting on. Frame i + 16 of that stream is case
+# frame i + 1, so a frame searched in the references of the frame 16 before it
+# must come out different from one searched in its own. A flash in every frame
+# keeps the references of neighbouring frames apart.
+def case_reset_storm():
+    frames = 15
+    writes = [[(REG_FRAME_SIZE, frame_size(2, 1)), (REG_QP_CTRL, qp_ctrl(25, 25, 25, 10))]] + [[]] * (frames - 1)
+    rng = np.random.default_rng(131)
+    flashes = [(t, int(rng.integers(0, 24)), int(rng.integers(0, 8)), 10, 8, int(rng.integers(20, 230)))
+               for t in range(-1, frames)]
+    case = scene_case(31, writes, flashes=flashes, objects=4, speed=(3, 2))
+
+    def fixed_qp(outcomes):
+        return all(r.qp == 25 for o in outcomes for r in o.results)
+
+    def foreign_references(outcomes):
+        for index, frame in enumerate(case.frames):
+            other = case.frames[index - 1]
+            crossed = Frame(frame.settings, frame.cur, other.ref_p, other.ref_b, frame.intra)
+            if model.run_frame(crossed, lambda n, result: 0).results == outcomes[index].results:
+                return False
+        return True
+
+    case.conditions = [fixed_qp, foreign_references]
+    return case
+
+
+# One-MB frames: two at QP 30 (lambda 7), then a refresh frame and an ordinary
+# frame at QP 40 (lambda 23), whose set is committed during a core reset.
+def case_double_reset():
+    writes = [[(REG_FRAME_SIZE, frame_size(1, 1)), (REG_QP_CTRL, qp_ctrl(30, 30, 30, 10))], [],
+              [(REG_QP_CTRL, qp_ctrl(40, 40, 40, 10))], []]
+    case = scene_case(32, writes, refresh=(2,), first_number=5)
+
+    def sets_apart(outcomes):
+        return ([(o.results[0].qp, o.results[0].lam) for o in outcomes]
+                == [(30, 7), (30, 7), (40, 23), (40, 23)])
+
+    case.conditions = [sets_apart]
+    return case
+
+
 # One picture coded under two settings sets, so that a run can accept either set
 # and nothing else. A mixture that takes one register from the other set or from
 # the defaults changes the results, except for BUDGET_BG, which only a refresh
@@ -565,6 +628,9 @@ CASES = {
     "statcopy": case_statcopy,
     "queue_fill": case_queue_fill,
     "cfg_race": case_cfg_race,
+    "coder_wait": case_coder_wait,
+    "reset_storm": case_reset_storm,
+    "double_reset": case_double_reset,
 }
 
 

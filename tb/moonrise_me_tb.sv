@@ -98,12 +98,13 @@ module moonrise_me_tb;
   int case_count_shift [CaseMax];
   string case_name [CaseMax];
 
-  string test_name;
-  int seed;
+  string test_name, test_list;
+  int seed, test_start;
   bit failed = 1'b0;
   longint cycle = 0;
   longint last_progress = 0;
   longint cycle_limit = 3_000_000;
+  longint run_start = 0;
 
   // stimulus profile
   int pix_gap_percent = 0, pix_gap_max = 1;
@@ -118,6 +119,7 @@ module moonrise_me_tb;
   bit hold_done = 1'b0;
   int hold_left = 0;
   bit coder_hold = 1'b0;
+  bit coder_waits = 1'b0;
 
   // source and sink state
   int pix_index = 0, pix_limit = 0, pix_gap = 0;
@@ -375,7 +377,7 @@ module moonrise_me_tb;
     n_frames += frame_lines;
     n_cases++;
     bits_end = n_mb;
-    cycle_limit = 200_000 + 8_000 * longint'(n_mb);
+    cycle_limit = run_start + 200_000 + 8_000 * longint'(n_mb);
   endtask
 
   // reset windows
@@ -496,7 +498,8 @@ module moonrise_me_tb;
     else if (hold_left > 0) begin
       hold_left--;
       res_ready = 1'b0;
-    end else res_ready = $urandom_range(99) < res_ready_percent;
+    end else if (coder_waits && bits_index < res_index / 4) res_ready = 1'b0;
+    else res_ready = $urandom_range(99) < res_ready_percent;
     res_pend = res_valid && !res_ready;
     res_pend_beat = {res_last, res_data};
     if (res_valid && res_ready) check_result();
@@ -1658,20 +1661,219 @@ module moonrise_me_tb;
     finish_run(n_frames - 1);
   endtask
 
-  // main
+  // coder that waits for its count to be taken
 
-  initial begin
+  // Each frame runs alone and must be done within its own limit, so that a
+  // deadlock between results and counts fails the run at once.
+  localparam int FrameCycles = 4000;
+  localparam int MbCycles = 3000;
+
+  task automatic test_coder_wait();
+    int mbs, allowed;
+    longint limit;
+    string kind;
+    set_profile("continuous");
+    coder_delay_min = 0;
+    coder_delay_max = 0;
+    coder_waits = 1'b1;
+    start_case("coder_wait");
+    power_up(1'b1);
+    reg_expect(AddrId, IdValue, "ID");
+    for (int f = 0; f < n_frames; f++) begin
+      apply_settings(f);
+      commit();
+      open_frame(f);
+      mbs = frame_mb[f + 1] - frame_mb[f];
+      if (frame_refresh[f]) kind = "refresh";
+      else kind = "ordinary";
+      allowed = FrameCycles + MbCycles * mbs;
+      limit = cycle + allowed;
+      while (res_index < 4 * frame_mb[f + 1] || bits_index < frame_mb[f + 1] || bits_valid) begin
+        @(negedge core_clk);
+        if (cycle > limit)
+          fail($sformatf("%s frame %0d at rc_lag %0d not done within %0d cycles: %0d of %0d results and %0d of %0d counts taken, res_valid=%0d bits_valid=%0d bits_ready=%0d",
+                         kind, f, frame_regs[f][AddrRcLag], allowed,
+                         res_index / 4 - frame_mb[f], mbs, bits_index - frame_mb[f], mbs, res_valid, bits_valid, bits_ready));
+      end
+      check_stats(f);
+    end
+    finish_run(n_frames - 1);
+  endtask
+
+  // core resets before the streams have met
+
+  localparam int StormCopies = 4;
+  localparam int StormResets = 24;
+
+  function automatic int pixel_frame_from(input int index);
+    for (int f = 0; f < n_frames; f++)
+      if (frame_pix[f] >= index) return f;
+    return n_frames;
+  endfunction
+
+  function automatic int fetch_frame_from(input int index);
+    for (int f = 0; f < n_frames; f++)
+      if (frame_fetch[f] >= index) return f;
+    return n_frames;
+  endfunction
+
+  // frames on which the two streams restart after a core reset, by the frame numbers
+  task automatic restart_frames(output int pixel, output int fetch);
+    logic [3:0] pixel_number, fetch_number;
+    pixel = pixel_frame_from(pix_index);
+    fetch = fetch_frame_from(fetch_index);
+    while (pixel < n_frames && fetch < n_frames) begin
+      pixel_number = pix_mem[frame_pix[pixel]][23:20];
+      fetch_number = fetch_mem[frame_fetch[fetch]][135:132];
+      if (pixel_number == fetch_number) return;
+      if (4'(fetch_number - pixel_number) <= 4'd8) pixel++;
+      else fetch++;
+    end
+  endtask
+
+  // Case reset_storm four times over, 60 frames numbered 0 to 59 modulo 16.
+  // Both sources send whenever they have a beat, through every reset. After
+  // each reset the numbers must bring both streams to the same frame, and the
+  // results that follow must be that frame's own.
+  task automatic test_reset_storm();
+    int pixel, fetch, gap;
+    set_profile("continuous");
+    start_case("reset_storm");
+    for (int c = 1; c < StormCopies; c++) load_case("reset_storm");
+    fetch_limit = n_fetch;
+    if (n_frames != 60 || frame_mb[n_frames] != 120 || frame_fetch[0] != 0)
+      fail("case reset_storm is not the one this run is written for");
+    for (int f = 0; f < n_frames; f++) begin
+      pix_mem[frame_pix[f]][23:20] = 4'(f);
+      fetch_mem[frame_fetch[f]][135:132] = 4'(f);
+    end
+    for (int c = 0; c < n_cases; c++) case_count_shift[c] = case_frame0[c];
+    power_up(1'b1);
+    apply_settings(0);
+    commit();
+    pix_limit = frame_pix[n_frames];
+    while (res_index < 4 * 4) @(negedge core_clk);
+
+    for (int r = 1; r <= StormResets; r++) begin
+      gap = $urandom_range(400, 300);
+      wait_core_cycles(gap);
+      core_reset_low();
+      restart_frames(pixel, fetch);
+      if (pixel != fetch)
+        fail($sformatf("core reset %0d of %0d: the frame numbers restart the pixel stream on frame %0d and the fetch stream on frame %0d, from next frame starts %0d and %0d",
+                       r, StormResets, pixel, fetch, pixel_frame_from(pix_index), fetch_frame_from(fetch_index)));
+      if (pixel >= n_frames) fail($sformatf("core reset %0d of %0d: no frame left to restart on", r, StormResets));
+      rewind_results(pixel);
+      count_base = pixel;
+      core_reset_release();
+    end
+    $display("after the last core reset both streams restart on frame %0d", pixel);
+
+    finish_frame(n_frames - 1);
+    finish_run(n_frames - 1);
+  endtask
+
+  // commit during a second core reset
+
+  localparam int DoubleTrials = 9;
+
+  // Case double_reset: frames 0 and 1 at QP 30, then QP 40 written without a
+  // commit. A first core reset of 8 cycles is followed, 10 to 50 cycles after
+  // its release, by a second one of 100 to 300 cycles, during which the commit
+  // is written and refresh frame 2 is offered. Frames 2 and 3 must both take
+  // the committed set. Each later trial first restores QP 30 and codes frame 1
+  // on it.
+  task automatic test_double_reset();
+    int gap, length;
+    realtime release_time;
+    set_profile("continuous");
+    start_case("double_reset");
+    if (n_frames != 4 || frame_refresh[1] || !frame_refresh[2] || frame_refresh[3] || frame_mb[4] != 4)
+      fail("case double_reset is not the one this run is written for");
+    fetch_limit = frame_fetch_end[1];
+    power_up(1'b1);
+    run_frames(0, 1, 1'b1);
+    wait_counts_done(1);
+
+    for (int t = 0; t < DoubleTrials; t++) begin
+      gap = 10 + 5 * t;
+      length = 100 + 25 * t;
+      if (t > 0) begin
+        write_setting(AddrQpCtrl, frame_regs[1][AddrQpCtrl]);
+        shadow[AddrQpCtrl] = frame_regs[1][AddrQpCtrl];
+        commit();
+        pix_index = frame_pix[1];
+        pix_limit = frame_pix[2];
+        fetch_index = frame_fetch[1];
+        fetch_limit = frame_fetch_end[1];
+        rewind_results(1);
+        wait_frame_done(1);
+        wait_counts_done(1);
+      end
+      apply_settings(2);
+      $display("double reset: second core reset %0d cycles after the first, %0d cycles long", gap, length);
+      core_reset_low();
+      core_reset_release();
+      wait_core_cycles(gap);
+      core_rst_n = 1'b0;
+      wait_core_cycles(8);
+      pix_index = frame_pix[2];
+      pix_limit = frame_pix[4];
+      fetch_index = frame_fetch[3];
+      fetch_limit = frame_fetch_end[3];
+      rewind_results(2);
+      count_base = int'(stats_mem[2][79:64]) - 1;
+      fork
+        commit();
+        begin
+          wait_core_cycles(length - 8);
+          if (!(pix_valid && pix_index == frame_pix[2]))
+            fail("the refresh frame's header is not offered during the second core reset");
+          core_reset_release();
+          release_time = $realtime;
+        end
+      join
+      if (access_ack_time < release_time) fail("commit acknowledged during the second core reset");
+      finish_frame(2);
+      finish_frame(3);
+      wait_counts_done(3);
+    end
+    finish_run(3);
+  endtask
+
+  // what a test leaves behind, cleared before the next test of the same run
+  task automatic clear_run();
+    repeat (4) @(negedge cfg_clk);
+    test_mode = 1'b0;
+    run_start = cycle;
+    last_progress = cycle;
+    cycle_limit = cycle + 3_000_000;
+    n_pix = 0; n_fetch = 0; n_mb = 0; n_cfg = 0; n_frames = 0; n_cases = 0;
+    pix_gap_percent = 0; pix_gap_max = 1; fetch_gap_percent = 0; fetch_gap_max = 1;
+    res_ready_percent = 100; coder_delay_min = 3; coder_delay_max = 6;
+    pix_pause_at = -1; fetch_pause_at = -1; number_shift = 0;
+    hold_beats.delete(); hold_lengths.delete();
+    hold_done = 1'b0; hold_left = 0; coder_hold = 1'b0; coder_waits = 1'b0;
+    pix_index = 0; pix_limit = 0; pix_gap = 0; pix_stale = 1'b0; pix_fire = 1'b0;
+    fetch_index = 0; fetch_limit = 0; fetch_gap = 0; fetch_stale = 1'b0; fetch_fire = 1'b0;
+    res_index = 0; res_pend = 1'b0;
+    bits_index = 0; bits_end = 0; bits_stale = 1'b0; bits_fire = 1'b0; bits_old_end = -1; bits_resume = -1;
+    res_alt_beats = 0; res_alt_choice = -1;
     for (int m = 0; m < MbMax; m++) begin
       mb_done[m] = 1'b0;
       mb_ready_at[m] = 0;
       mb_first_cycle[m] = 0;
     end
+    static_first = MbMax;
+    fill_watch = 1'b0;
     for (int a = 1; a <= 6; a++) shadow[a] = reg_default(a[7:0]);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    $display("test %s, seed %0d", test_name, seed);
-    case (test_name)
+    live_lost = 1'b0;
+    count_base = 0;
+    stats_exact = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "core_reset": test_core_reset();
@@ -1685,10 +1887,41 @@ module moonrise_me_tb;
       "chain": test_chain();
       "restart": test_restart("all");
       "pixel_ahead", "fetch_ahead", "eight_apart", "count_restart", "refresh_restart", "stats_copy", "queue_fill":
-        test_restart(test_name);
+        test_restart(name);
       "settings_race": test_settings_race();
-      default: fail({"unknown test ", test_name});
+      "coder_wait": test_coder_wait();
+      "reset_storm": test_reset_storm();
+      "double_reset": test_double_reset();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // main
+
+  initial begin
+    for (int m = 0; m < MbMax; m++) begin
+      mb_done[m] = 1'b0;
+      mb_ready_at[m] = 0;
+      mb_first_cycle[m] = 0;
+    end
+    for (int a = 1; a <= 6; a++) shadow[a] = reg_default(a[7:0]);
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_list, seed);
+
+    // +test=A+B runs A, then B from a power-up
+    test_start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == "+") begin
+        test_name = test_list.substr(test_start, i - 1);
+        if (test_start > 0) begin
+          clear_run();
+          $display("test %s", test_name);
+        end
+        run_test(test_name);
+        test_start = i + 1;
+      end
     $display("%0d MBs checked in %0d core cycles", mb_accepted, cycle);
     $display("BENCH PASS");
     $finish;

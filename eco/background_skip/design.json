@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=core_reset",
+      "+test=core_reset+double_reset",
       "+test=status+cfg_reset",
       "+test=commit",
       "+test=widths",
       "+test=refresh+extremes",
-      "+test=rate",
+      "+test=rate+coder_wait",
       "+test=chain +seed=2",
-      "+test=restart",
+      "+test=restart+reset_storm",
       "+test=ties",
       "+test=bg_skip"
     ]

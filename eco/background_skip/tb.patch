@@ -9,7 +9,7 @@
  
    // clocks
    real core_period;
-@@ -188,7 +188,7 @@
+@@ -189,7 +189,7 @@
        AddrQpCtrl: return 32'h1F3F3F3F;
        AddrRcLag: return 32'h0000000F;
        AddrBudgetP, AddrBudgetBg: return 32'hFFFFFFFF;
@@ -18,7 +18,7 @@
        default: return 32'h0;
      endcase
    endfunction
-@@ -210,8 +210,8 @@
+@@ -211,8 +211,8 @@
      logic [63:0] d;
      d = v[63:0];
      case (beat)
@@ -29,7 +29,7 @@
        1: return $sformatf("last=%0d v=(%0d,%0d) pred=(%0d,%0d) sad=%0d rsv=%04h", v[64],
                            $signed(d[7:0]), $signed(d[15:8]), $signed(d[23:16]), $signed(d[31:24]), d[47:32], d[63:48]);
        2: return $sformatf("last=%0d p0=(%0d,%0d) p1=(%0d,%0d) p2=(%0d,%0d) p3=(%0d,%0d)", v[64],
-@@ -716,7 +716,7 @@
+@@ -718,7 +718,7 @@
      qp = res_mem[4 * frame_mb[f]][8:3];
      qp = (qp + 6'd13) % 6'd52;
      write_setting(AddrQpCtrl, {3'b0, 5'd3, 2'b0, qp, 2'b0, qp, 2'b0, qp});
@@ -38,7 +38,7 @@
      write_setting(AddrBudgetP, shadow[AddrBudgetP] ^ 32'h00F0F000);
      write_setting(AddrRcLag, (shadow[AddrRcLag] & 32'hF) < 8 ? 32'd12 : 32'd2);
      commit();
-@@ -1175,8 +1175,8 @@
+@@ -1177,8 +1177,8 @@
      reg_expect(AddrStatus, 32'h0, "STATUS after the core reset");
  
      // a write right after the commit changes only the live register
@@ -49,7 +49,7 @@
      reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
      reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
      live_lost = 1'b1;
-@@ -1960,6 +1960,67 @@
+@@ -2142,6 +2142,67 @@
      finish_run(1);
    endtask
  
@@ -117,9 +117,9 @@
    // what a test leaves behind, cleared before the next test of the same run
    task automatic clear_run();
      repeat (4) @(negedge cfg_clk);
-@@ -2009,6 +2070,7 @@
-         test_restart(name);
-       "settings_race": test_settings_race();
+@@ -2194,6 +2255,7 @@
+       "reset_storm": test_reset_storm();
+       "double_reset": test_double_reset();
        "ties": test_ties();
 +      "bg_skip": test_bg_skip();
        default: fail({"unknown test ", name});
