@@ -74,10 +74,18 @@ module skew_tb;
       taken = 1;
     end
 
+  // COMMIT acknowledge after the release
+  real released_at;
+  real acknowledged_at;
+
+  always @(posedge cfg_ack)
+    acknowledged_at = $realtime;
+
   // results by late synchronizers
   string order[$];
   int trials[string];
   int failures[string];
+  real longest_wait[string];
   string first_failure[string];
   string current;
   string where;
@@ -88,6 +96,7 @@ module skew_tb;
       order.push_back(name);
       trials[name] = 0;
       failures[name] = 0;
+      longest_wait[name] = 0.0;
     end
     trials[name]++;
     current = name;
@@ -109,12 +118,24 @@ module skew_tb;
     return 20.0 * cfg_period + 40.0 * core_period;
   endfunction
 
-  task automatic wait_for(input string what, ref logic signal, input logic level);
+  // The core refuses the COMMIT until its fence handshake completes. With
+  // u_sync_fence_ack late the resent COMMIT reaches the core ahead of the
+  // fence acknowledge and is refused again, so three transfers of four
+  // crossings run after the release. Each crossing takes at most three cycles
+  // of its receiving clock, and u_sync_settings_refuse late adds one to each
+  // of the four refusal crossings. With a register cycle to start each resend
+  // that is 24 T_cfg + 18 T_core, and we allow two register cycles more. A
+  // fourth transfer would add at least five.
+  function automatic real commit_time();
+    return 26.0 * cfg_period + 18.0 * core_period;
+  endfunction
+
+  task automatic wait_for(input string what, ref logic signal, input logic level, input real limit);
     real start;
     start = $realtime;
     while (signal !== level) begin
       @(posedge cfg_clk);
-      if ($realtime - start > settle_time()) begin
+      if ($realtime - start > limit) begin
         fail(what);
         return;
       end
@@ -125,9 +146,9 @@ module skew_tb;
   task automatic write(input logic [7:0] address, input logic [31:0] data);
     @(negedge cfg_clk);
     cfg_req = 1; cfg_write = 1; cfg_addr = address; cfg_wdata = data;
-    wait_for($sformatf("no acknowledge for the write to %h", address), cfg_ack, 1'b1);
+    wait_for($sformatf("no acknowledge for the write to %h", address), cfg_ack, 1'b1, settle_time());
     cfg_req = 0;
-    wait_for("acknowledge stuck high", cfg_ack, 1'b0);
+    wait_for("acknowledge stuck high", cfg_ack, 1'b0, settle_time());
   endtask
 
   task automatic write_set(input register_set values);
@@ -145,7 +166,7 @@ module skew_tb;
     repeat (4) @(negedge cfg_clk);
     core_rst = 0;
     @(negedge cfg_clk) cfg_rst = 0;
-    wait_for("no settings after power-up", settings_valid, 1'b1);
+    wait_for("no settings after power-up", settings_valid, 1'b1, settle_time());
   endtask
 
   // The old set is committed and the new one written but not committed. A
@@ -167,6 +188,7 @@ module skew_tb;
       begin
         repeat (reset_cycles) @(negedge core_clk);
         core_rst = 0;
+        released_at = $realtime;
         watching = 1;
       end
       begin
@@ -178,9 +200,11 @@ module skew_tb;
       end
     join
 
-    wait_for("COMMIT never acknowledged", cfg_ack, 1'b1);
+    wait_for("COMMIT never acknowledged", cfg_ack, 1'b1, commit_time());
+    if (cfg_ack === 1 && acknowledged_at - released_at > longest_wait[current])
+      longest_wait[current] = acknowledged_at - released_at;
     cfg_req = 0;
-    wait_for("acknowledge stuck high", cfg_ack, 1'b0);
+    wait_for("acknowledge stuck high", cfg_ack, 1'b0, settle_time());
     #(settle_time());
     if (!taken)
       fail("no settings taken after the release");
@@ -253,7 +277,8 @@ module skew_tb;
       string name;
       name = order[index];
       if (failures[name] == 0) begin
-        $display("ok   first set after a core reset, %s: %0d trials", name, trials[name]);
+        $display("ok   first set after a core reset, %s: %0d trials, COMMIT acknowledged %0.1f ns after the release at the latest",
+                 name, trials[name], longest_wait[name]);
       end else begin
         $display("FAIL first set after a core reset, %s: %0d of %0d trials, first with the %s", name,
                  failures[name], trials[name], first_failure[name]);
@@ -261,8 +286,8 @@ module skew_tb;
       end
     end
     if (failed == 0)
-      $display("skew: PASS, %0d synchronizers, core resets of %0d to %0d cycles", count, shortest_reset,
-               longest_reset);
+      $display("skew: PASS, %0d synchronizers, core resets of %0d to %0d cycles, COMMIT acknowledged within %0.1f ns of the release",
+               count, shortest_reset, longest_reset, commit_time());
     else
       $display("skew: FAIL, %0d of %0d choices of late synchronizers", failed, order.size());
     $finish;
