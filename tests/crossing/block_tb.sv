@@ -191,6 +191,8 @@ module block_tb;
   initial begin
     logic [31:0] unused;
     string cycles, what;
+    int commit_step = 12;
+    void'($value$plusargs("commit_step=%d", commit_step));
     repeat (20) @(negedge core_clk);
     cfg_rst_n = 1;
     core_rst_n = 1;
@@ -198,7 +200,7 @@ module block_tb;
     access(1, 8'h01, 32'h0000, unused);
     access(1, 8'h08, 0, unused);
 
-    for (int commit_at = 6; commit_at <= 30; commit_at += 12)
+    for (int commit_at = 6; commit_at <= 30; commit_at += commit_step)
       for (int reset_at = 0; reset_at <= 16; reset_at++)
         trial(commit_at, reset_at);
 
@@ -210,7 +212,8 @@ module block_tb;
                what, trials, least_delay);
       $display("block: PASS");
     end else begin
-      $display("FAIL %s: %0d of %0d trials, first with the %s", what, failures, trials, first_failure);
+      $display("FAIL %s: %0d of %0d trials, first with the %s, first update %0d core cycles after a release at the earliest",
+               what, failures, trials, first_failure, least_delay);
       $display("block: FAIL");
     end
     $finish;
