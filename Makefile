@@ -42,12 +42,14 @@ RESULTS := build/flow/results/asap7/moonrise_me/$(SIGNED)
 LAYOUTS := build/flow/results/asap7/moonrise_me
 
 # both crossings across each reset, at the design's clocks, at each bound of their
-# ratio and with any one or two synchronizers resolving a cycle late
+# ratio, for a commit at 0.5 and 20 ns, and with any one or two synchronizers
+# resolving a cycle late
 crossing-check:
 	tests/crossing/run.sh
 
 # The crossing check must reject a snapshot that takes the defaults under a
-# register reset, and every run just past a bound of the clock ratio must fail.
+# register reset, and every run just past a bound of the clock ratio or of the
+# core reset's length must fail.
 # Exit status 1 is a failed check, 2 a check that could not run. The settings
 # run itself must fail, because another run's failure would also give 1.
 crossing-check-bad:

@@ -92,6 +92,8 @@ simulate() {
 # The ratio runs take a 1 ns core clock, a reset of three cycles (the
 # shortest that reset_sync gives) and, after a core reset, a first frame
 # update 14 cycles after the release (the earliest that the block gives).
+# Neither reset bounds the ratio for a commit, so the commit runs take a
+# register clock of 0.5 ns and of 20 ns.
 if [ $mode = bound ]; then
   failed=""
   simulate settings crossing_tb || failed="$failed settings"
@@ -99,8 +101,10 @@ if [ $mode = bound ]; then
     +cases=register_commit,register_statistics,core_commit || failed="$failed design"
   simulate design_core ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=8 \
     +cases=core_statistics || failed="$failed design_core"
-  simulate commit_bound ratio_tb +cfg_period=0.8 +core_period=1 +phases=40 \
-    +cases=register_commit,core_commit || failed="$failed commit_bound"
+  simulate commit_fast ratio_tb +cfg_period=0.5 +core_period=1 +phases=40 \
+    +cases=register_commit,core_commit || failed="$failed commit_fast"
+  simulate commit_slow ratio_tb +cfg_period=20 +core_period=1 \
+    +cases=register_commit,core_commit || failed="$failed commit_slow"
   simulate statistics_bound ratio_tb +cfg_period=1 +core_period=1 +phases=40 \
     +cases=register_statistics || failed="$failed statistics_bound"
   simulate core_bound ratio_tb +cfg_period=7.5 +core_period=1 \
@@ -108,7 +112,7 @@ if [ $mode = bound ]; then
   simulate block block_tb +reset_low=6 || failed="$failed block"
   simulate skew skew_tb || failed="$failed skew"
   if [ -z "$failed" ]; then
-    echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound and with synchronizers a cycle apart"
+    echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound, commits at 0.5 and 20 ns and with synchronizers a cycle apart"
     exit 0
   fi
   echo "crossing: FAIL in$failed (logs in $out)"
@@ -117,8 +121,6 @@ fi
 
 # past each bound, every run must fail
 passed=""
-simulate commit_past ratio_tb +cfg_period=0.75 +core_period=1 +phases=40 \
-  +cases=register_commit && passed="$passed commit_past"
 simulate statistics_past ratio_tb +cfg_period=0.95 +core_period=1 +phases=40 \
   +cases=register_statistics && passed="$passed statistics_past"
 simulate core_past ratio_tb +cfg_period=8 +core_period=1 \
