@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 module ratio_tb;
 
-  // Run settings. After a core reset the block can give a frame's update 14
-  // core cycles after the release, the earliest that the block testbench finds.
+  // Run settings. The frame update after a core reset comes 14 core cycles
+  // after the release, a cycle ahead of the earliest that the block testbench
+  // finds.
   real cfg_period = 10.0;
   real core_period = 1.0;
   int reset_cycles = 3;

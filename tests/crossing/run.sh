@@ -91,9 +91,9 @@ simulate() {
 
 # The ratio runs take a 1 ns core clock, a reset of three cycles (the
 # shortest that reset_sync gives) and, after a core reset, a first frame
-# update 14 cycles after the release (the earliest that the block gives).
-# Neither reset bounds the ratio for a commit, so the commit runs take a
-# register clock of 0.5 ns and of 20 ns.
+# update 14 cycles after the release, a cycle ahead of the earliest that the
+# block gives (15). Neither reset bounds the ratio for a commit, so the commit
+# runs take a register clock of 0.5 ns and of 20 ns.
 if [ $mode = bound ]; then
   failed=""
   simulate settings crossing_tb || failed="$failed settings"
@@ -127,7 +127,7 @@ simulate core_past ratio_tb +cfg_period=8 +core_period=1 \
   +cases=core_statistics && passed="$passed core_past"
 simulate design_core_past ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=7 \
   +cases=core_statistics && passed="$passed design_core_past"
-simulate block_past block_tb +reset_low=1 && passed="$passed block_past"
+simulate block_past block_tb +reset_low=3 && passed="$passed block_past"
 if [ -z "$passed" ]; then
   echo "crossing: PASS, each run past its bound fails"
   exit 0
