@@ -471,9 +471,11 @@ module cfg_regs (
     .q     (fence_sync)
   );
 
+  // The acknowledge keeps crossing through a core reset, so that the core
+  // sees an acknowledge from before its reset and waits for it to fall.
   sync_2ff u_sync_fence_ack (
     .clk   (core_clk),
-    .reset (core_rst),
+    .reset (1'b0),
     .d     (fence_ack),
     .q     (fence_ack_sync)
   );
