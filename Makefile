@@ -48,8 +48,8 @@ crossing-check:
 	tests/crossing/run.sh
 
 # The crossing check must reject a snapshot that takes the defaults under a
-# register reset, and every run just past a bound of the clock ratio or of the
-# core reset's length must fail.
+# register reset, and every run of cfg_regs just past a bound of the clock
+# ratio or of the core reset's length must fail.
 # Exit status 1 is a failed check, 2 a check that could not run. The settings
 # run itself must fail, because another run's failure would also give 1.
 crossing-check-bad:

@@ -2,8 +2,9 @@
 module ratio_tb;
 
   // Run settings. The frame update after a core reset comes 14 core cycles
-  // after the release, a cycle ahead of the earliest that the block testbench
-  // finds.
+  // after the release, earlier than the block gives it after its fence
+  // handshake (block_tb finds 16 at the earliest, with a 0.8 ns register
+  // clock).
   real cfg_period = 10.0;
   real core_period = 1.0;
   int reset_cycles = 3;

@@ -57,8 +57,8 @@ build() {
 
 # The whole block runs for a few seconds only, so it is built unoptimized,
 # which takes a fraction of the compile time.
-benches=(ratio_tb block_tb)
-[ $mode = bound ] && benches+=(crossing_tb skew_tb)
+benches=(ratio_tb)
+[ $mode = bound ] && benches+=(block_tb crossing_tb skew_tb)
 for bench in "${benches[@]}"; do
   if [ $bench = block_tb ]; then
     build $bench -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$root"/macros/*.sv $block_files &
@@ -91,9 +91,17 @@ simulate() {
 
 # The ratio runs take a 1 ns core clock, a reset of three cycles (the
 # shortest that reset_sync gives) and, after a core reset, a first frame
-# update 14 cycles after the release, a cycle ahead of the earliest that the
-# block gives (15). Neither reset bounds the ratio for a commit, so the commit
-# runs take a register clock of 0.5 ns and of 20 ns.
+# update 14 cycles after the release. The block gives that update only after
+# its fence handshake, at the earliest 16 cycles after the release with a
+# 0.8 ns register clock and 77 with 10 ns, so these runs hold cfg_regs to an
+# earlier update than the block gives. Neither reset bounds the ratio for a
+# commit, so the commit runs take a register clock of 0.5 ns and of 20 ns.
+#
+# The block runs take the shortest core_rst_n pulse. The core ends no frame
+# until its fence handshake has seen the register side's acknowledge fall and
+# rise again, and by then that side has seen the statistics request fall too.
+# No reset length or clock ratio can therefore lose or repeat the first
+# frame's figures.
 if [ $mode = bound ]; then
   failed=""
   simulate settings crossing_tb || failed="$failed settings"
@@ -109,17 +117,19 @@ if [ $mode = bound ]; then
     +cases=register_statistics || failed="$failed statistics_bound"
   simulate core_bound ratio_tb +cfg_period=7.5 +core_period=1 \
     +cases=core_statistics,core_commit || failed="$failed core_bound"
-  simulate block block_tb +reset_low=6 || failed="$failed block"
+  simulate block block_tb +reset_low=1 || failed="$failed block"
+  simulate block_fast block_tb +cfg_period=7.5 +reset_low=1 || failed="$failed block_fast"
   simulate skew skew_tb || failed="$failed skew"
   if [ -z "$failed" ]; then
-    echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound, commits at 0.5 and 20 ns and with synchronizers a cycle apart"
+    echo "crossing: PASS, both handshakes across each reset, at 10 ns, at each bound, commits at 0.5 and 20 ns, the block after a one-cycle core reset and with synchronizers a cycle apart"
     exit 0
   fi
   echo "crossing: FAIL in$failed (logs in $out)"
   exit 1
 fi
 
-# past each bound, every run must fail
+# cfg_regs alone past each bound, where every run must fail. The core reset
+# bounds come from the 14-cycle update, which is earlier than the block gives.
 passed=""
 simulate statistics_past ratio_tb +cfg_period=0.95 +core_period=1 +phases=40 \
   +cases=register_statistics && passed="$passed statistics_past"
@@ -127,7 +137,6 @@ simulate core_past ratio_tb +cfg_period=8 +core_period=1 \
   +cases=core_statistics && passed="$passed core_past"
 simulate design_core_past ratio_tb +cfg_period=10 +core_period=1 +reset_cycles=7 \
   +cases=core_statistics && passed="$passed design_core_past"
-simulate block_past block_tb +reset_low=3 && passed="$passed block_past"
 if [ -z "$passed" ]; then
   echo "crossing: PASS, each run past its bound fails"
   exit 0
