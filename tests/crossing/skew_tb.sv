@@ -126,8 +126,20 @@ module skew_tb;
   // of the four refusal crossings. With a register cycle to start each resend
   // that is 24 T_cfg + 18 T_core, and we allow two register cycles more. A
   // fourth transfer would add at least five.
+  //
+  // The fence first needs the acknowledge from before the reset to fall, and
+  // u_sync_fence_ack keeps running through the reset. Every reset here
+  // outlasts that fall (acknowledge_fall_time), so the core sees the
+  // acknowledge low at the release and only its rise is counted above.
   function automatic real commit_time();
     return 26.0 * cfg_period + 18.0 * core_period;
+  endfunction
+
+  // The fence falls on the reset's first core edge and crosses in at most
+  // 4 T_cfg, fence_ack falls a register cycle later and crosses back in at
+  // most 4 T_core, each crossing with its synchronizer late.
+  function automatic real acknowledge_fall_time();
+    return 5.0 * cfg_period + 5.0 * core_period;
   endfunction
 
   task automatic wait_for(input string what, ref logic signal, input logic level, input real limit);
@@ -240,6 +252,12 @@ module skew_tb;
     if (count == 0 || count > $size(sync_skew::late)) begin
       $display("skew: FAIL, %0d synchronizers in the register block, the model takes 1 to %0d", count,
                $size(sync_skew::late));
+      $finish;
+    end
+
+    if (shortest_reset * core_period < acknowledge_fall_time()) begin
+      $display("skew: FAIL, a core reset of %0d cycles can end before the fence acknowledge falls (%0.1f ns)",
+               shortest_reset, acknowledge_fall_time());
       $finish;
     end
 
