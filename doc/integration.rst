@@ -185,8 +185,8 @@ input rises. The two resets can be used alone:
        progress
      - The core's staged settings and its traffic
 
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, or the
-figures of the first frame after the reset can be lost or repeated. Both resets together act
+``core_rst_n`` must stay low for at least two ``core_clk`` cycles, so that its
+synchronizer samples it low. Both resets together act
 as power-up. In test mode (``test_mode`` high) both resets act on the
 registers directly, without their synchronizers. The interface document gives
 the full behaviour at the ports.

@@ -513,13 +513,11 @@ ports accepts a transfer: ``pix_ready``, ``fetch_ready``, ``bits_ready`` and
 are low during a register reset. In test mode (``test_mode`` high) the reset
 inputs act on the registers directly, without the synchronizer.
 
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles. A shorter
-core reset can lose or repeat the figures of the first frame after it, because
-the register side may still answer the statistics request that the reset
-removed (Clocks, resets and crossings in the specification gives the bound). Note also
-that a core reset shorter than two ``cfg_clk`` cycles can pass unseen by the
-register side, so a commit in progress is then acknowledged although the core
-was briefly in reset. The core keeps that commit in its staging registers.
+``core_rst_n`` must stay low for at least two ``core_clk`` cycles, so that its
+synchronizer samples it low. A core reset of any length keeps the settings and
+statistics handshakes whole (Clocks, resets and crossings in the
+specification). A commit that the core took just before a core reset is
+acknowledged, and the core takes the same set again after the release.
 
 Core reset alone (``core_rst_n`` low):
 

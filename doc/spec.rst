@@ -578,9 +578,9 @@ Reset of one domain alone
 A reset of one domain alone ends that domain's side of a handshake at once,
 while the other side can still be answering it. In the first cycle after the
 release the resetting side's synchronizers also still read low, their reset
-value, whatever the other side holds. Whether a commit or a statistics copy
-survives therefore depends on the periods T_cfg and T_core and on the length R
-of the reset in cycles of its own clock. The shortest reset that
+value, whatever the other side holds. The settings handshake is built so that
+neither matters, but whether a statistics copy survives depends on the periods
+T_cfg and T_core and on the length R of the reset in cycles of its own clock. The shortest reset that
 ``reset_sync`` gives is R = 3 (an input pulse caught by one edge, then the two
 hold stages). In a zero-delay simulation the four cases hold as follows.
 
@@ -593,13 +593,10 @@ hold stages). In a zero-delay simulation the four cases hold as follows.
      - Holds while
    * - Register
      - Settings
-     - The core still copies the request that the reset removed and
-       acknowledges it for one core cycle, two cycles later. A commit held on
-       the port through the reset raises a new request, and the register side
-       takes that acknowledge for its answer and drops the request after one
-       register cycle. With no core edge in that cycle the commit is
-       acknowledged but lost.
-     - (R + 2) T_cfg >= 4 T_core, so T_cfg >= 0.8 ns
+     - Nothing. A transfer runs to its end through a register reset and its
+       answers keep crossing, so a commit held on the port through the reset
+       starts only after the core has answered the old transfer.
+     - Any ratio
    * - Register
      - Statistics
      - A reset in the register cycle after the copy leaves the acknowledge up
@@ -609,10 +606,9 @@ hold stages). In a zero-delay simulation the four cases hold as follows.
      - T_cfg >= T_core, so T_cfg >= 1 ns
    * - Core
      - Settings
-     - Nothing. The core acts only on a high request, the snapshot holds
-       still while the request is up, and after its reset the core wants that
-       snapshot again anyway. If the register side misses a short reset and
-       ends a commit early, the core had already copied it.
+     - Nothing. The core refuses every transfer until the fence handshake
+       has completed, so the first set it takes is the newest commit or the
+       snapshot sent for its new request.
      - Any ratio
    * - Core
      - Statistics
@@ -624,19 +620,18 @@ hold stages). In a zero-delay simulation the four cases hold as follows.
        after the release
 
 The core starts a copy in the cycle after a frame's update. After a core
-reset the block can give that update 14 core cycles after the release, when a
-one-MB background-refresh frame is offered from inside the reset while a
-commit's request is up, so that the settings return at once. With n = 14 and
-R = 3 the last case bounds the register clock from above at T_cfg = 7.5 ns.
-This is the binding case, and the design's 10 ns against 1 ns lies 2.5 ns past
-it. A core reset this short, landing while a statistics copy crosses, can lose
-the figures of the first frame after it or copy them twice. Each further cycle
-of reset raises the bound by half a core period, so at 10 ns the statistics
-copy survives only a core reset of at least 8 cycles (``core_rst_n`` low for
-6). The register-reset cases hold down to T_cfg = 1 ns, a tenth of the design's
-period. A metastable first stage can add one cycle of the receiving clock to a
-crossing, which moves that lower bound to 2 ns and the core reset needed at
-10 ns to 9 cycles.
+reset it admits no MB before the fence handshake has completed, and the fence
+acknowledge must first fall and then rise again, which takes at least two
+round trips through the synchronizers. The first update after a release
+therefore comes no earlier than 77 core cycles at T_cfg = 10 ns, 62 at 7.5 ns
+and 17 at 1 ns, for ``core_rst_n`` low from 1 to 7 cycles (``block_tb`` with a
+commit started at every cycle). That is always more than 2 T_cfg, so the last
+case holds at any ratio and reset length in the block, and only the register
+reset's statistics case bounds the clocks, at T_cfg >= T_core. The crossing
+check holds ``cfg_regs`` alone to an update 14 core cycles after the release,
+earlier than the block gives, to show the bound of the handshake itself. A
+metastable first stage can add one cycle of the receiving clock to a crossing,
+which moves the lower bound to 2 ns, a fifth of the design's period.
 
 Size
 ----
