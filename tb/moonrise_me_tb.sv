@@ -990,7 +990,7 @@ module moonrise_me_tb;
         fail($sformatf("case reset_b sets register %02h to %08h, reset_a to %08h",
                        cfg_mem[i][39:32], cfg_mem[i][31:0], shadow[cfg_mem[i][39:32]]));
 
-    // MB 3 stops after its eighth row, count 0 waits, and MB 1's result stalls after its first beat
+    // MB 3 stops after its eighth row, the coder keeps count 0, and MB 1's result stalls after its first beat
     pix_pause_at = frame_pix[0] + 3 * 17 + 9;
     coder_hold = 1'b1;
     add_hold(4 * 1 + 1, 400);
@@ -1002,10 +1002,17 @@ module moonrise_me_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     pix_pause_at = -1;
-    coder_hold = 1'b0;
     $display("core reset at cycle %0d: pixel beat %0d, fetch beat %0d, result beat %0d",
              cycle, pix_index, fetch_index, res_index);
-    wait_core_cycles(8);
+
+    // The queue takes a count as soon as it is offered, so count 0 goes out
+    // only once the core is in reset. It then waits on the port until the
+    // release, as a count of a result from before the reset.
+    wait_core_cycles(4);
+    coder_hold = 1'b0;
+    wait_core_cycles(4);
+    if (!(bits_valid && bits_index == frame_mb[0]))
+      fail("count 0 is not offered during the core reset");
     rewind_results(fb);
     hold_left = 0;
     wait_core_cycles(60);

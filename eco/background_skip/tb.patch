@@ -38,7 +38,7 @@
      write_setting(AddrBudgetP, shadow[AddrBudgetP] ^ 32'h00F0F000);
      write_setting(AddrRcLag, (shadow[AddrRcLag] & 32'hF) < 8 ? 32'd12 : 32'd2);
      commit();
-@@ -1177,8 +1177,8 @@
+@@ -1184,8 +1184,8 @@
      reg_expect(AddrStatus, 32'h0, "STATUS after the core reset");
  
      // a write right after the commit changes only the live register
@@ -49,7 +49,7 @@
      reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
      reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
      live_lost = 1'b1;
-@@ -2142,6 +2142,67 @@
+@@ -2149,6 +2149,67 @@
      finish_run(1);
    endtask
  
@@ -117,7 +117,7 @@
    // what a test leaves behind, cleared before the next test of the same run
    task automatic clear_run();
      repeat (4) @(negedge cfg_clk);
-@@ -2194,6 +2255,7 @@
+@@ -2201,6 +2262,7 @@
        "reset_storm": test_reset_storm();
        "double_reset": test_double_reset();
        "ties": test_ties();
