@@ -1711,6 +1711,7 @@ module moonrise_me_tb;
 
   localparam int StormCopies = 4;
   localparam int StormResets = 24;
+  localparam int StormTail = 2;
 
   function automatic int pixel_frame_from(input int index);
     for (int f = 0; f < n_frames; f++)
@@ -1741,9 +1742,10 @@ module moonrise_me_tb;
   // Case reset_storm four times over, 60 frames numbered 0 to 59 modulo 16.
   // Both sources send whenever they have a beat, through every reset. After
   // each reset the numbers must bring both streams to the same frame, and the
-  // results that follow must be that frame's own.
+  // results that follow must be that frame's own. The sources stop after the
+  // frame that follows the last restart, because later frames meet no reset.
   task automatic test_reset_storm();
-    int pixel, fetch, gap;
+    int pixel, fetch, gap, last;
     set_profile("continuous");
     start_case("reset_storm");
     for (int c = 1; c < StormCopies; c++) load_case("reset_storm");
@@ -1769,15 +1771,21 @@ module moonrise_me_tb;
       if (pixel != fetch)
         fail($sformatf("core reset %0d of %0d: the frame numbers restart the pixel stream on frame %0d and the fetch stream on frame %0d, from next frame starts %0d and %0d",
                        r, StormResets, pixel, fetch, pixel_frame_from(pix_index), fetch_frame_from(fetch_index)));
-      if (pixel >= n_frames) fail($sformatf("core reset %0d of %0d: no frame left to restart on", r, StormResets));
+      if (pixel + StormTail > n_frames)
+        fail($sformatf("core reset %0d of %0d: fewer than %0d frames left to restart on", r, StormResets, StormTail));
       rewind_results(pixel);
       count_base = pixel;
+      if (r == StormResets) begin
+        last = pixel + StormTail - 1;
+        pix_limit = frame_pix[last + 1];
+        fetch_limit = frame_fetch_end[last];
+      end
       core_reset_release();
     end
     $display("after the last core reset both streams restart on frame %0d", pixel);
 
-    finish_frame(n_frames - 1);
-    finish_run(n_frames - 1);
+    finish_frame(last);
+    finish_run(last);
   endtask
 
   // commit during a second core reset
