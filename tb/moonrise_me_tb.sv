@@ -990,7 +990,7 @@ module moonrise_me_tb;
         fail($sformatf("case reset_b sets register %02h to %08h, reset_a to %08h",
                        cfg_mem[i][39:32], cfg_mem[i][31:0], shadow[cfg_mem[i][39:32]]));
 
-    // MB 3 stops after its eighth row, count 0 waits, and MB 1's result stalls after its first beat
+    // MB 3 stops after its eighth row, the coder keeps count 0, and MB 1's result stalls after its first beat
     pix_pause_at = frame_pix[0] + 3 * 17 + 9;
     coder_hold = 1'b1;
     add_hold(4 * 1 + 1, 400);
@@ -1002,10 +1002,17 @@ module moonrise_me_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     pix_pause_at = -1;
-    coder_hold = 1'b0;
     $display("core reset at cycle %0d: pixel beat %0d, fetch beat %0d, result beat %0d",
              cycle, pix_index, fetch_index, res_index);
-    wait_core_cycles(8);
+
+    // The queue takes a count as soon as it is offered, so count 0 goes out
+    // only once the core is in reset. It then waits on the port until the
+    // release, as a count of a result from before the reset.
+    wait_core_cycles(4);
+    coder_hold = 1'b0;
+    wait_core_cycles(4);
+    if (!(bits_valid && bits_index == frame_mb[0]))
+      fail("count 0 is not offered during the core reset");
     rewind_results(fb);
     hold_left = 0;
     wait_core_cycles(60);
@@ -1704,6 +1711,7 @@ module moonrise_me_tb;
 
   localparam int StormCopies = 4;
   localparam int StormResets = 24;
+  localparam int StormTail = 2;
 
   function automatic int pixel_frame_from(input int index);
     for (int f = 0; f < n_frames; f++)
@@ -1734,9 +1742,10 @@ module moonrise_me_tb;
   // Case reset_storm four times over, 60 frames numbered 0 to 59 modulo 16.
   // Both sources send whenever they have a beat, through every reset. After
   // each reset the numbers must bring both streams to the same frame, and the
-  // results that follow must be that frame's own.
+  // results that follow must be that frame's own. The sources stop after the
+  // frame that follows the last restart, because later frames meet no reset.
   task automatic test_reset_storm();
-    int pixel, fetch, gap;
+    int pixel, fetch, gap, last;
     set_profile("continuous");
     start_case("reset_storm");
     for (int c = 1; c < StormCopies; c++) load_case("reset_storm");
@@ -1762,15 +1771,21 @@ module moonrise_me_tb;
       if (pixel != fetch)
         fail($sformatf("core reset %0d of %0d: the frame numbers restart the pixel stream on frame %0d and the fetch stream on frame %0d, from next frame starts %0d and %0d",
                        r, StormResets, pixel, fetch, pixel_frame_from(pix_index), fetch_frame_from(fetch_index)));
-      if (pixel >= n_frames) fail($sformatf("core reset %0d of %0d: no frame left to restart on", r, StormResets));
+      if (pixel + StormTail > n_frames)
+        fail($sformatf("core reset %0d of %0d: fewer than %0d frames left to restart on", r, StormResets, StormTail));
       rewind_results(pixel);
       count_base = pixel;
+      if (r == StormResets) begin
+        last = pixel + StormTail - 1;
+        pix_limit = frame_pix[last + 1];
+        fetch_limit = frame_fetch_end[last];
+      end
       core_reset_release();
     end
     $display("after the last core reset both streams restart on frame %0d", pixel);
 
-    finish_frame(n_frames - 1);
-    finish_run(n_frames - 1);
+    finish_frame(last);
+    finish_run(last);
   endtask
 
   // commit during a second core reset
