@@ -355,3 +355,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,245 (routed)
      - 284 cells added (161 patch cells, 67 flops, 56 hold buffers), 463 nets with changed pins, nets_rerouted 30,654; route 5 passes, 42.8 minutes, 30.4 GB; SIGNOFF FAIL on rtl alone (288 SAD registers, taken as a fault of the check and listed in signoff/pending); clock slew at TT 58.4 ps
+   * - rel12
+     - mended RTL (commit 9d077e2): ``make signoff`` in a fresh clone with an empty build folder; base routed, repair on the routed database running at the time of this row
+     - +25.0 (sign-off's parasitics, func SS, before the repair)
+     - 0
+     - +1.0 (FF, before the repair)
+     - 0
+     - 0 router violations after 7 passes
+     - 11,444 (routed, before the repair)
+     - 63,043 cells at synthesis; route 62 minutes, peak 28.8 GB; repair adds 110 hold buffers for 220 changed nets

@@ -20,6 +20,36 @@ register block in the north-east corner under its pins.
 
 ## Status
 
+**No layout of the current RTL is signed off yet.** The RTL changed at
+commits 5ca3251, 998060e and 9d077e2 to mend three faults at the ports, each
+with a bench run that fails on the RTL before (`doc/verification.rst`):
+
+- A coder that holds `res_ready` low until its count is taken deadlocked the
+  block at `RC_LAG` 4 and above (run `coder_wait`). Rate control now takes
+  counts into a queue of 16 as they arrive and applies the lag rule at its
+  head.
+- Core resets that came before the streams had met walked the pixel and fetch
+  streams apart until frames were searched in another frame's references (run
+  `reset_storm`). The pixel queue and the window loader now leave the
+  frame-start beat on the port, with ready low, until the streams are
+  matched.
+- The first frame after a core reset could use the set from before a commit
+  written during the reset (run `double_reset`, and the crossing check's
+  skew run with one synchronizer a cycle late). After a core reset the core
+  now refuses every settings transfer until a fence handshake shows that the
+  register side has seen the reset end while idle, and a commit is
+  acknowledged only once the core has taken it.
+
+At commit 9d077e2 the function sign-off (`make function`) passes: 16 of 16
+bench items, 100% of lines and branches, 27 of 30 mutants and 19 of 20 in
+control (survivors below). The crossing check, its bad inputs and the
+four-state check pass. The layout of the new RTL, run rel12, is one `make
+signoff RUN=final` of commit 9d077e2 in a fresh clone with an empty build
+folder, started at 22:12 UTC (`runs/rel12/record.rst`). Its base route
+converged (7 passes, 0 violations) and its repair on the routed database was
+running when these figures were written. The figures below are still those
+of release 1.1, whose RTL is the one before the mends.
+
 **Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
 ran at that commit in a fresh clone with an empty build folder (run rel11,
 `runs/rel11/record.rst`), from 03:49 to 08:31 UTC in one piece. The base and
@@ -81,9 +111,10 @@ from the main checkout, where the lock check compares the locked limits, on
 rel11's databases and files whose content equals 272774d's but for documents,
 run records, the figures file that rel11 recorded and `signoff/pending`.
 
-The RTL is frozen at commit 7370a2c, with the outline: core 138.672 x 207.900
-um (1.499 to 1), die 142.992 x 212.220 um (1.484 to 1 with the 2.16 um margin).
-The ECO revision's RTL is that RTL with the patches in `eco/`. Every layout
+Release 1.1's RTL is commit 7370a2c, and the current RTL is commit 9d077e2,
+with the same outline: core 138.672 x 207.900 um (1.499 to 1), die 142.992 x
+212.220 um (1.484 to 1 with the 2.16 um margin). The ECO revision's RTL is
+the base RTL with the patches in `eco/`. Every layout
 run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
 differs with the thread count.
 
@@ -206,19 +237,20 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
   specification (Route after the repair) gives the cause.
 - Five hold buffers of the tree stage sit in front of SRAM inputs (none in
   r11).
-- A core reset shorter than 8 cycles that lands while a statistics copy
-  crosses can lose or repeat that copy. The interface requires `core_rst_n`
-  low for at least 8 `core_clk` cycles, and `make crossing-check` runs each
-  handshake at its bound and just past it, but the RTL is unchanged.
 - `res_ready` drives the load enable of the result output register directly
   instead of through a register next to the pin, because a registered copy
   would need a skid buffer of two beats.
-- No bit count is accepted while the last beat of the first result after a
-  core reset waits for `res_ready`, so a coder that holds `res_ready` low until
-  a count is taken would deadlock. The interface forbids that behaviour.
-- Three mutants of the default draw and two of the `--seed 2` draw survive,
-  each argued in `doc/verification.rst` to change no port in functional
-  operation. None of the five was proved equivalent by the tool.
+- A core reset loses the figures of a frame that the register side has not
+  yet copied, so the statistics registers can keep an older frame's figures
+  until a frame completes after the reset (interface, Resets).
+- Four mutants of the default draw survive on the current RTL. Three (5, 10
+  and 91) are those of release 1.1, each argued in `doc/verification.rst` to
+  change no port in functional operation. The fourth, 25, keeps the register
+  side's fence acknowledge high when the fence falls (`cfg_regs.sv`), and no
+  bench run catches it yet. The `--seed 2` draw was not run on the current
+  RTL. None was proved equivalent by the tool.
+- The layout of the current RTL (run rel12) and its sign-off of the base and
+  both ECO steps.
 
 ## Layout of the repository
 
