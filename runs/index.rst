@@ -356,11 +356,11 @@ Records of the runs are in the folders named after them.
      - 11,245 (routed)
      - 284 cells added (161 patch cells, 67 flops, 56 hold buffers), 463 nets with changed pins, nets_rerouted 30,654; route 5 passes, 42.8 minutes, 30.4 GB; SIGNOFF FAIL on rtl alone (288 SAD registers, taken as a fault of the check and listed in signoff/pending); clock slew at TT 58.4 ps
    * - rel12
-     - mended RTL (commit 9d077e2): ``make signoff`` in a fresh clone with an empty build folder; base routed, repair on the routed database running at the time of this row
-     - +25.0 (sign-off's parasitics, func SS, before the repair)
+     - mended RTL (commit 9d077e2): ``make signoff`` in a fresh clone with an empty build folder; base to GDS and the repair on the routed database, sign-off stopped unfinished
+     - +25.0 (sign-off's parasitics, func SS, before the repair; sign-off's slack check passed after it)
      - 0
-     - +1.0 (FF, before the repair)
+     - +1.0 (FF, before the repair; +10.0 estimated after it)
      - 0
      - 0 router violations after 7 passes
      - 11,444 (routed, before the repair)
-     - 63,043 cells at synthesis; route 62 minutes, peak 28.8 GB; repair adds 110 hold buffers for 220 changed nets
+     - 63,043 cells at synthesis; route 62 minutes, peak 28.8 GB; repair: 110 hold buffers, 220 nets with changed pins, 32,383 other nets routed again, 5 passes, 0 violations; partial sign-off fails port_buffers on scan_in[0]

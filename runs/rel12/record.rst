@@ -52,8 +52,13 @@ Stages
    * - final report and GDS
      - 00:10, 00:16
      - 6.5
-   * - repair on the routed database
-     - 00:16,
+   * - repair on the routed database: sign-off's parasitics, hold repair,
+       route (5 passes: 19,764, 2,011, 873, 20, 0 violations), final report
+       and GDS
+     - 00:16, 01:47
+     - 90.5
+   * - tie-break step, beside the base's sign-off
+     - 01:47, stopped
      -
 
 The stages ran beside our own checks and the function sign-off of the same
@@ -73,3 +78,38 @@ The repair on the routed database started from sign-off's parasitics::
 
 so the base before the repair had +25.0 ps of setup at SS and +1.0 ps of
 hold at FF, with 11,444 um2 of standard cells (release 1.1: 11,155).
+
+The route after the repair routed the 220 nets with changed pins and 32,383
+others again and converged in five passes.
+
+Base sign-off, not finished
+---------------------------
+
+The clone's base sign-off (4 jobs, beside the tie-break step) had reported
+these checks when the session stopped::
+
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+
+``slack`` passes at every corner and mode, but the run was stopped before its
+figures were written, so no slack figure of the repaired base is recorded
+here. The ``port_buffers`` miss is new in this layout: the scan input of
+chain 0 reaches logic without a port buffer. Its cause has not been read yet.
+The clone's testbench is that of commit 9d077e2, in which run ``core_reset``
+fails on the mended RTL (its count waited on the port under the old
+acceptance rule, fixed in the testbench at a7668a8), so its ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` results would not count in any case.
+The remaining checks (DRC, routing, IR drop, power, clocks, goals and the
+function checks) had not reported. The tie-break and background-skip steps
+and their sign-off, and the own checks of ``make signoff``, were not reached.

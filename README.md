@@ -46,9 +46,13 @@ control (survivors below). The crossing check, its bad inputs and the
 four-state check pass. The layout of the new RTL, run rel12, is one `make
 signoff RUN=final` of commit 9d077e2 in a fresh clone with an empty build
 folder, started at 22:12 UTC (`runs/rel12/record.rst`). Its base route
-converged (7 passes, 0 violations) and its repair on the routed database was
-running when these figures were written. The figures below are still those
-of release 1.1, whose RTL is the one before the mends.
+converged in 7 passes with no violation, and the repair on the routed
+database added 110 hold buffers and routed again in 5 passes with no
+violation. The run was stopped during the base's sign-off, which had passed
+placement, size, structure, design, equiv, LVS, grid, crossings, parasitics,
+slack and corners, and failed `electrical` on one item: `scan_in[0]` reaches
+logic without a port buffer. The tie-break and background-skip steps were not
+reached. The figures below are still those of release 1.1, whose RTL is the one before the mends.
 
 **Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
 ran at that commit in a fresh clone with an empty build folder (run rel11,
@@ -249,8 +253,9 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
   side's fence acknowledge high when the fence falls (`cfg_regs.sv`), and no
   bench run catches it yet. The `--seed 2` draw was not run on the current
   RTL. None was proved equivalent by the tool.
-- The layout of the current RTL (run rel12) and its sign-off of the base and
-  both ECO steps.
+- The layout of the current RTL: run rel12's base sign-off is unfinished and
+  fails `port_buffers` on `scan_in[0]` (cause not yet read), and the two ECO
+  steps and their sign-off were not run on it.
 
 ## Layout of the repository
 
