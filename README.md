@@ -151,9 +151,9 @@ differs with the thread count.
 `runs/rel11/record.rst` gives the tool output behind these figures, and
 `runs/signoff.csv` holds the figures that rel11's sign-off runs recorded.
 `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make test`)
-passed in 16 minutes in a fresh clone of commit 272774d, and again in 11
-minutes at commit 60aa8c0 with `signoff/pending` in place, each with an empty
-home directory, on this machine.
+passed in 25 minutes in a fresh clone of commit e5a7f83 (the mended RTL, its
+tests and documents) with an empty home directory, on this machine, beside
+run rel12.
 
 ## Repair on the routed database
 
