@@ -1791,13 +1791,48 @@ module moonrise_me_tb;
   // commit during a second core reset
 
   localparam int DoubleTrials = 9;
+  localparam int ShortTrials = 10;
+  localparam int ShortLength = 21;
+  localparam int ShortCommitAt = 4;
+
+  // code frame 1 again on QP 30, committed
+  task automatic double_reset_restore();
+    write_setting(AddrQpCtrl, frame_regs[1][AddrQpCtrl]);
+    shadow[AddrQpCtrl] = frame_regs[1][AddrQpCtrl];
+    commit();
+    pix_index = frame_pix[1];
+    pix_limit = frame_pix[2];
+    fetch_index = frame_fetch[1];
+    fetch_limit = frame_fetch_end[1];
+    rewind_results(1);
+    wait_frame_done(1);
+    wait_counts_done(1);
+  endtask
+
+  // refresh frame 2 and ordinary frame 3 offered from inside the second reset
+  task automatic double_reset_offer();
+    pix_index = frame_pix[2];
+    pix_limit = frame_pix[4];
+    fetch_index = frame_fetch[3];
+    fetch_limit = frame_fetch_end[3];
+    rewind_results(2);
+    count_base = int'(stats_mem[2][79:64]) - 1;
+  endtask
+
+  task automatic double_reset_check(input realtime release_time);
+    if (access_ack_time < release_time) fail("commit acknowledged during the second core reset");
+    finish_frame(2);
+    finish_frame(3);
+    wait_counts_done(3);
+  endtask
 
   // Case double_reset: frames 0 and 1 at QP 30, then QP 40 written without a
   // commit. A first core reset of 8 cycles is followed, 10 to 50 cycles after
   // its release, by a second one of 100 to 300 cycles, during which the commit
   // is written and refresh frame 2 is offered. Frames 2 and 3 must both take
   // the committed set. Each later trial first restores QP 30 and codes frame 1
-  // on it.
+  // on it. The short trials do the same with a second reset of 21 cycles,
+  // 15 to 42 cycles after the first.
   task automatic test_double_reset();
     int gap, length;
     realtime release_time;
@@ -1813,18 +1848,7 @@ module moonrise_me_tb;
     for (int t = 0; t < DoubleTrials; t++) begin
       gap = 10 + 5 * t;
       length = 100 + 25 * t;
-      if (t > 0) begin
-        write_setting(AddrQpCtrl, frame_regs[1][AddrQpCtrl]);
-        shadow[AddrQpCtrl] = frame_regs[1][AddrQpCtrl];
-        commit();
-        pix_index = frame_pix[1];
-        pix_limit = frame_pix[2];
-        fetch_index = frame_fetch[1];
-        fetch_limit = frame_fetch_end[1];
-        rewind_results(1);
-        wait_frame_done(1);
-        wait_counts_done(1);
-      end
+      if (t > 0) double_reset_restore();
       apply_settings(2);
       $display("double reset: second core reset %0d cycles after the first, %0d cycles long", gap, length);
       core_reset_low();
@@ -1832,12 +1856,7 @@ module moonrise_me_tb;
       wait_core_cycles(gap);
       core_rst_n = 1'b0;
       wait_core_cycles(8);
-      pix_index = frame_pix[2];
-      pix_limit = frame_pix[4];
-      fetch_index = frame_fetch[3];
-      fetch_limit = frame_fetch_end[3];
-      rewind_results(2);
-      count_base = int'(stats_mem[2][79:64]) - 1;
+      double_reset_offer();
       fork
         commit();
         begin
@@ -1848,10 +1867,44 @@ module moonrise_me_tb;
           release_time = $realtime;
         end
       join
-      if (access_ack_time < release_time) fail("commit acknowledged during the second core reset");
-      finish_frame(2);
-      finish_frame(3);
-      wait_counts_done(3);
+      double_reset_check(release_time);
+    end
+
+    // The short trials count core cycles from a cfg_clk falling edge, so that
+    // the host raises the COMMIT request at the seventh falling edge after it,
+    // 4 cycles after core_rst_n falls, and the register side takes the write
+    // while the core is still in reset. The first reset then starts at cycle
+    // 62 - 4 - gap, which sets its phase against cfg_clk as well.
+    for (int t = 0; t < ShortTrials; t++) begin
+      gap = 15 + 3 * t;
+      double_reset_restore();
+      apply_settings(2);
+      $display("double reset: second core reset %0d cycles after the first, %0d cycles long", gap, ShortLength);
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (6) @(negedge cfg_clk);
+          commit();
+        end
+        begin
+          wait_core_cycles(62 - ShortCommitAt - gap);
+          core_rst_n = 1'b0;
+          wait_core_cycles(8);
+          core_rst_n = 1'b1;
+          wait_core_cycles(gap);
+          if (cfg_req) fail("the COMMIT request is up before the second core reset");
+          core_rst_n = 1'b0;
+          wait_core_cycles(3);
+          double_reset_offer();
+          wait_core_cycles(ShortLength - 3);
+          if (!cfg_req) fail("the COMMIT request is not up during the second core reset");
+          if (!(pix_valid && pix_index == frame_pix[2]))
+            fail("the refresh frame's header is not offered during the second core reset");
+          core_rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      double_reset_check(release_time);
     end
     finish_run(3);
   endtask

@@ -49,7 +49,7 @@
      reg_write(AddrQpCtrl, shadow[AddrQpCtrl] ^ 32'h00000015);
      reg_expect(AddrQpCtrl, (shadow[AddrQpCtrl] ^ 32'h00000015) & reg_mask(AddrQpCtrl), "write after a commit");
      live_lost = 1'b1;
-@@ -2157,6 +2157,67 @@
+@@ -2210,6 +2210,67 @@
      finish_run(1);
    endtask
  
@@ -117,7 +117,7 @@
    // what a test leaves behind, cleared before the next test of the same run
    task automatic clear_run();
      repeat (4) @(negedge cfg_clk);
-@@ -2209,6 +2270,7 @@
+@@ -2262,6 +2323,7 @@
        "reset_storm": test_reset_storm();
        "double_reset": test_double_reset();
        "ties": test_ties();

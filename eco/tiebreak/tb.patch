@@ -17,7 +17,7 @@
      if (n_cases == CaseMax) fail("too many cases");
      for (int i = 0; i < 6; i++) meta_mem[i] = '1;
      $readmemh({dir, "meta.hex"}, meta_mem);
-@@ -1856,6 +1857,306 @@
+@@ -1909,6 +1910,306 @@
      finish_run(3);
    endtask
  
@@ -324,7 +324,7 @@
    // what a test leaves behind, cleared before the next test of the same run
    task automatic clear_run();
      repeat (4) @(negedge cfg_clk);
-@@ -1907,6 +2208,7 @@
+@@ -1960,6 +2261,7 @@
        "coder_wait": test_coder_wait();
        "reset_storm": test_reset_storm();
        "double_reset": test_double_reset();
