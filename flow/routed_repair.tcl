@@ -175,6 +175,47 @@ if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
   puts "Repair: the edited nets reach [dict size $edit_flops] flops"
 }
 
+# Scan inputs. The chains are stitched ahead of the clock tree
+# (flow/scan_stitch.tcl), after the placement stage has buffered the ports, so
+# each scan_in port first reaches its chain's first flop directly. Hold repair
+# puts a delay cell there on most chains, but not on every one (run rel12
+# left scan_in[0] on a flop's SI pin), and every port needs a buffer of its
+# own. A scan input whose net reaches any cell but a buffer or delay cell gets
+# a buffer beside its pin here, ahead of the timing repair; on a database that
+# has them already (the ECO steps), this changes nothing.
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set scan_buffered {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { error "Repair: [$bterm getName] is not connected" }
+  set loads [$net getITerms]
+  if {![llength $loads]} { error "Repair: [$bterm getName] reaches no cell" }
+  set direct 0
+  foreach iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} { set direct 1 }
+  }
+  if {!$direct} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} { error "Repair: [$bterm getName] has no placed pin" }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] \
+    -buffer_name scan_in_buffer -location [list $x $y]
+  lappend scan_buffered [$bterm getName]
+}
+foreach name $scan_buffered {
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $scan_port_buffer} {
+    error "Repair: $name does not reach one $scan_port_buffer after buffering"
+  }
+}
+puts "Repair: [llength $scan_buffered] scan inputs buffered at their pins: $scan_buffered"
+
 # The platform bars the HB delay cells with its other small cells. Hold
 # repair gets them back, since one of them replaces two or three buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -73,7 +73,7 @@
        ADDR_STATUS:      read_value = {31'd0, core_reset_sync};
        ADDR_FRAME_COUNT: read_value = {16'd0, frame_count};
        ADDR_ZSAD_P:      read_value = zsad_p;
-@@ -572,6 +581,7 @@
+@@ -574,6 +583,7 @@
    logic [31:0] staged_budget_p;
    logic [31:0] staged_budget_bg;
    logic [7:0]  staged_skip_mult;
@@ -81,7 +81,7 @@
    logic        staged_clk;
  
    // The snapshot_* to staged_* and stat_hold_* to statistics paths carry no
-@@ -601,6 +611,7 @@
+@@ -603,6 +613,7 @@
      staged_budget_p <= snapshot_budget_p;
      staged_budget_bg <= snapshot_budget_bg;
      staged_skip_mult <= snapshot_skip_mult;
@@ -89,7 +89,7 @@
    end
  
    assign set_width_m1 = staged_width_m1;
-@@ -613,6 +624,7 @@
+@@ -615,6 +626,7 @@
    assign set_budget_p = staged_budget_p;
    assign set_budget_bg = staged_budget_bg;
    assign set_skip_mult = staged_skip_mult;
