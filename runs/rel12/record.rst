@@ -82,34 +82,58 @@ hold at FF, with 11,444 um2 of standard cells (release 1.1: 11,155).
 The route after the repair routed the 220 nets with changed pins and 32,383
 others again and converged in five passes.
 
-Base sign-off, not finished
----------------------------
+First base sign-off
+-------------------
 
-The clone's base sign-off (4 jobs, beside the tie-break step) had reported
-these checks when the session stopped::
+The clone's base sign-off (4 jobs, beside the tie-break step) ran to its end
+in 72 minutes (4,327 s) and gave SIGNOFF FAIL::
 
-   PASS  placement    4 of 4 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    6 of 6 items passed
-   PASS  design       14 of 14 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  crossings    7 of 7 items passed
-   PASS  parasitics   3 of 3 items passed
+   PASS  placement, size, structure, design, equiv, lvs, grid, crossings,
+         parasitics, slack (36 of 36), corners, power, exceptions, clocks,
+         constrained, sdc, macros, ir, routing, drc, rtl, goals
    FAIL  electrical   12 of 13 items passed
         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
-   PASS  slack        36 of 36 items passed
-   PASS  corners      11 of 11 items passed
+   FAIL  bench        15 of 16 items passed
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+   FAIL  gatesim      22 of 24 items passed
+   figures: setup_slack_ns=0.025303 hold_slack_ns=0.008477 cell_area_um2=11455
+            power_mw=191.7 wire_length_um=4.2241e+05
 
-``slack`` passes at every corner and mode, but the run was stopped before its
-figures were written, so no slack figure of the repaired base is recorded
-here. The ``port_buffers`` miss is new in this layout: the scan input of
-chain 0 reaches logic without a port buffer. Its cause has not been read yet.
-The clone's testbench is that of commit 9d077e2, in which run ``core_reset``
-fails on the mended RTL (its count waited on the port under the old
-acceptance rule, fixed in the testbench at a7668a8), so its ``bench``,
-``coverage``, ``mutants`` and ``gatesim`` results would not count in any case.
-The remaining checks (DRC, routing, IR drop, power, clocks, goals and the
-function checks) had not reported. The tie-break and background-skip steps
-and their sign-off, and the own checks of ``make signoff``, were not reached.
+The function failures are all run ``core_reset+double_reset``: the clone's
+testbench is that of commit 9d077e2, in which run ``core_reset`` fails on the
+mended RTL ("a source is idle at the end of the core reset": its count waited
+on the port under the old acceptance rule, fixed in the testbench at
+a7668a8). They say nothing of the layout.
+
+The ``port_buffers`` miss is the flow's. The chains are stitched ahead of
+the clock tree (``flow/scan_stitch.tcl``), after the placement stage has
+buffered the ports, so each ``scan_in`` port first reaches its chain's first
+flop's SI pin directly. The database of the clock tree stage shows
+``scan_in[1]`` and ``scan_in[2]`` on ``HB4xp67`` delay cells that the hold
+repair put there, which the check takes as port buffers, and ``scan_in[0]``
+(chain 0, ``cfg_clk``) on ``u_cfg/snapshot_height_m1[5]``'s SI pin, where no
+hold cell was needed.
+
+The tie-break step ran beside it from 01:47 and had written its routed
+database (266 cells added, 403 nets with changed pins, setup +25.3 ps at SS
+and hold +8.5 ps at FF estimated before its route) when the session stopped
+at 03:21, before its GDS. It was not stamped, and runs again below.
+
+Resumed run: a buffer at each scan input
+----------------------------------------
+
+Commit 47041fb gives the repair stage on the routed database
+(``flow/routed_repair.tcl``) a step ahead of its timing repair: a scan input
+whose net reaches any cell but a buffer or delay cell gets a ``BUFx4`` beside
+its pin, and the stage stops if the port then reaches anything but that one
+buffer. On a database that has the buffers already (the ECO steps), the step
+changes nothing. A trial of the step alone on rel12's routed base buffered
+``scan_in[0]`` only. The fix sits in the repair stage, not in the stitch,
+so that the stages up to the base's route stay as they are and are not run
+again; the stitch itself is unchanged.
+
+The clone was brought to commit 47041fb (the current testbench comes with
+it) and ``make signoff RUN=final`` was started again at 03:41 UTC. The
+stamps of synthesis, floorplan, placement, clock tree, route and finish
+matched, so the run began at the repair stage.
