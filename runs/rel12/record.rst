@@ -137,3 +137,32 @@ The clone was brought to commit 47041fb (the current testbench comes with
 it) and ``make signoff RUN=final`` was started again at 03:41 UTC. The
 stamps of synthesis, floorplan, placement, clock tree, route and finish
 matched, so the run began at the repair stage.
+
+The repair stage of the resumed run (03:41 to 05:15 UTC, beside a CI run
+for its first 25 minutes) read sign-off's parasitics of the routed base::
+
+   Repair: before slow setup 25.0 ps, hold 12.4 ps
+   Repair: before fast setup 276.1 ps, hold 1.0 ps
+   Repair: 1 scan inputs buffered at their pins: {scan_in[0]}
+   Repair: setup floor 25.0 ps at SS, 1 endpoints below it before hold repair
+   Repair: hold repaired slow setup 25.0 ps, hold 16.4 ps
+   Repair: hold repaired fast setup 276.1 ps, hold 10.0 ps
+   Repair: 0 hold endpoints below zero after hold repair
+   Repair: 113 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 225 nets with changed pins
+   Repair: 225 nets with changed pins routed, 32912 other nets routed again
+
+113 cells: the scan input's buffer and 112 hold cells. The route converged
+in 7 passes (19,853, 1,974, 983, 38, 3, 3, 0 violations) in 69 minutes, peak
+30.9 GB. The final report counts 171,041 instances with fill, 14,730 of them
+sequential, and 19 macros.
+
+.. image:: layout.png
+
+The picture (``make -C flow picture RUN=final-repair``) shows the repaired
+base: SAD columns 0 to 7 (green) north of the window banks and 8 to 15
+(yellow) south of them, the reader (cyan) between the banks, queue and
+loader (magenta) at the west end, the tracker (red) and mode decision, rate
+control, MV prediction and search control (dark green) at the east end, and
+the register block (purple) in the north-east corner. ``congestion.png`` is
+the final report's congestion map of the same database.
