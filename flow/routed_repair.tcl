@@ -182,11 +182,24 @@ if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
 # left scan_in[0] on a flop's SI pin), and every port needs a buffer of its
 # own. A scan input whose net reaches any cell but a buffer or delay cell gets
 # a buffer beside its pin here, ahead of the timing repair; on a database that
-# has them already (the ECO steps), this changes nothing.
+# has them already (the ECO steps), this changes nothing. Chain 0's first flop
+# lies in the register block, about 250 um from its pin on the south edge, and
+# one BUFx4 at the pin drove that wire with a slew of 0.39 ns at SS (limit
+# 0.32 ns; the resumed run rel12). So the wire from the pin buffer to the loads
+# is cut into pieces of at most scan_segment um by repeaters placed along it,
+# first along x from the pin, then along y.
 set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_segment 80.0
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set scan_buffered {}
+proc port_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+  }
+  return $loads
+}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -194,17 +207,39 @@ foreach bterm [$block getBTerms] {
   set loads [$net getITerms]
   if {![llength $loads]} { error "Repair: [$bterm getName] reaches no cell" }
   set direct 0
+  set load_x 0.0
+  set load_y 0.0
   foreach iterm $loads {
     set master [[[$iterm getInst] getMaster] getName]
     if {![string match BUF* $master] && ![string match HB* $master]} { set direct 1 }
+    lassign [[$iterm getInst] getLocation] x y
+    set load_x [expr {$load_x + $x / double($dbu) / [llength $loads]}]
+    set load_y [expr {$load_y + $y / double($dbu) / [llength $loads]}]
   }
   if {!$direct} continue
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   if {!$found} { error "Repair: [$bterm getName] has no placed pin" }
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
-  insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] \
-    -buffer_name scan_in_buffer -location [list $x $y]
+  set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  set run_x [expr {$load_x - $pin_x}]
+  set run_y [expr {$load_y - $pin_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set pieces [expr {max(1, int(ceil($length / $scan_segment)))}]
+  # repeaters from the loads back towards the pin, then the port's own buffer
+  for {set piece [expr {$pieces - 1}]} {$piece >= 0} {incr piece -1} {
+    set along [expr {$length * $piece / $pieces}]
+    if {$along <= abs($run_x)} {
+      set x [expr {$pin_x + ($run_x < 0 ? -$along : $along)}]
+      set y $pin_y
+    } else {
+      set x $load_x
+      set y [expr {$pin_y + ($run_y < 0 ? -1 : 1) * ($along - abs($run_x))}]
+    }
+    insert_buffer -buffer_cell $scan_port_buffer -load_pins [port_loads $net] \
+      -buffer_name scan_in_buffer -location [list $x $y]
+  }
+  puts [format "Repair: %s buffered at its pin, %.1f um to its loads, %d buffers" \
+    [$bterm getName] $length $pieces]
   lappend scan_buffered [$bterm getName]
 }
 foreach name $scan_buffered {
