@@ -166,3 +166,30 @@ loader (magenta) at the west end, the tracker (red) and mode decision, rate
 control, MV prediction and search control (dark green) at the east end, and
 the register block (purple) in the north-east corner. ``congestion.png`` is
 the final report's congestion map of the same database.
+
+Second base sign-off: one scan input's slew
+-------------------------------------------
+
+The base sign-off of that database (4 jobs, from 05:14 UTC) passed
+``port_buffers`` but failed ``electrical`` on the slew of one pin, at every
+corner of both modes::
+
+   FAIL  electrical   7 of 13 items passed, 1259 s
+        fail slew/func/SS: 1 pins over; worst u_cfg/snapshot_height_m1[5]$_SDFF_PN0_/SI 0.3921 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst u_cfg/snapshot_height_m1[5]$_SDFF_PN0_/SI 0.3742 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst u_cfg/snapshot_height_m1[5]$_SDFF_PN0_/SI 0.3653 ns (at most 0.32)
+        (the same three in mode shift)
+
+``scan_in[0]``'s pin is on the south edge at x = 42.4 um, and chain 0's first
+flop at (121.4, 170.9) um in the register block, 248 um away. The new buffer
+at the pin drove that whole wire. The tie-break step, which had started on
+this database, was stopped at 05:48, and the base sign-off was left to run
+to its end for its other checks.
+
+Commit 095f530 cuts such a wire into pieces of at most 80 um: the stage
+places repeaters (``BUFx4``) along it, first along x from the pin, then
+along y, and the port's own buffer at the pin. A trial of the step alone on
+the routed base, legalized and timed from placement estimates, placed four
+buffers for ``scan_in[0]`` (at the pin, at (104.4, 2.2), (121.4, 47.0) and
+(121.4, 108.8) um), with 53 to 55 ps of slew at each of their loads. The
+run was started again at 05:51 UTC from the repair stage.
