@@ -184,7 +184,22 @@ corner of both modes::
 flop at (121.4, 170.9) um in the register block, 248 um away. The new buffer
 at the pin drove that whole wire. The tie-break step, which had started on
 this database, was stopped at 05:48, and the base sign-off was left to run
-to its end for its other checks.
+to its end (4,187 s) for its other checks. Every other check passed, with
+the current testbench, which this clone now had::
+
+   PASS  placement, size, structure, design, grid, lvs, equiv, crossings,
+         parasitics, slack (36 of 36), corners, routing, bench (16 of 16),
+         coverage (3 of 3), macros, power, exceptions, constrained, clocks,
+         sdc, ir, gatesim (24 of 24), drc, rtl, mutants (2 of 2), goals
+   figures: setup_slack_ns=0.027281 hold_slack_ns=0.008747 cell_area_um2=11456
+            power_mw=191.7 wire_length_um=4.2248e+05
+   SIGNOFF FAIL moonrise_me (not signed off): 26 passed; failed: electrical
+
+Setup at SS +27.3 ps (TT +215.3, FF +275.4) in mode func, +420.4 ps at SS in
+shift; hold +16.0 ps SS, +15.5 TT, +8.7 FF in both modes; static IR drop
+1.59%; utilisation 56.2%; coverage 100% of 1,169 lines and 527 branches;
+mutants 27 of 30 over all modules (one set aside by the tool) and 19 of 20 in
+control, survivors 5, 10 and 25.
 
 Commit 095f530 cuts such a wire into pieces of at most 80 um: the stage
 places repeaters (``BUFx4``) along it, first along x from the pin, then
