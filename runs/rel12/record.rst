@@ -199,7 +199,7 @@ Setup at SS +27.3 ps (TT +215.3, FF +275.4) in mode func, +420.4 ps at SS in
 shift; hold +16.0 ps SS, +15.5 TT, +8.7 FF in both modes; static IR drop
 1.59%; utilisation 56.2%; coverage 100% of 1,169 lines and 527 branches;
 mutants 27 of 30 over all modules (one set aside by the tool) and 19 of 20 in
-control, survivors 5, 10 and 25.
+control; survivors 5, 10 and 25 in the first draw and 91 in the control draw.
 
 Commit 095f530 cuts such a wire into pieces of at most 80 um: the stage
 places repeaters (``BUFx4``) along it, first along x from the pin, then
