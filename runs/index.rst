@@ -356,11 +356,11 @@ Records of the runs are in the folders named after them.
      - 11,245 (routed)
      - 284 cells added (161 patch cells, 67 flops, 56 hold buffers), 463 nets with changed pins, nets_rerouted 30,654; route 5 passes, 42.8 minutes, 30.4 GB; SIGNOFF FAIL on rtl alone (288 SAD registers, taken as a fault of the check and listed in signoff/pending); clock slew at TT 58.4 ps
    * - rel12
-     - mended RTL (commit 9d077e2): ``make signoff`` in a fresh clone with an empty build folder; base to GDS and the repair on the routed database, sign-off stopped unfinished
-     - +25.0 (sign-off's parasitics, func SS, before the repair; sign-off's slack check passed after it)
+     - mended RTL (commit 9d077e2): ``make signoff`` in a fresh clone with an empty build folder; the repair stage resumed at 47041fb and 095f530 (scan-input buffer and repeaters); base SIGNOFF PASS, 27 checks
+     - +24.4 (sign-off, func SS)
      - 0
-     - +1.0 (FF, before the repair; +10.0 estimated after it)
+     - +8.8 (FF)
      - 0
-     - 0 router violations after 7 passes
-     - 11,444 (routed, before the repair)
-     - 63,043 cells at synthesis; route 62 minutes, peak 28.8 GB; repair: 110 hold buffers, 220 nets with changed pins, 32,383 other nets routed again, 5 passes, 0 violations; partial sign-off fails port_buffers on scan_in[0]
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,456 (routed)
+     - 63,043 cells at synthesis, 69,617 placed; base route 62 minutes, 28.8 GB; repair at 095f530: 116 cells added (112 hold, 4 scan-input buffers), 228 nets with changed pins, 33,040 others routed again, 7 passes, 74 minutes, 31.2 GB; clock slew at TT 39.3 ps; IR drop 1.59%; tie-break step SIGNOFF PASS, 28 checks (266 cells, setup +24.8, hold +7.6 FF); background skip stopped in its ECO build (hold8288 on a rebound D net)

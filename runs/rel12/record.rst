@@ -208,3 +208,103 @@ the routed base, legalized and timed from placement estimates, placed four
 buffers for ``scan_in[0]`` (at the pin, at (104.4, 2.2), (121.4, 47.0) and
 (121.4, 108.8) um), with 53 to 55 ps of slew at each of their loads. The
 run was started again at 05:51 UTC from the repair stage.
+
+Third repair and base sign-off: SIGNOFF PASS
+--------------------------------------------
+
+The repair stage at commit 095f530 ran from 05:51 to 07:35 UTC::
+
+   Repair: before slow setup 25.0 ps, hold 12.4 ps
+   Repair: before fast setup 276.1 ps, hold 1.0 ps
+   Repair: scan_in[0] buffered at its pin, 247.8 um to its loads, 4 buffers
+   Repair: 1 scan inputs buffered at their pins: {scan_in[0]}
+   Repair: hold repaired slow setup 25.0 ps, hold 16.4 ps
+   Repair: hold repaired fast setup 276.1 ps, hold 10.0 ps
+   Repair: 0 hold endpoints below zero after hold repair
+   Repair: 116 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 228 nets with changed pins routed, 33040 other nets routed again
+
+Route: 7 passes (19,583, 2,073, 943, 25, 5, 5, 0 violations), 74 minutes,
+peak 31.2 GB. The base sign-off of it (4 jobs, beside the tie-break step)
+ran from 07:35 to 08:36::
+
+   PASS  placement, size, structure, design, grid, lvs, equiv, crossings,
+         coverage, bench, power, electrical (13 of 13), parasitics,
+         slack (36 of 36), corners, macros, ir, routing, exceptions,
+         constrained, clocks, sdc, gatesim, drc, rtl, mutants, goals
+   figures: bench_mb_cycles=1683 synth_cells=63043 die_area_um2=30346
+            core_area_um2=28830 cell_area_um2=11456 wire_length_um=4.2238e+05
+            power_mw=191.7 period_ns=1 setup_slack_ns=0.02439
+            hold_slack_ns=0.008812 timed_endpoints=62146 exceptions=20
+            excepted_endpoints=2228 max_delays_ns=1
+   SIGNOFF PASS moonrise_me: 27 passed; not applicable: lock, frozen,
+         antenna, rebuilt, levels, faults, record
+
+Worst paths and limits, from the report::
+
+   slack | setup/func/SS  | 0.02439 ns, u_cfg/set_qp_max[5]$_DFF_P_/QN to u_rate/admitted[16]$_SDFFE_PP0P_/D
+   slack | output_setup/func/SS | 0.29019 ns, u_rate/bits_ready$_SDFF_PP0_/QN to bits_ready
+   slack | hold/func/SS   | 0.018036 ns, u_reader/u_north/q[76]$_DFF_P_/QN to u_sad/g_column[7].u_column/ref_q[20]$_DFF_P_/D
+   slack | output_hold/func/SS | 0.085386 ns, u_mode/res_data[45]$_DFFE_PP_/QN to res_data[45]
+   electrical | slew/func/SS | 0 pins over; worst u_queue/u_north/_130_/A 0.2933 ns (at most 0.32)
+   electrical | port_buffers | 0 ports meet logic with no buffer or pad between
+   clocks | slew/func/TT  | 39.271 ps (at most 60); 0 of 14730 pins over
+   clocks | port_skew/func/FF/core_clk | 0.029832 ns (at most 0.05); 0 of 371 port registers over
+   ir | drop/VDD | 1.5903 % (at most 2), 11.1 mV at sram_clock_buffer_7
+   ir | drop/VSS | 1.3916 % (at most 2), 9.74 mV at sram_clock_buffer_11
+
+Setup at SS +24.4 ps (TT +215.5, FF +275.3) in func and +424.5 ps in
+shift; hold +18.0 ps SS, +15.5 TT, +8.8 FF. Utilisation 56.2%, 69,617
+placed cells. Coverage 100% of 1,169 lines and 527 branches; mutants 27 of
+30 and 19 of 20, survivors 5, 10 and 25 (first draw) and 91 (control).
+
+Own checks run by hand in the clone on this database: ``make scan-check``
+passed (8 chains, 14,730 of 14,730 scan flops, 4,348 shift cycles, 86 s) and
+``make targets-check RUN=final`` passed (final utilization 56.2%, SLVT share
+16.1%, core_clk insertion 346.4 ps and register spread 138.8 ps at SS). The
+layout picture and congestion map above are of the repair at commit 47041fb;
+the one at 095f530 adds three repeaters on one net, and was
+not drawn again.
+
+Tie-break step
+--------------
+
+The tie-break step started on this database at 07:35 UTC::
+
+   Repair: before slow setup 24.4 ps, hold 18.0 ps
+   Repair: before fast setup 276.2 ps, hold 8.8 ps
+   Repair: the edit changes 395 nets, estimated from placement
+   Repair: 0 scan inputs buffered at their pins:
+   Repair: 8 flops with hold paths through edited nets repaired to 13 ps
+   Repair: hold repaired fast setup 275.8 ps, hold 8.9 ps
+   Repair: 0 hold endpoints below zero after hold repair
+   Repair: 266 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 403 nets with changed pins
+
+Route: 7 passes (20,190, 2,145, 1,003, 46, 5, 5, 0 violations), 71 minutes,
+peak 30.4 GB; 403 nets with changed pins and 33,135 others routed again; the
+build's simulation check: 14,786 registers, 0 differ. The step ended at
+09:08 UTC. Its sign-off (``signoff/moonrise_me_tiebreak.toml -D run=final``,
+beside the next step) gave::
+
+   figures: bench_mb_cycles=1683 synth_cells=63459 cell_area_um2=11502
+            power_mw=191.86 setup_slack_ns=0.024831 hold_slack_ns=0.00764
+            eco_cells=266
+   SIGNOFF PASS moonrise_me_tiebreak: 28 passed; not applicable: lock,
+         antenna, rebuilt, levels, faults, record
+
+Setup +24.8 ps SS (TT +218.8, FF +277.0), hold +18.3 SS, +14.7 TT, +7.6 FF;
+266 cells added, 0 resized, 0 moved, nets_rerouted 30,782; clock slew at TT
+39.1 ps.
+
+Background-skip step
+--------------------
+
+The step's ECO build stopped at once::
+
+   eco_build: 67 registers added, 0 removed, 2 renamed
+   eco_build: the D net of u_mode.entry_decision[84] also feeds hold8288/A
+
+A hold cell of this layout sits on a net that the patch rebinds, which the
+build refuses. The step has no layout and no sign-off; its cause has not
+been read further.

@@ -11,18 +11,19 @@ about 62,000 cells at synthesis. It comes in two revisions: the base, and the
 ECO revision, which adds an equal-cost tie-break and background skip by two
 edits of the base's routed database.
 
-![Routed layout, run rel11](runs/rel11/layout.png)
+![Routed layout, run rel12](runs/rel12/layout.png)
 
-The picture shows the base, run rel11: the 16 window banks in the middle band,
+The picture shows the base of the current RTL, run rel12: the 16 window banks in the middle band,
 SAD columns 0 to 7 north of it and 8 to 15 south of it, the queue at the west
 end, the MV row memory, tracker and mode decision at the east end, and the
 register block in the north-east corner under its pins.
 
 ## Status
 
-**No layout of the current RTL is signed off yet.** The RTL changed at
-commits 5ca3251, 998060e and 9d077e2 to mend three faults at the ports, each
-with a bench run that fails on the RTL before (`doc/verification.rst`):
+**The base of the current RTL: SIGNOFF_VERDICT_BASE. The ECO revision of
+the current RTL is not signed off yet.** The RTL changed at commits 5ca3251,
+998060e and 9d077e2 to mend three faults at the ports, each with a bench run
+that fails on the RTL before (`doc/verification.rst`):
 
 - A coder that holds `res_ready` low until its count is taken deadlocked the
   block at `RC_LAG` 4 and above (run `coder_wait`). Rate control now takes
@@ -40,19 +41,30 @@ with a bench run that fails on the RTL before (`doc/verification.rst`):
   register side has seen the reset end while idle, and a commit is
   acknowledged only once the core has taken it.
 
-At commit 9d077e2 the function sign-off (`make function`) passes: 16 of 16
-bench items, 100% of lines and branches, 27 of 30 mutants and 19 of 20 in
-control (survivors below). The crossing check, its bad inputs and the
-four-state check pass. The layout of the new RTL, run rel12, is one `make
-signoff RUN=final` of commit 9d077e2 in a fresh clone with an empty build
-folder, started at 22:12 UTC (`runs/rel12/record.rst`). Its base route
-converged in 7 passes with no violation, and the repair on the routed
-database added 110 hold buffers and routed again in 5 passes with no
-violation. The run was stopped during the base's sign-off, which had passed
-placement, size, structure, design, equiv, LVS, grid, crossings, parasitics,
-slack and corners, and failed `electrical` on one item: `scan_in[0]` reaches
-logic without a port buffer. The tie-break and background-skip steps were not
-reached. The figures below are still those of release 1.1, whose RTL is the one before the mends.
+The layout of the current RTL is run rel12 (`runs/rel12/record.rst`): one
+`make signoff RUN=final` in a fresh clone with an empty build folder, started
+at commit 9d077e2 on 2026-12-23 at 22:12 UTC. Synthesis to the base's GDS
+ran once, on the flow of release 1.1. The repair stage on the routed database
+then ran three times, each time resumed in the same clone with only that
+stage's inputs changed:
+
+- at 9d077e2: the base sign-off failed `port_buffers`, since the scan chains
+  are stitched after the ports are buffered, and chain 0's input
+  (`scan_in[0]`) reached its first flop's SI pin with no buffer;
+- at 47041fb: a buffer at each such scan input's pin; sign-off then failed
+  the slew limit at that flop (0.392 ns at SS, limit 0.32), since the buffer
+  drove a 248 um wire to the register block, and passed every other check;
+- at 095f530: the pin buffer drives its far load through repeaters at most
+  80 um apart (four `BUFx4` on `scan_in[0]`), 112 hold cells, 228 nets with
+  changed pins, route in 7 passes to no violation (05:51 to 07:35 UTC).
+
+BASE_RESULT_PARAGRAPH
+
+| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) |
+|---|---|---|---|---|
+| base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | BASE_VERDICT_ROW |
+| tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed |
+| background skip (ECO revision) | rel12-eco | rel12-tiebreak's database | none: the ECO build stopped | not run |
 
 **Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
 ran at that commit in a fresh clone with an empty build folder (run rel11,
@@ -122,38 +134,37 @@ the base RTL with the patches in `eco/`. Every layout
 run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
 differs with the thread count.
 
-| Target | Specification | Base (rel11) | ECO revision (rel11-eco) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +34.7 ps (TT +224.7, FF +278.0) | +24.7 ps (TT +227.7, FF +277.3) | `signoff` |
-| Hold, func | >= 0 at every corner | +16.0 ps SS, +14.1 TT, +8.1 FF | +15.0 ps SS, +13.6 TT, +5.9 FF | `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +416.8 ps SS; hold as in func | setup +411.4 ps SS; hold as in func | `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 15.9 ps SS, 13.6 TT, 17.9 FF, none of 371 over | `signoff` |
-| Clock slew at TT | <= 60 ps | 56.6 ps | 58.4 ps | `signoff` |
-| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | `signoff` |
-| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
-| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, 48.5% at the start | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
-| Final utilization | | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 61,609 at synthesis, 68,009 routed | 68,557 routed | `signoff` |
-| SLVT share | <= 28% of cells | 13.1% | 13.0% | `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 328.3 ps, 121.0 ps at SS | 328.9 ps, 120.1 ps at SS | `scripts/check_layout.tcl` |
-| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | 0 router markers, no short or open | `signoff` |
-| DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
-| Static IR drop | <= 2% per rail | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
-| Power | | 190.6 mW (estimate: the SRAMs have typical views only) | 190.8 mW (estimate) | `signoff` |
-| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | equiv: 14,420 registers against the patched RTL's synthesis; `rtl` open (see above); 24 gate-level runs pass | `signoff` |
-| Testbench | BENCH PASS on every run | pass | pass, with `ties` and `bg_skip` | `signoff` bench |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
-| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | tie-break 264 and 0, background skip 284 and 0 | `signoff` goals |
-| Floorplan, macros, tree, grid frozen | unchanged by each ECO | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
-| Scan shift through every chain | | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
+| Target | Specification | Base, current RTL (rel12) | Base, release 1.1 (rel11) | ECO revision, release 1.1 (rel11-eco) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +24.4 ps (TT +215.5, FF +275.3) | +34.7 ps (TT +224.7, FF +278.0) | +24.7 ps (TT +227.7, FF +277.3) | `signoff` |
+| Hold, func | >= 0 at every corner | +18.0 ps SS, +15.5 TT, +8.8 FF | +16.0 ps SS, +14.1 TT, +8.1 FF | +15.0 ps SS, +13.6 TT, +5.9 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS; hold as in func | setup +416.8 ps SS; hold as in func | setup +411.4 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 26.1 ps SS, 28.8 TT, 29.8 FF, none of 371 over | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 15.9 ps SS, 13.6 TT, 17.9 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 39.3 ps | 56.6 ps | 58.4 ps | `signoff` |
+| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | pass | `signoff` |
+| Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
+| Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, as release 1.1 | core 1.499 to 1, die area 30,346 um2, 48.5% at the start | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
+| Final utilization | | 56.2% | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
+| Planned size | 51,000 cells (ceiling 102,000) | 63,043 at synthesis, 69,617 routed | 61,609 at synthesis, 68,009 routed | 68,557 routed | `signoff` |
+| SLVT share | <= 28% of cells | 16.1% | 13.1% | 13.0% | `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 346.4 ps, 138.8 ps at SS | 328.3 ps, 121.0 ps at SS | 328.9 ps, 120.1 ps at SS | `scripts/check_layout.tcl` |
+| Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | 0 router markers, no short or open | 0 router markers, no short or open | `signoff` |
+| DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
+| Static IR drop | <= 2% per rail | 1.59% VDD, 1.39% VSS | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
+| Power | | 191.7 mW (estimate) | 190.6 mW (estimate: the SRAMs have typical views only) | 190.8 mW (estimate) | `signoff` |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | pass (24 gate-level runs) | equiv: 14,420 registers against the patched RTL's synthesis; `rtl` open (see above); 24 gate-level runs pass | `signoff` |
+| Testbench | BENCH PASS on every run | pass (16 items) | pass | pass, with `ties` and `bg_skip` | `signoff` bench |
+| Coverage | 90% of lines and branches | 100% of 1,169 lines, 100% of 527 branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved |  | | tie-break 264 and 0, background skip 284 and 0 | `signoff` goals |
+| Floorplan, macros, tree, grid frozen | unchanged by each ECO |  | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
+| Scan shift through every chain | | 8 chains, 14,730 of 14,730 flops | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
 
-`runs/rel11/record.rst` gives the tool output behind these figures, and
-`runs/signoff.csv` holds the figures that rel11's sign-off runs recorded.
-`runs/index.rst` is the table of all runs. CI's `.ci/run` (`make test`)
-passed in 25 minutes in a fresh clone of commit e5a7f83 (the mended RTL, its
-tests and documents) with an empty home directory, on this machine, beside
-run rel12.
+`runs/rel12/record.rst` and `runs/rel11/record.rst` give the tool output
+behind these figures, and `runs/signoff.csv` holds the figures that rel11's
+sign-off runs recorded (rel12 ran in a clone, whose recorded figures are in
+its record). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
+test`) passed in 23 minutes in a fresh clone of commit 66a7d1b with an empty home directory, on this machine, beside run rel12; later commits change only documents and run records.
 
 ## Repair on the routed database
 
@@ -165,7 +176,11 @@ with the unchanged cells locked, without taking any endpoint's setup at SS
 below the worst setup slack of its start, and routes the design again. In
 run rel11 it added 67 buffers, kept the worst setup at SS at +28.1 ps before
 the route (+34.7 ps at sign-off), and took 57 minutes with its final report
-and GDS. The specification (Repair after routing) derives the margins.
+and GDS. The specification (Repair after routing) derives the margins. The
+stage also gives each scan input that reaches logic directly a buffer at its
+pin, with repeaters at most 80 um apart to its loads, since the chains are
+stitched after the placement stage has buffered the ports; in run rel12 that
+was `scan_in[0]` alone (four buffers), beside 112 hold cells.
 
 ## The ECO revision
 
@@ -247,15 +262,28 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
 - A core reset loses the figures of a frame that the register side has not
   yet copied, so the statistics registers can keep an older frame's figures
   until a frame completes after the reset (interface, Resets).
-- Four mutants of the default draw survive on the current RTL. Three (5, 10
-  and 91) are those of release 1.1, each argued in `doc/verification.rst` to
-  change no port in functional operation. The fourth, 25, keeps the register
-  side's fence acknowledge high when the fence falls (`cfg_regs.sv`), and no
-  bench run catches it yet. The `--seed 2` draw was not run on the current
-  RTL. None was proved equivalent by the tool.
-- The layout of the current RTL: run rel12's base sign-off is unfinished and
-  fails `port_buffers` on `scan_in[0]` (cause not yet read), and the two ECO
-  steps and their sign-off were not run on it.
+- Three mutants of the default draw survive on the current RTL (5, 10 and
+  25) and one of the control draw (91), in rel12's base sign-off. 5, 10 and
+  91 are those of release 1.1, each argued in `doc/verification.rst` to
+  change no port in functional operation. 25 keeps the register side's fence
+  acknowledge high when the fence falls (`cfg_regs.sv`); no bench run catches
+  it. `doc/verification.rst` argues that on the current RTL it changes no set
+  that the core takes and only brings the first results after some resets
+  18 to 37 core cycles sooner, a delay that the interface does not give; the
+  short trials of run `double_reset`, written for it, caught it on an earlier
+  RTL. The argument is from reading the RTL and scratch runs, not a proof,
+  and none of the four was proved equivalent by the tool. The `--seed 2`
+  draw gave 29 of 30 and 19 of 20 at commit 867f292.
+- The layout of the ECO revision on the current RTL: the tie-break step
+  is signed off, but the background-skip step stopped in its ECO build on a
+  hold cell (`hold8288`) that shares a D net the patch rebinds, so it has no
+  layout or sign-off. The `rtl` item of the ECO revision in `signoff/pending` could
+  therefore not be tried again on the current RTL.
+- Own checks of `make signoff` on rel12: `make scan-check` (8 chains, 14,730
+  of 14,730 flops) and `make targets-check` were run by hand on the base;
+  the crossing check and the four-state check run in CI (`make test`); the
+  frozen, cone and ECO-build checks of the two steps were not run on rel12.
+- `signoff run --release` was not run on rel12's base.
 
 ## Layout of the repository
 
