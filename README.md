@@ -20,8 +20,9 @@ register block in the north-east corner under its pins.
 
 ## Status
 
-**The base of the current RTL: SIGNOFF_VERDICT_BASE. The ECO revision of
-the current RTL is not signed off yet.** The RTL changed at commits 5ca3251,
+**The base of the current RTL and its tie-break step: SIGNOFF PASS (run
+rel12). The ECO revision (background skip) of the current RTL is not signed
+off: its step stopped in the ECO build.** The RTL changed at commits 5ca3251,
 998060e and 9d077e2 to mend three faults at the ports, each with a bench run
 that fails on the RTL before (`doc/verification.rst`):
 
@@ -58,11 +59,25 @@ stage's inputs changed:
   80 um apart (four `BUFx4` on `scan_in[0]`), 112 hold cells, 228 nets with
   changed pins, route in 7 passes to no violation (05:51 to 07:35 UTC).
 
-BASE_RESULT_PARAGRAPH
+The base sign-off of that database (`signoff run signoff/moonrise_me.toml -D
+run=final-repair`, 4 jobs, 07:35 to 08:36 UTC) gave **SIGNOFF PASS
+moonrise_me: 27 passed**, the rest not applicable (lock: the clone has no
+locked limits to compare). Setup +24.4 ps at SS (worst path
+`u_cfg/set_qp_max[5]` to `u_rate/admitted[16]`), hold +8.8 ps at FF, 0 of
+14,730 clock pins over the slew limit, IR drop 1.59%, utilisation 56.2%,
+bench 16 of 16 items, 100% of 1,169 lines and 527 branches, mutants 27 of 30
+and 19 of 20 in control. The tie-break step started on it at 07:35 and
+ended at 09:08 UTC (266 cells added, 0 resized, 0 moved; route 7 passes to
+no violation, 71 minutes), and its sign-off gave **SIGNOFF PASS
+moonrise_me_tiebreak: 28 passed**, with setup +24.8 ps at SS and hold +7.6
+ps at FF. The background-skip step then stopped in its ECO build
+(`scripts/eco_build.py`): "the D net of u_mode.entry_decision[84] also feeds
+hold8288/A", a hold cell of this layout on a net that the patch rebinds,
+which the build refuses; the step was not run further.
 
 | Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) |
 |---|---|---|---|---|
-| base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | BASE_VERDICT_ROW |
+| base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | SIGNOFF PASS, 27 checks passed |
 | tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed |
 | background skip (ECO revision) | rel12-eco | rel12-tiebreak's database | none: the ECO build stopped | not run |
 
