@@ -251,6 +251,12 @@ def bind(inputs, outputs, context, start, index, flops):
                 target = ports[input_port][1][bit]
                 if target[0] != "net":
                     raise SystemExit(f"eco_build: {port} replaces {input_port}[{bit}], which is no start net")
+                # a value and its complement bound to one net (the start
+                # computes only one polarity) are replaced once
+                if target[1] in replaced.values():
+                    print(f"eco_build: {input_port}[{bit}]: its net is replaced by another output")
+                    bound.append(("unused",))
+                    continue
                 replaced[(port, len(bound))] = target[1]
                 bound.append(("replace", target[1], target[2]))
             elif kind == "replace_toward":
@@ -384,11 +390,23 @@ def register_instance(start, prefix):
 
 def d_net(start, prefix):
     """The net on the D pin of a start register (a "d_of" binding), which
-    may feed only other registers' D pins."""
+    may feed only other registers' D pins, directly or through buffers and
+    hold cells (a layout's hold repair puts them between one driver and the
+    D pins of copies of a register). Replacing the net rebinds such a
+    buffer's input, so the buffer then carries the new value on."""
     bit = start.instances[register_instance(start, prefix)]["connections"]["D"][0]
-    for name, pin in start.loads.get(bit, []):
-        cell = start.library[start.instances[name]["type"]]
-        if cell.kind != "flop" or pin != "D":
+    frontier = [bit]
+    while frontier:
+        net = frontier.pop()
+        for name, pin in start.loads.get(net, []):
+            data = start.instances[name]
+            cell = start.library[data["type"]]
+            if cell.kind == "flop" and pin == "D":
+                continue
+            if cell.kind == "logic" and len(cell.inputs) == 1 and data["type"].startswith(("BUF", "HB")):
+                frontier.extend(bits[0] for out_pin, bits in data["connections"].items()
+                                if data["port_directions"][out_pin] == "output")
+                continue
             raise SystemExit(f"eco_build: the D net of {prefix} also feeds {name}/{pin}")
     return bit
 

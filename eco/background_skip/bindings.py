@@ -79,6 +79,9 @@ def ports(ctx):
         "refresh": [("value", refresh)],
         "skip": [("value", skip)],
         "search_decides": [("value", ~refresh & ~skip)],
+        # the term may have roots in both polarities (run rel12: one NOR2 and
+        # its buffer for 22 loads, one OR2 and two buffers for 145), each replaced
+        "search_decides_n": [("complement", ~refresh & ~skip)],
         "mode": [("d_of", f"u_mode.entry_decision[{MODE + bit}]") for bit in range(2)],
         "sad": [("d_of", f"u_mode.entry_decision[{SAD + bit}]") for bit in range(16)],
         "background_zero_n": [("complement", f"u_mode.bests[{BESTS_BITS + bit}]") for bit in range(16)],
@@ -104,6 +107,7 @@ def ports(ctx):
         "zero_below_next": [("register", ctx.register("u_mode.zero_below_threshold"))],
         "bg_skip_next": [("register", ctx.register(f"u_mode.g_entry[{entry}].bg_skip_q")) for entry in range(2)],
         "search_decides_next": [("replace", ("search_decides", 0))],
+        "search_decides_n_next": [("replace", ("search_decides_n", 0))],
         "mode_next": [("replace", ("mode", bit)) for bit in range(2)],
         "sad_next": [("replace", ("sad", bit)) for bit in range(16)],
         "cost_mode_next": [("replace_toward", ("send_mode", bit, COST_REGISTERS)) for bit in range(2)],

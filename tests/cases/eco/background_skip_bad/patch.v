@@ -33,6 +33,7 @@ module eco_patch (
   input  logic        refresh,
   input  logic        skip,
   input  logic        search_decides,
+  input  logic        search_decides_n,
   input  logic [1:0]  mode,
   input  logic [15:0] sad,
   input  logic [15:0] background_zero_n,
@@ -50,6 +51,7 @@ module eco_patch (
   output logic        zero_below_next,
   output logic [1:0]  bg_skip_next,
   output logic        search_decides_next,
+  output logic        search_decides_n_next,
   output logic [1:0]  mode_next,
   output logic [15:0] sad_next,
   output logic [1:0]  cost_mode_next,
@@ -106,7 +108,8 @@ module eco_patch (
   INVx1_ASAP7_75t_L u_below (.A(no_borrow[15]), .Y(zero_below_next));
 
   // A background skip decides as intra for the fields and the neighbours, so
-  // the term that lets a search's result through (no refresh, no skip) drops.
+  // the term that lets a search's result through (no refresh, no skip) drops,
+  // in each polarity that the start netlist computes it in.
   // The mode reads background and the SAD the background zero-vector SAD.
   logic bg_skip;
   logic bg_skip_n;
@@ -116,6 +119,7 @@ module eco_patch (
   assign bg_skip_n = !bg_skip;
   assign bg_skip_next = {2{bg_skip}};
   assign search_decides_next = search_decides & zero_below_n;
+  assign search_decides_n_next = search_decides_n | !zero_below_n;
   assign mode_next = bg_skip ? 2'd1 : mode;
   for (genvar b = 0; b < 16; b++) begin : g_sad
     NOR2x1_ASAP7_75t_L u_zero (.A(bg_skip_n), .B(background_zero_n[b]), .Y(skip_sad[b]));
