@@ -1,18 +1,18 @@
 name,figure,value
 moonrise_me,bench_mb_cycles,1683
-moonrise_me,cell_area_um2,11154.7
+moonrise_me,cell_area_um2,11456.1
 moonrise_me,core_area_um2,28829.9
 moonrise_me,die_area_um2,30345.8
-moonrise_me,excepted_endpoints,2178
+moonrise_me,excepted_endpoints,2228
 moonrise_me,exceptions,20
-moonrise_me,hold_slack_ns,0.00811
+moonrise_me,hold_slack_ns,0.008812
 moonrise_me,max_delays_ns,1
 moonrise_me,period_ns,1
-moonrise_me,power_mw,190.598
-moonrise_me,setup_slack_ns,0.034708
-moonrise_me,synth_cells,61609
-moonrise_me,timed_endpoints,60414
-moonrise_me,wire_length_um,413599
+moonrise_me,power_mw,191.697
+moonrise_me,setup_slack_ns,0.02439
+moonrise_me,synth_cells,63043
+moonrise_me,timed_endpoints,62146
+moonrise_me,wire_length_um,422378
 moonrise_me_eco,bench_mb_cycles,1683
 moonrise_me_eco,cell_area_um2,11245.4
 moonrise_me_eco,core_area_um2,28829.9
@@ -29,17 +29,17 @@ moonrise_me_eco,synth_cells,62427
 moonrise_me_eco,timed_endpoints,60906
 moonrise_me_eco,wire_length_um,419466
 moonrise_me_tiebreak,bench_mb_cycles,1683
-moonrise_me_tiebreak,cell_area_um2,11200.2
+moonrise_me_tiebreak,cell_area_um2,11501.8
 moonrise_me_tiebreak,core_area_um2,28829.9
 moonrise_me_tiebreak,die_area_um2,30345.8
-moonrise_me_tiebreak,eco_cells,264
-moonrise_me_tiebreak,excepted_endpoints,2178
+moonrise_me_tiebreak,eco_cells,266
+moonrise_me_tiebreak,excepted_endpoints,2228
 moonrise_me_tiebreak,exceptions,20
-moonrise_me_tiebreak,hold_slack_ns,0.008271
+moonrise_me_tiebreak,hold_slack_ns,0.00764
 moonrise_me_tiebreak,max_delays_ns,1
 moonrise_me_tiebreak,period_ns,1
-moonrise_me_tiebreak,power_mw,190.756
-moonrise_me_tiebreak,setup_slack_ns,0.027016
-moonrise_me_tiebreak,synth_cells,62132
-moonrise_me_tiebreak,timed_endpoints,60638
-moonrise_me_tiebreak,wire_length_um,416196
+moonrise_me_tiebreak,power_mw,191.859
+moonrise_me_tiebreak,setup_slack_ns,0.024831
+moonrise_me_tiebreak,synth_cells,63459
+moonrise_me_tiebreak,timed_endpoints,62370
+moonrise_me_tiebreak,wire_length_um,424849
