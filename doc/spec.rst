@@ -880,7 +880,12 @@ A function that the random values set or clear in fewer than 1% of the
 patterns is neither bound nor reused, because it can match an unrelated net
 (run c2-eco bound the frame's threshold load, an admission at a frame start,
 to a tie cell). Such a port is bound by structure instead, to a named pin or a
-register's D net.
+register's D net. A D net that a patch output replaces may feed only D pins,
+directly or through buffers and hold cells that the layout's hold repair put
+in front of another register's D pin; replacing it moves the buffer's input
+too, so the buffer carries the new value on. Two outputs that replace the
+same net (a function and its complement on a start that computes only one of
+them) replace it once.
 Every patch signal that a start net already carries is then taken from that
 net, unread cells are dropped, and a start net that would feed more than four
 patch pins gets a buffer of its own. The edited netlist is simulated against
@@ -917,7 +922,9 @@ now joins at the first position from bit 8 on whose borrow has a net (bit 8 in
 all five loops). Background skip gates the term that lets a search's result through
 to the decision (no refresh and no skip) with the threshold compare, so that
 the fields and the neighbours' blocks read as for intra, and sets the mode, the
-SAD and the result's flag directly. The frame copy's load and its complement
+SAD and the result's flag directly. The term is bound and replaced in each
+polarity, since a start can compute it twice: run rel12's has a NOR2 for 22
+loads and an OR2 for the complement's 145. The frame copy's load and its complement
 come from separate gates on the same inputs.
 
 The repair stage applies the edit (``flow/eco_edit.tcl``). New cells are placed

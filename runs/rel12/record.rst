@@ -300,11 +300,99 @@ Setup +24.8 ps SS (TT +218.8, FF +277.0), hold +18.3 SS, +14.7 TT, +7.6 FF;
 Background-skip step
 --------------------
 
-The step's ECO build stopped at once::
+The step's ECO build stopped at once at commit 095f530::
 
    eco_build: 67 registers added, 0 removed, 2 renamed
    eco_build: the D net of u_mode.entry_decision[84] also feeds hold8288/A
 
-A hold cell of this layout sits on a net that the patch rebinds, which the
-build refuses. The step has no layout and no sign-off; its cause has not
-been read further.
+The patch replaces the D nets of the decision's SAD field (``d_of``
+bindings), and the build took only D pins of registers as their loads. In
+this layout both entries' SAD bit 6 share ``u_mode/decision_in[84]``: it
+feeds ``entry_decision[84]`` directly and ``entry_decision[192]`` through
+the hold cell ``hold8288`` (``HB4xp67``) of the flow's hold repair. With
+that load allowed, the build's simulation check then found 144 registers
+different: bits 34 to 105 of both entries' decision (``parts``, ``sad``,
+``vector`` and ``part8x8``). The patch drops the term that lets a search's
+result through to the decision (no refresh and no skip), and the build had
+bound it to one net, ``u_mode/_2452_`` (a NOR2 whose buffer feeds 22
+loads), while this synthesis computes its complement a second time,
+``u_mode/_2192_`` (an OR2 with two buffers, 145 loads of the field
+multiplexers), which the patch left alone.
+
+Commit 81ae8e6 mends both in the build and the step's patch:
+
+- a ``d_of`` net may reach further D pins through buffers and hold cells;
+  replacing the net moves the hold cell's input, so it carries the new
+  value to ``entry_decision[192]``;
+- the background-skip patch binds and replaces the term in both polarities
+  (``search_decides`` and ``search_decides_n``), and two outputs that land
+  on the same net replace it once.
+
+On rel12's tie-break netlist the build then gave 162 patch cells and 67
+flops, with 14,853 registers compared and 0 different; the bad patch of
+``make eco-check-bad`` still differed in 4 (``u_mode.res_data[27]``, 32, 34
+and 38). The tie-break step's edit, built again by the new script from
+rel12's base netlist, came out byte for byte the same as the one that made
+``final-tiebreak`` (``edits.tcl``, 202 cells, 56 flops), so the tie-break
+layout and its sign-off stand for commit 81ae8e6.
+
+The step was started alone in the clone at 81ae8e6 (``make -C flow eco-edit
+RUN=final ECO=background_skip``) at 15:29 UTC. Its repair::
+
+   Repair: before slow setup 24.8 ps, hold 18.3 ps
+   Repair: before fast setup 275.9 ps, hold 7.6 ps
+   Repair: the edit changes 396 nets, estimated from placement
+   Repair: edited slow setup -13.5 ps, hold -37.1 ps
+   Repair: setup repaired slow setup 3.5 ps, hold -37.1 ps
+   Repair: 29 flops with hold paths through edited nets repaired to 13 ps
+   Repair: hold repaired slow setup 3.5 ps, hold 18.3 ps
+   Repair: hold repaired fast setup 275.8 ps, hold 7.6 ps
+   Repair: 266 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 441 nets with changed pins
+
+The edit's one setup miss was ``u_mode/entry_decision[192]``, the register
+behind ``hold8288``: the new SAD gate now sits ahead of the hold cell. One
+threshold-voltage swap took it from -13.5 to +3.5 ps at SS, estimated from
+placement; the stage counts no cell of the start resized, so the swapped
+cell is one of the edit's. The route of that attempt was killed by the
+kernel at 17:05, out of memory, in its third pass (29.9 GB), while a
+release sign-off run (below) ran beside it. The step was started again
+alone at 17:08.
+
+Release runs
+------------
+
+``signoff run --release`` ran from the main checkout, where the lock check
+compares the locked limits, on rel12's databases (the checkout's ``build``
+pointed at the clone's build folder), with ``runs/signoff.csv`` holding the
+figures that rel12's base and tie-break sign-offs recorded (commit
+28f42c2)::
+
+   signoff run signoff/moonrise_me.toml -D run=final-repair --release -j 4 --out build/signoff/release-base
+   SIGNOFF PASS moonrise_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran from 15:32 to 16:40 UTC beside the first attempt of the
+background-skip step, with the same figures as the clone's sign-off. The
+tie-break step's release run, started at 16:43 beside the same step, was
+stopped at 17:09 after that step's route had been killed for want of memory,
+so that the step could run again alone.
+
+Views
+-----
+
+``make views RUN=final-repair VIEWS=build/views/base`` (17:09 to 17:34 UTC,
+beside the background-skip step) wrote the base's hand-off views, and ``make
+views-check`` read them back against the release run's report::
+
+   model SS: 812 arcs, 110 Reg Clk to Q, 351 hold, 351 setup
+   timing func SS: setup_slack_func_SS_ns +24.4 ps against sign-off's +24.4 ps, agrees (tolerance 0.5 ps)
+   timing func SS: hold_slack_func_SS_ns +18.0 ps against sign-off's +18.0 ps, agrees (tolerance 0.5 ps)
+   timing func FF: hold_slack_func_FF_ns +8.8 ps against sign-off's +8.8 ps, agrees (tolerance 0.5 ps)
+   timing shift SS: setup_slack_shift_SS_ns +424.5 ps against sign-off's +424.5 ps, agrees (tolerance 0.5 ps)
+   gds: moonrise_me 142.992 x 212.22 um, as the LEF
+   not read back: the netlist's timing at TT, and shift at FF
+   VIEWS CHECK PASS (0 failed, 0 could not run)
+
+Setup at FF (+266.9 ps in the views, +275.3 ps in sign-off: a port path
+against the SS reference register) and hold in shift (+22.4 ps, against
+sign-off's +18.0 ps, which counts the scan flops' D pins) are not compared.
