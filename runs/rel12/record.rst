@@ -357,7 +357,105 @@ placement; the stage counts no cell of the start resized, so the swapped
 cell is one of the edit's. The route of that attempt was killed by the
 kernel at 17:05, out of memory, in its third pass (29.9 GB), while a
 release sign-off run (below) ran beside it. The step was started again
-alone at 17:08.
+alone at 17:08 and repeated the repair's figures above exactly. Its route
+took 7 passes (20,253, 2,065, 1,002, 28, 3, 3, 0 violations), 76 minutes,
+peak 30.9 GB; 441 nets with changed pins and 33,970 others were routed
+again. The build's simulation check on the routed netlist found 0 of 14,853
+registers different, and the step ended at 18:57 UTC.
+
+.. image:: layout-eco.png
+
+``layout-eco.png`` (``make -C flow picture RUN=final-eco``) shows the ECO
+revision's routed database in the same colours as the base's picture.
+
+Background-skip sign-off: SIGNOFF FAIL on slew
+----------------------------------------------
+
+The step's sign-off (``make eco-sign-off-run ECO_CONFIGS=eco``, 8 jobs, 18:57
+to 19:46 UTC)::
+
+   FAIL  electrical   11 of 13 items passed, 299 s
+        fail slew/func/SS: 36 pins over; worst u_mode/_5311_/C 0.3705 ns (at most 0.32), u_mode/_5175_/C 0.3705 ns (at most 0.32)
+        fail slew/shift/SS: 36 pins over; worst u_mode/_5311_/C 0.3705 ns (at most 0.32), u_mode/_5175_/C 0.3705 ns (at most 0.32)
+   PASS  placement, size, structure, design, grid, parasitics, slack (36 of
+         36), corners, frozen, crossings, equiv, lvs, exceptions, clocks,
+         constrained, sdc, macros, bench, coverage, routing, power, drc, ir,
+         gatesim, mutants, rtl (6 of 6), goals (9 of 9)
+   PASS  rtl          6 of 6 items passed, 2884 s
+        note: nothing fails under the pending row moonrise_me_eco:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+   figures: bench_mb_cycles=1683 synth_cells=64946 cell_area_um2=11545
+            wire_length_um=4.2833e+05 power_mw=191.9 setup_slack_ns=0.005857
+            hold_slack_ns=0.008217 eco_cells=266
+   SIGNOFF FAIL moonrise_me_eco (not signed off): 27 passed; failed: electrical
+
+Worst paths::
+
+   slack | setup/func/SS | 0.005857 ns, u_mode/skip_threshold[0]$_DFF_P_/QN to u_mode/entry_decision[192]$_DFF_P_/D
+   slack | hold/func/SS  | 0.017471 ns, u_reader/u_north/q[76]$_DFF_P_/QN to u_sad/g_column[7].u_column/ref_q[20]$_DFF_P_/D
+   slack | hold/func/FF  | 0.008217 ns, u_rate/sum[6]$_SDFF_PP0_/QN to u_tracker/queue_pred_y[1][1]$_DFFE_PP_/SI
+   clocks | slew/func/TT | 39.04 ps (at most 60); 0 of 14853 pins over
+   clocks | port_skew/func/FF/core_clk | 0.030002 ns (at most 0.05); 0 of 371 port registers over
+   electrical | slew/func/TT | 0 pins over; worst u_mode/_5311_/C 0.2627 ns
+
+Setup +5.9 ps at SS (TT +216.1, FF +275.2), on the path through the SAD
+gate and ``hold8288`` that the repair had estimated at +3.5 ps; hold +17.5
+ps SS, +15.4 TT, +8.2 FF.
+
+The 36 pins over the limit are the loads of one net: the complement of the
+search term, which the patch now replaces. The start drove it with
+``u_mode/_5133_`` (``OR2x2_ASAP7_75t_SL``) on 36 loads: 34 gate inputs,
+most of them the field multiplexers' OR gates, and the buffers ``place4928``
+and ``place4929``. The edit drives
+all of them from one patch cell that Yosys and ABC mapped for area,
+``NAND2x1_ASAP7_75t_L``. The repair stage times the edited nets from
+placement estimates but repairs only setup and hold, so nothing sized that
+driver. A trial by hand (``flow/drive_swap.tcl``, not part of the flow, on
+sign-off's parasitics of this database) swapped the NAND2 to its SLVT twin
+(same footprint, no new routing): the worst slew fell from 370.5 to 323.3
+ps, with 20 pins still over; swapping its two drivers too
+(``u_mode/zero_below_threshold`` and ``u_mode/_5467_``) changed nothing. A
+stronger driver needs a wider cell or a buffer, so new placement and
+routing: that is the next step, a run of the step again (about 110 minutes)
+with the edit's drivers of replaced nets sized for their loads. It was not
+made in this session.
+
+The ``rtl`` check passes on this revision, and the tool reports that nothing
+fails under the pending row ``moonrise_me_eco:rtl:registers``, so the row is
+removed from ``signoff/pending``; with it the file is gone. The figures that
+this sign-off wrote to the clone's figures file are not copied to the
+project's, since the revision is not signed off.
+
+Own checks on the ECO revision (launched after the step, in the clone)::
+
+   xcheck: PASS, outputs known in 2453 core and 235 cfg cycles after power-up, core reset and register reset
+   crossing-check, crossing-check-bad: pass (the bad copy fails in settings)
+   check_frozen (final-tiebreak to final-eco): 19 macros in place, 80640 power grid shapes unchanged, PASS
+   eco-check-bad: both bad patches rejected (tie-break: part_distance registers; background skip: res_data[27], 32, 34, 38)
+   cones: PASS, 9207 registers matching u_sad\..*, 0 cones differ, 0 missing from the start
+   cones-check-bad: FAIL on the altered cone, as it must
+   scan: PASS, 8 chains, 14853 of 14853 scan flops on the chains, 4492 shift cycles, 92 s
+   targets-check SIGNED=final-eco: FAIL starting utilization 49.6%, not 48%
+
+``make targets-check`` on the ECO revision reads the starting utilization
+from the ECO step's own synthesis (``final-eco/1_synth.odb``), 49.6% of the
+base's core, over the check's bound of 48 +/- 1%; the base's start is 48.9%.
+The ECO revision is laid out on the base's frozen outline (frozen check
+above), so the figure describes the patched RTL's synthesis, not a
+floorplan; the miss stays listed. The recipe stopped there, so its layout
+half (``scripts/check_layout.tcl``) was run by hand on the same database::
+
+   ok   final utilization 56.5% (16281 um2 on 28830 um2)
+   ok   SLVT share 16.0% (11209 of 70149 cells)
+   ok   core_clk insertion delay 346.9 ps at SS (mean of 14412 registers)
+   ok   core_clk register arrival spread 140.0 ps at SS
+   check_layout: pass
+
+The base's own checks of this run (from ``make signoff`` at 095f530):
+``check_frozen`` from the routed base to ``final-repair`` and from
+``final-repair`` to ``final-tiebreak`` passed (19 macros, 80,640 grid
+shapes), the moved-macro copy failed it, ``targets-check`` and its SLVT-heavy
+bad copy behaved (pass, and FAIL at 44.0% SLVT), and the scan check passed on
+``final-repair`` (14,730 flops) and ``final-tiebreak`` (14,786 flops).
 
 Release runs
 ------------
@@ -375,7 +473,8 @@ It ran from 15:32 to 16:40 UTC beside the first attempt of the
 background-skip step, with the same figures as the clone's sign-off. The
 tie-break step's release run, started at 16:43 beside the same step, was
 stopped at 17:09 after that step's route had been killed for want of memory,
-so that the step could run again alone.
+so that the step could run again alone; it was not run again. No release run
+was made on the ECO revision, which fails ``electrical``.
 
 Views
 -----
