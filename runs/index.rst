@@ -363,4 +363,13 @@ Records of the runs are in the folders named after them.
      - 0
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,456 (routed)
-     - 63,043 cells at synthesis, 69,617 placed; base route 62 minutes, 28.8 GB; repair at 095f530: 116 cells added (112 hold, 4 scan-input buffers), 228 nets with changed pins, 33,040 others routed again, 7 passes, 74 minutes, 31.2 GB; clock slew at TT 39.3 ps; IR drop 1.59%; tie-break step SIGNOFF PASS, 28 checks (266 cells, setup +24.8, hold +7.6 FF); background skip stopped in its ECO build (hold8288 on a rebound D net)
+     - 63,043 cells at synthesis, 69,617 placed; base route 62 minutes, 28.8 GB; repair at 095f530: 116 cells added (112 hold, 4 scan-input buffers), 228 nets with changed pins, 33,040 others routed again, 7 passes, 74 minutes, 31.2 GB; clock slew at TT 39.3 ps; IR drop 1.59%; tie-break step SIGNOFF PASS, 28 checks (266 cells, setup +24.8, hold +7.6 FF); release run of the base SIGNOFF PASS, 29 checks; background skip: see rel12-eco
+   * - rel12-eco
+     - background-skip step of run rel12 (the ECO revision), ECO build of commit 81ae8e6 (a hold cell on a replaced D net, the search term replaced in both polarities); SIGNOFF FAIL on electrical (slew at SS), 27 checks passed
+     - +5.9 (sign-off, func SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,545 (routed)
+     - slew at SS 0.3705 ns against 0.32 on 36 pins, the loads of one patch NAND2x1; 266 cells added (162 patch cells, 67 flops, 37 hold cells), 441 nets with changed pins, 33,970 others routed again, 7 passes, 76 minutes, 30.9 GB; clock slew at TT 39.0 ps; IR drop 1.59%; rtl check passes (its pending row removed); an SLVT swap of the NAND2 by hand left 20 pins over

@@ -21,8 +21,10 @@ register block in the north-east corner under its pins.
 ## Status
 
 **The base of the current RTL and its tie-break step: SIGNOFF PASS (run
-rel12). The ECO revision (background skip) of the current RTL is not signed
-off: its step stopped in the ECO build.** The RTL changed at commits 5ca3251,
+rel12), and `signoff run --release` passes on the base. The ECO revision
+(background skip) of the current RTL is laid out but not signed off: SIGNOFF
+FAIL on `electrical`, 36 pins over the slew limit at SS on one net that the
+edit's patch drives with too weak a cell; every other check passes.** The RTL changed at commits 5ca3251,
 998060e and 9d077e2 to mend three faults at the ports, each with a bench run
 that fails on the RTL before (`doc/verification.rst`):
 
@@ -70,16 +72,34 @@ and 19 of 20 in control. The tie-break step started on it at 07:35 and
 ended at 09:08 UTC (266 cells added, 0 resized, 0 moved; route 7 passes to
 no violation, 71 minutes), and its sign-off gave **SIGNOFF PASS
 moonrise_me_tiebreak: 28 passed**, with setup +24.8 ps at SS and hold +7.6
-ps at FF. The background-skip step then stopped in its ECO build
-(`scripts/eco_build.py`): "the D net of u_mode.entry_decision[84] also feeds
-hold8288/A", a hold cell of this layout on a net that the patch rebinds,
-which the build refuses; the step was not run further.
+ps at FF. The background-skip step first stopped in its ECO build
+(`scripts/eco_build.py`) on two traits of this synthesis and layout: a hold
+cell (`hold8288`) between one entry's SAD bit and the other's, on a D net
+that the patch replaces, and the term that lets a search's result through to
+the decision computed twice, once in each polarity, of which the build had
+replaced one. Commit 81ae8e6 mends the build and the step's patch; the
+tie-break edit that the mended build writes from rel12's base is byte for
+byte the one that made rel12's tie-break layout, so that layout and its
+sign-off stand. The step then ran alone in the clone at 81ae8e6, from 17:08
+to 18:57 UTC (a first start at 15:29 was killed in its route, out of memory
+beside a release run): 266 cells added, 0 resized, 0 moved, 441 nets with
+changed pins, route 7 passes to no violation in 76 minutes, and the build's
+simulation check on the routed netlist found 0 of 14,853 registers
+different. Its sign-off (18:57 to 19:46 UTC) gave **SIGNOFF FAIL
+moonrise_me_eco: 27 passed; failed: electrical**. The 36 loads of the search
+term's complement, which the start drove with an `OR2x2` (SLVT) and two
+buffers, are now driven by one `NAND2x1` (LVT) of the patch, which the
+repair stage times but does not size: 0.3705 ns of slew at SS against 0.32.
+Setup is +5.9 ps at SS, hold +8.2 ps at FF, and the `rtl` check, pending
+since release 1.1, passes. A swap of that cell to its SLVT twin (no new
+routing; tried by hand) left 20 pins over, so the step must run again with
+a stronger driver (What is open).
 
-| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) |
-|---|---|---|---|---|
-| base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | SIGNOFF PASS, 27 checks passed |
-| tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed |
-| background skip (ECO revision) | rel12-eco | rel12-tiebreak's database | none: the ECO build stopped | not run |
+| Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) | `signoff run --release` (rel12's databases) |
+|---|---|---|---|---|---|
+| base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
+| tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed | not run (a first start was stopped) |
+| background skip (ECO revision) | rel12-eco (ECO build of 81ae8e6) | rel12-tiebreak's database | 266, 0, 0 | SIGNOFF FAIL on `electrical` (slew at SS); 27 checks passed | not run (a check fails) |
 
 **Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
 ran at that commit in a fresh clone with an empty build folder (run rel11,
@@ -92,7 +112,7 @@ same step. We take this as a fault of the check, since the same tool's
 `equiv` check proves all 14,420 registers against the patched RTL's
 synthesis, the `rtl` check proves every register of the tie-break step, and
 `make cones-check` finds every SAD register's logic unchanged from the
-tie-break step. The item stands in `signoff/pending` with that reason, so
+tie-break step. The item stood in `signoff/pending` with that reason, so
 **the ECO revision is not signed off**, and `make signoff` ended with exit
 status 2 on it. `signoff run --release` gave SIGNOFF PASS on the base and the
 tie-break step.
@@ -149,37 +169,40 @@ the base RTL with the patches in `eco/`. Every layout
 run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
 differs with the thread count.
 
-| Target | Specification | Base, current RTL (rel12) | Base, release 1.1 (rel11) | ECO revision, release 1.1 (rel11-eco) | Source |
+| Target | Specification | Base, current RTL (rel12) | Base, release 1.1 (rel11) | ECO revision, current RTL (rel12-eco, not signed off) | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +24.4 ps (TT +215.5, FF +275.3) | +34.7 ps (TT +224.7, FF +278.0) | +24.7 ps (TT +227.7, FF +277.3) | `signoff` |
-| Hold, func | >= 0 at every corner | +18.0 ps SS, +15.5 TT, +8.8 FF | +16.0 ps SS, +14.1 TT, +8.1 FF | +15.0 ps SS, +13.6 TT, +5.9 FF | `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS; hold as in func | setup +416.8 ps SS; hold as in func | setup +411.4 ps SS; hold as in func | `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 26.1 ps SS, 28.8 TT, 29.8 FF, none of 371 over | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 15.9 ps SS, 13.6 TT, 17.9 FF, none of 371 over | `signoff` |
-| Clock slew at TT | <= 60 ps | 39.3 ps | 56.6 ps | 58.4 ps | `signoff` |
-| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | pass | `signoff` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +24.4 ps (TT +215.5, FF +275.3) | +34.7 ps (TT +224.7, FF +278.0) | +5.9 ps (TT +216.1, FF +275.2) | `signoff` |
+| Hold, func | >= 0 at every corner | +18.0 ps SS, +15.5 TT, +8.8 FF | +16.0 ps SS, +14.1 TT, +8.1 FF | +17.5 ps SS, +15.4 TT, +8.2 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS; hold as in func | setup +416.8 ps SS; hold as in func | setup +422.7 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 26.1 ps SS, 28.8 TT, 29.8 FF, none of 371 over | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 26.4 ps SS, 29.1 TT, 30.0 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 39.3 ps | 56.6 ps | 39.0 ps | `signoff` |
+| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | **fail**: 36 pins at 0.3705 ns of slew at SS (limit 0.32), one net of the edit; port buffers pass | `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
 | Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, as release 1.1 | core 1.499 to 1, die area 30,346 um2, 48.5% at the start | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
-| Final utilization | | 56.2% | 55.1% | 55.4% | `signoff`, `scripts/check_layout.tcl` |
-| Planned size | 51,000 cells (ceiling 102,000) | 63,043 at synthesis, 69,617 routed | 61,609 at synthesis, 68,009 routed | 68,557 routed | `signoff` |
-| SLVT share | <= 28% of cells | 16.1% | 13.1% | 13.0% | `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 346.4 ps, 138.8 ps at SS | 328.3 ps, 121.0 ps at SS | 328.9 ps, 120.1 ps at SS | `scripts/check_layout.tcl` |
+| Final utilization | | 56.2% | 55.1% | 56.5% | `signoff`, `scripts/check_layout.tcl` |
+| Planned size | 51,000 cells (ceiling 102,000) | 63,043 at synthesis, 69,617 routed | 61,609 at synthesis, 68,009 routed | 64,946 at synthesis of the patched RTL, 70,149 routed | `signoff` |
+| SLVT share | <= 28% of cells | 16.1% | 13.1% | 16.0% | `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 346.4 ps, 138.8 ps at SS | 328.3 ps, 121.0 ps at SS | 346.9 ps, 140.0 ps at SS | `scripts/check_layout.tcl` |
 | Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | 0 router markers, no short or open | 0 router markers, no short or open | `signoff` |
 | DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
-| Static IR drop | <= 2% per rail | 1.59% VDD, 1.39% VSS | 1.78% VDD, 1.46% VSS | 1.78% VDD, 1.46% VSS | `signoff` |
-| Power | | 191.7 mW (estimate) | 190.6 mW (estimate: the SRAMs have typical views only) | 190.8 mW (estimate) | `signoff` |
-| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | pass (24 gate-level runs) | equiv: 14,420 registers against the patched RTL's synthesis; `rtl` open (see above); 24 gate-level runs pass | `signoff` |
-| Testbench | BENCH PASS on every run | pass (16 items) | pass | pass, with `ties` and `bg_skip` | `signoff` bench |
-| Coverage | 90% of lines and branches | 100% of 1,169 lines, 100% of 527 branches | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
-| ECO budget, each step | <= 300 cells added or resized, <= 500 moved |  | | tie-break 264 and 0, background skip 284 and 0 | `signoff` goals |
-| Floorplan, macros, tree, grid frozen | unchanged by each ECO |  | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
-| Scan shift through every chain | | 8 chains, 14,730 of 14,730 flops | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,420 of 14,420 flops | `make scan-check` |
+| Static IR drop | <= 2% per rail | 1.59% VDD, 1.39% VSS | 1.78% VDD, 1.46% VSS | 1.59% VDD, 1.39% VSS | `signoff` |
+| Power | | 191.7 mW (estimate) | 190.6 mW (estimate: the SRAMs have typical views only) | 191.9 mW (estimate) | `signoff` |
+| Equivalence, gate-level simulation | pass | pass (24 gate-level runs) | pass (24 gate-level runs) | equiv: 14,853 registers against the patched RTL's synthesis; `rtl` pass; 24 gate-level runs pass | `signoff` |
+| Testbench | BENCH PASS on every run | pass (16 items) | pass | pass, with `ties` and `bg_skip` (16 items) | `signoff` bench |
+| Coverage | 90% of lines and branches | 100% of 1,169 lines, 100% of 527 branches | 100% of lines, 100% of branches | 100% of 1,190 lines, 100% of 534 branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | `signoff` mutants |
+| ECO budget, each step | <= 300 cells added or resized, <= 500 moved | | | tie-break 266 and 0, background skip 266 and 0; 0 moved | `signoff` goals |
+| Floorplan, macros, tree, grid frozen | unchanged by each ECO | | | 19 macros in place, 80,640 grid shapes, no tree change beyond the listed flops | `signoff` frozen, `make frozen-check` |
+| Scan shift through every chain | | 8 chains, 14,730 of 14,730 flops | 8 chains, 14,297 of 14,297 flops | 8 chains, 14,853 of 14,853 flops | `make scan-check` |
 
 `runs/rel12/record.rst` and `runs/rel11/record.rst` give the tool output
-behind these figures, and `runs/signoff.csv` holds the figures that rel11's
-sign-off runs recorded (rel12 ran in a clone, whose recorded figures are in
-its record). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
-test`) passed in 23 minutes in a fresh clone of commit 66a7d1b with an empty home directory, on this machine, beside run rel12; later commits change only documents and run records.
+behind these figures, and `runs/signoff.csv` holds the figures that rel12's
+base and tie-break sign-offs recorded in their clone, with the ECO
+revision's rows still rel11's (rel12's ECO revision is not signed off). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
+test`) passed in 27 minutes in a fresh clone of commit 3176a41 with an empty
+home directory, on this machine, beside the ECO revision's sign-off; later
+commits change only documents, run records, `signoff/pending` (removed) and
+a trial script that no make target runs.
 
 ## Repair on the routed database
 
@@ -216,9 +239,12 @@ puts the new flops on existing clock leaves, scan-enable nets and scan chains,
 times the edit with placement estimates of its nets, repairs hold to 5 ps (13
 ps on flops whose hold paths pass through the edit's nets) and routes again.
 The specification (ECO steps on the routed database) describes the method.
-In run rel11 the tie-break costs 264 cells (202 patch cells, 56 flops, 6 hold
-buffers) and background skip 284 (161 patch cells, 67 flops, 56 hold
-buffers), none resized or moved. Background skip reports a skip's cost by
+In run rel12 the tie-break costs 266 cells (202 patch cells, 56 flops, 8 hold
+cells) and background skip 266 (162 patch cells, 67 flops, 37 hold cells),
+none resized or moved. A D net that the patch replaces may reach another
+register's D pin through a hold cell of the layout, which then carries the
+new value on, and a term that the start computes in both polarities is
+replaced in both. Background skip reports a skip's cost by
 changing only the cost multiplexer's mode selects, which the build finds by
 where their fan-out ends, and its hold repair keeps off the frame threshold
 copy's D nets, whose load path is the step's longest. The first tie-break
@@ -232,7 +258,10 @@ the SDC of each mode and a Liberty model at SS, TT and FF, each corner's
 model in a session of its own, and `make views-check` reads each back once
 with the tool that takes it: LEF and Liberty into OpenROAD, and the netlist
 with its SPEF timed in OpenSTA at SS and FF against the sign-off report of
-the same database (`doc/integration.rst`, Hand-off views). For rel11's base
+the same database (`doc/integration.rst`, Hand-off views). For rel12's base
+(`RUN=final-repair VIEWS=build/views/base`, read against its release run)
+the check passed, with setup at SS and hold at SS and FF equal to sign-off's
+to the picosecond (`runs/rel12/record.rst`, Views). For rel11's base
 (`RUN=final-repair VIEWS=build/views/base`) the check passed, with setup at
 SS and hold at SS and FF equal to sign-off's to the picosecond
 (`runs/rel11/record.rst`). The ECO revision's views of rel11 (`RUN=final-eco
@@ -241,22 +270,28 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
 
 ## What is open
 
-- The ECO revision is not signed off. Sign-off's `rtl` check reported 288 SAD
-  registers different from the RTL on run rel11-eco, with 128 of the
-  netlist's SAD registers left without a partner, as on runs c2-eco, c2-eco-2
-  and t5-eco, while it proved them on c2-eco-3, c2-eco-4 and rel-eco. The
-  step leaves the SAD array alone: `make cones-check` finds every SAD
-  register's cone as the tie-break step has it, the same check proves every
-  register of the tie-break step, and sign-off's `equiv` proves all 14,420
-  registers against the patched RTL's synthesis. The item stands in
-  `signoff/pending` as a fault of the check, with `make cones-check` in its
-  place. Every other check of the ECO revision passes.
+- The ECO revision of the current RTL is not signed off: SIGNOFF FAIL on
+  `electrical` (run rel12-eco). One patch cell, `NAND2x1_ASAP7_75t_L` mapped
+  for area, drives the complement of the search term that the patch
+  replaces, whose 36 loads the start drove from an `OR2x2` (SLVT): 0.3705 ns
+  of slew at SS against 0.32. The repair stage times an edit's nets but does
+  not size the edit's drivers for their loads. A swap to the SLVT twin,
+  tried by hand without new routing (`flow/drive_swap.tcl`, no make target),
+  left 20 pins over by up to 3.3 ps. Next: size the drivers of replaced nets
+  in the ECO step (a wider cell or a buffer) and run the step and its
+  sign-off again (about 110 and 50 minutes). Every other check of the
+  revision passes, `rtl` included, so its pending row was removed.
+- `make targets-check` on the ECO revision fails its starting utilization:
+  49.6% from the patched RTL's own synthesis, against 48 +/- 1%; the base's
+  is 48.9%. The revision is laid out on the base's frozen outline; the
+  layout half of the check passes when run by hand (SLVT 16.0%, insertion
+  346.9 ps, spread 140.0 ps).
 - The build's own random check passed on c2-eco's wrong edit, so that check
   alone does not prove an edit; sign-off's equivalence does.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
   steps. The repair stage still routes every net again, in the ECO steps too
-  (30,654 nets rerouted for 463 with changed pins in rel11-eco, 43 minutes of
+  (33,970 nets routed again for 441 with changed pins in rel12-eco, 76 minutes of
   routing a step on this machine), and the clock nets with them. Three
   attempts failed: the router's incremental mode stops with DRT-1231 where a
   kept wire meets a scan flop's M2 bar pin away from its only access point
@@ -289,16 +324,14 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
   RTL. The argument is from reading the RTL and scratch runs, not a proof,
   and none of the four was proved equivalent by the tool. The `--seed 2`
   draw gave 29 of 30 and 19 of 20 at commit 867f292.
-- The layout of the ECO revision on the current RTL: the tie-break step
-  is signed off, but the background-skip step stopped in its ECO build on a
-  hold cell (`hold8288`) that shares a D net the patch rebinds, so it has no
-  layout or sign-off. The `rtl` item of the ECO revision in `signoff/pending` could
-  therefore not be tried again on the current RTL.
-- Own checks of `make signoff` on rel12: `make scan-check` (8 chains, 14,730
-  of 14,730 flops) and `make targets-check` were run by hand on the base;
-  the crossing check and the four-state check run in CI (`make test`); the
-  frozen, cone and ECO-build checks of the two steps were not run on rel12.
-- `signoff run --release` was not run on rel12's base.
+- Own checks of `make signoff` on rel12: the four-state, crossing, frozen
+  (each step against its start), cone and ECO-build checks and the scan
+  check on all three databases pass; `make targets-check` passes on the base
+  and fails on the ECO revision (above).
+- `signoff run --release` passed on rel12's base only: the tie-break step's
+  release run was stopped when it pushed the machine out of memory beside a
+  route, and the ECO revision fails a check. Hand-off views of rel12 exist
+  for the base only.
 
 ## Layout of the repository
 
