@@ -175,6 +175,78 @@ if {[env_var_exists_and_non_empty REPAIR_EDITS]} {
   puts "Repair: the edited nets reach [dict size $edit_flops] flops"
 }
 
+# Drive of the edit's cells. A patch cell that Yosys and ABC mapped for area
+# can take over a net that a stronger cell drove: in run rel12's background
+# skip a NAND2x1 took the 36 loads of an OR2x2's net, and sign-off read 0.37
+# ns of slew at SS there against the 0.32 of Liberty. Each new logic cell
+# whose output net reaches a slew above drive_slew_bound at any pin, on the
+# placement estimate, is sized up within its function and flavour, one step
+# at a time; the bound leaves room for an estimate that reads low. The
+# stage stops if a cell is still over with its largest size.
+set drive_slew_bound 250.0
+proc net_slew_max {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc bigger_masters {master} {
+  if {![regexp {^(.+)x([0-9]+(p[0-9]+)?)_ASAP7_75t_(R|L|SL)$} $master -> base size - flavour]} {
+    return {}
+  }
+  set current [string map {p .} $size]
+  set found {}
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\[0-9\]+(p\[0-9\]+)?)_ASAP7_75t_${flavour}\$" $name -> other]} continue
+    # the flow's bar on cells (flow/Makefile DONT_USE): no xp or x1p sizes
+    if {[regexp {x1p|xp} $name]} continue
+    set value [string map {p .} $other]
+    if {$value > $current} { lappend found [list $value $name] }
+  }
+  return [lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }]
+}
+if {[info exists ::eco_new]} {
+  set sized 0
+  foreach inst $::eco_new {
+    if {[[$inst getMaster] isSequential]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+    }
+    if {$output eq ""} continue
+    set sta_net [sta::find_net [$output getName]]
+    set slew [net_slew_max $sta_net]
+    if {$slew <= $drive_slew_bound} continue
+    set start_master [[$inst getMaster] getName]
+    set start_slew $slew
+    foreach bigger [bigger_masters $start_master] {
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      set names {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend names [[$iterm getNet] getName] }
+      }
+      estimate_nets $names
+      set slew [net_slew_max $sta_net]
+      if {$slew <= $drive_slew_bound} break
+    }
+    puts [format "Repair: %s sized from %s to %s for its net %s, slew %.1f ps, %.1f ps before" \
+      [$inst getName] $start_master [[$inst getMaster] getName] [$output getName] $slew $start_slew]
+    if {$slew > $drive_slew_bound} {
+      error "Repair: [$inst getName] drives [$output getName] at $slew ps of slew with its largest size"
+    }
+    incr sized
+  }
+  puts "Repair: $sized cells of the edit sized up for their loads"
+  report_slacks "drive repaired"
+}
+if {[env_var_exists_and_non_empty REPAIR_TRIAL_STOP]} {
+  puts "Repair: trial stop after the edit's drive repair"
+  exit 0
+}
+
 # Scan inputs. The chains are stitched ahead of the clock tree
 # (flow/scan_stitch.tcl), after the placement stage has buffered the ports, so
 # each scan_in port first reaches its chain's first flop directly. Hold repair

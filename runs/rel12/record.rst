@@ -416,8 +416,24 @@ ps, with 20 pins still over; swapping its two drivers too
 (``u_mode/zero_below_threshold`` and ``u_mode/_5467_``) changed nothing. A
 stronger driver needs a wider cell or a buffer, so new placement and
 routing: that is the next step, a run of the step again (about 110 minutes)
-with the edit's drivers of replaced nets sized for their loads. It was not
-made in this session.
+with the edit's drivers sized for their loads. It was not made in this run.
+
+The repair stage now sizes up, ahead of its timing repair, each new logic
+cell of an edit whose output net reads over 250 ps of slew at any pin on the
+placement estimate (``flow/routed_repair.tcl``). A trial of the stage on the
+background-skip step, from rel12's tie-break database and stopped after
+that sizing (``REPAIR_TRIAL_STOP=1``, 20:11 UTC)::
+
+   Repair: eco_background_skip__abc_350_auto_blifparse_cc_397_parse_blif_381 sized from NAND2x1_ASAP7_75t_L to NAND2x2_ASAP7_75t_L for its net eco_background_skip_n276, slew 193.1 ps, 353.1 ps before
+   Repair: 1 cells of the edit sized up for their loads
+
+The estimate read 353 ps where sign-off read 370.5 ps on the routed
+database, which is why the bound sits at 250 ps, below Liberty's 320.
+The same trial on the tie-break step, from rel12's ``final-repair``, sized
+no cell (``Repair: 0 cells of the edit sized up for their loads``), and the
+base's repair has no edit, so the new code changes neither; their stamps
+still go stale with the script's content.
+
 
 The ``rtl`` check passes on this revision, and the tool reports that nothing
 fails under the pending row ``moonrise_me_eco:rtl:registers``, so the row is

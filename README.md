@@ -277,9 +277,14 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
   of slew at SS against 0.32. The repair stage times an edit's nets but does
   not size the edit's drivers for their loads. A swap to the SLVT twin,
   tried by hand without new routing (`flow/drive_swap.tcl`, no make target),
-  left 20 pins over by up to 3.3 ps. Next: size the drivers of replaced nets
-  in the ECO step (a wider cell or a buffer) and run the step and its
-  sign-off again (about 110 and 50 minutes). Every other check of the
+  left 20 pins over by up to 3.3 ps. The repair stage now sizes up each new
+  cell of an edit whose net reads over 250 ps of slew on its placement
+  estimate (`flow/routed_repair.tcl`); a trial of the stage up to that point
+  on rel12's tie-break database sized this NAND2 to `NAND2x2` (193 ps
+  estimated, 353 ps before), and the same trial on the tie-break step sized
+  no cell. The background-skip step and its sign-off have not been run again
+  with it (about 110 and 50 minutes). The change makes the base's repair and
+  the tie-break step stale by their stamps, though it changes neither. Every other check of the
   revision passes, `rtl` included, so its pending row was removed.
 - `make targets-check` on the ECO revision fails its starting utilization:
   49.6% from the patched RTL's own synthesis, against 48 +/- 1%; the base's
