@@ -201,8 +201,9 @@ base and tie-break sign-offs recorded in their clone, with the ECO
 revision's rows still rel11's (rel12's ECO revision is not signed off). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
 test`) passed in 27 minutes in a fresh clone of commit 3176a41 with an empty
 home directory, on this machine, beside the ECO revision's sign-off; later
-commits change only documents, run records, `signoff/pending` (removed) and
-a trial script that no make target runs.
+commits change documents, run records, `signoff/pending` (removed), a trial
+script that no make target runs and the repair stage, which `make test`
+does not run. CI is run again at the end of this work (see below).
 
 ## Repair on the routed database
 
