@@ -88,12 +88,14 @@ simulation check on the routed netlist found 0 of 14,853 registers
 different. Its sign-off (18:57 to 19:46 UTC) gave **SIGNOFF FAIL
 moonrise_me_eco: 27 passed; failed: electrical**. The 36 loads of the search
 term's complement, which the start drove with an `OR2x2` (SLVT) and two
-buffers, are now driven by one `NAND2x1` (LVT) of the patch, which the
-repair stage times but does not size: 0.3705 ns of slew at SS against 0.32.
+buffers, are now driven by one `NAND2x1` (LVT) of the patch, which that
+run's repair stage timed but did not size: 0.3705 ns of slew at SS against
+0.32.
 Setup is +5.9 ps at SS, hold +8.2 ps at FF, and the `rtl` check, pending
 since release 1.1, passes. A swap of that cell to its SLVT twin (no new
 routing; tried by hand) left 20 pins over, so the step must run again with
-a stronger driver (What is open).
+a stronger driver; the repair stage now sizes such a cell up (commit
+3a65ef5, What is open).
 
 | Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) | `signoff run --release` (rel12's databases) |
 |---|---|---|---|---|---|
