@@ -201,11 +201,8 @@ differs with the thread count.
 behind these figures, and `runs/signoff.csv` holds the figures that rel12's
 base and tie-break sign-offs recorded in their clone, with the ECO
 revision's rows still rel11's (rel12's ECO revision is not signed off). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
-test`) passed in 27 minutes in a fresh clone of commit 3176a41 with an empty
-home directory, on this machine, beside the ECO revision's sign-off; later
-commits change documents, run records, `signoff/pending` (removed), a trial
-script that no make target runs and the repair stage, which `make test`
-does not run. CI is run again at the end of this work (see below).
+test`) passed in 23 minutes in a fresh clone of commit ce8f47b with an empty
+home directory, on this machine; later commits change only this README.
 
 ## Repair on the routed database
 
