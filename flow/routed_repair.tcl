@@ -240,6 +240,16 @@ if {[info exists ::eco_new]} {
     incr sized
   }
   puts "Repair: $sized cells of the edit sized up for their loads"
+  # A swap by the database leaves the estimator's record of changed nets
+  # open, and repair_timing then stops (EST-0104, run rel12-eco's second
+  # start). The estimate and the extraction are therefore read again as after
+  # the edit.
+  if {$sized} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(REPAIR_SPEF_DIR)/SS.spef
+    read_spef -corner fast $::env(REPAIR_SPEF_DIR)/FF.spef
+    estimate_nets $edited
+  }
   report_slacks "drive repaired"
 }
 if {[env_var_exists_and_non_empty REPAIR_TRIAL_STOP]} {
