@@ -14,20 +14,20 @@ moonrise_me,synth_cells,63043
 moonrise_me,timed_endpoints,62146
 moonrise_me,wire_length_um,422378
 moonrise_me_eco,bench_mb_cycles,1683
-moonrise_me_eco,cell_area_um2,11245.4
+moonrise_me_eco,cell_area_um2,11545.1
 moonrise_me_eco,core_area_um2,28829.9
 moonrise_me_eco,die_area_um2,30345.8
-moonrise_me_eco,eco_cells,284
-moonrise_me_eco,excepted_endpoints,2274
+moonrise_me_eco,eco_cells,266
+moonrise_me_eco,excepted_endpoints,2324
 moonrise_me_eco,exceptions,20
-moonrise_me_eco,hold_slack_ns,0.005944
+moonrise_me_eco,hold_slack_ns,0.007669
 moonrise_me_eco,max_delays_ns,1
 moonrise_me_eco,period_ns,1
-moonrise_me_eco,power_mw,190.792
-moonrise_me_eco,setup_slack_ns,0.024706
-moonrise_me_eco,synth_cells,62427
-moonrise_me_eco,timed_endpoints,60906
-moonrise_me_eco,wire_length_um,419466
+moonrise_me_eco,power_mw,191.893
+moonrise_me_eco,setup_slack_ns,0.024981
+moonrise_me_eco,synth_cells,64946
+moonrise_me_eco,timed_endpoints,62638
+moonrise_me_eco,wire_length_um,428296
 moonrise_me_tiebreak,bench_mb_cycles,1683
 moonrise_me_tiebreak,cell_area_um2,11501.8
 moonrise_me_tiebreak,core_area_um2,28829.9
