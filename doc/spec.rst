@@ -941,7 +941,8 @@ placement estimate, is sized up within its function and flavour until it
 does not, and the stage stops if its largest size is still over. The bound
 lies below Liberty's 320 ps because the estimate reads low: on run rel12's
 background skip a NAND2x1 read 353 ps estimated and 370.5 ps in sign-off;
-sized to NAND2x2 it reads 193 ps estimated. The new flops of each clock are spliced into the scan chain after the
+sized to NAND2x2 it reads 193 ps estimated, and sign-off finds no pin
+over the limit. The new flops of each clock are spliced into the scan chain after the
 nearest register of that clock whose output feeds one scan input, nearest
 first. Hold is then repaired to 5 ps, or 13 ps on a flop whose hold paths
 pass through the edit's nets (Repair after routing), and the design is

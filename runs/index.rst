@@ -373,3 +373,12 @@ Records of the runs are in the folders named after them.
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,545 (routed)
      - slew at SS 0.3705 ns against 0.32 on 36 pins, the loads of one patch NAND2x1; 266 cells added (162 patch cells, 67 flops, 37 hold cells), 441 nets with changed pins, 33,970 others routed again, 7 passes, 76 minutes, 30.9 GB; clock slew at TT 39.0 ps; IR drop 1.59%; rtl check passes (its pending row removed); an SLVT swap of the NAND2 by hand left 20 pins over
+   * - rel12-eco-2
+     - background-skip step of run rel12 again, repair stage of commit 899d070 (new edit cells sized for their loads, then estimated again); SIGNOFF PASS moonrise_me_eco, 28 checks
+     - +25.0 (sign-off, func SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers outside the stock rules
+     - 11,545 (routed)
+     - the patch's NAND2x1 on the search term's complement sized to NAND2x2 (353 to 193 ps estimated), worst slew at SS 0.285 ns; 266 cells added (162 patch cells, 67 flops, 37 hold cells), 0 resized, 0 moved; 441 nets with changed pins, 33,873 others routed again, 7 passes, 68 minutes, 31.8 GB; clock slew at TT 38.9 ps; IR drop 1.59%; a start at 3a65ef5 stopped at its setup repair (EST-0104)

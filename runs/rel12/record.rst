@@ -1,5 +1,5 @@
 Run rel12: make signoff of the mended RTL from a clean checkout of commit 9d077e2
-===============================================================================
+=================================================================================
 
 Run rel12 lays out the RTL that mends three faults at the ports: the bit-count
 queue in rate control, the frame starts that wait on the port after a core
@@ -472,6 +472,130 @@ The base's own checks of this run (from ``make signoff`` at 095f530):
 shapes), the moved-macro copy failed it, ``targets-check`` and its SLVT-heavy
 bad copy behaved (pass, and FAIL at 44.0% SLVT), and the scan check passed on
 ``final-repair`` (14,730 flops) and ``final-tiebreak`` (14,786 flops).
+
+Background-skip step with the edit's driver sized: SIGNOFF PASS
+---------------------------------------------------------------
+
+The clone was brought to commit 3a65ef5 and the step was run again alone
+(``make -C flow eco-edit RUN=final ECO=background_skip``) at 21:57 UTC. The
+sizing worked as in the trial, but the stage stopped at its setup repair, 25
+minutes in::
+
+   Repair: eco_background_skip__abc_350_auto_blifparse_cc_397_parse_blif_381 sized from NAND2x1_ASAP7_75t_L to NAND2x2_ASAP7_75t_L for its net eco_background_skip_n276, slew 193.1 ps, 353.1 ps before
+   Repair: 1 cells of the edit sized up for their loads
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The swap is made on the database (``swapMaster``), which leaves the
+estimator's record of changed nets open, and ``repair_timing`` refuses to
+start on such a state. The trial had stopped before it, so it did not show
+this. Commit 899d070 estimates every net from placement again after a
+sizing, reads sign-off's extraction over it and estimates the edit's nets
+again, as the stage already does after the edit. With no cell sized, as in
+the tie-break step and the base's repair, nothing changes.
+
+The step was started again at 899d070 at 22:50 UTC and ended at 00:30::
+
+   Repair: edited slow setup -13.5 ps, hold -37.1 ps
+   Repair: eco_background_skip__abc_350_auto_blifparse_cc_397_parse_blif_381 sized from NAND2x1_ASAP7_75t_L to NAND2x2_ASAP7_75t_L for its net eco_background_skip_n276, slew 193.1 ps, 353.1 ps before
+   Repair: drive repaired slow setup -13.5 ps, hold -37.1 ps
+   Repair: setup repaired slow setup 3.5 ps, hold -37.1 ps
+   Repair: 29 flops with hold paths through edited nets repaired to 13 ps
+   Repair: hold repaired slow setup 3.5 ps, hold 18.3 ps
+   Repair: hold repaired fast setup 275.8 ps, hold 7.6 ps
+   Repair: 266 cells added, 0 resized, 0 moved, 0 removed
+   Repair: 441 nets with changed pins routed, 33873 other nets routed again
+
+The ECO build gave the same edit as before (162 patch cells, 67 flops,
+simulation check 0 of 14,853 registers different). The route took 7 passes
+(20,256, 2,189, 1,060, 33, 2, 2, 0 violations), 68 minutes, peak 31.8 GB,
+and the build's simulation check on the routed netlist again found 0 of
+14,853 registers different. ``layout-eco.png`` is drawn from this database.
+
+Its sign-off (``make eco-sign-off-run ECO_CONFIGS=eco``, 8 jobs, 00:30 to
+01:17 UTC)::
+
+   PASS  placement, size, structure, grid, design, parasitics, electrical
+         (13 of 13), slack (36 of 36), frozen, corners, crossings, equiv,
+         lvs, exceptions, clocks, constrained, sdc, macros, bench, coverage,
+         routing, power, ir, gatesim, drc, mutants, rtl (6 of 6), goals
+   figures: bench_mb_cycles=1683 synth_cells=64946 die_area_um2=30346
+            core_area_um2=28830 cell_area_um2=11545 wire_length_um=4.283e+05
+            power_mw=191.89 period_ns=1 setup_slack_ns=0.024981
+            hold_slack_ns=0.007669 timed_endpoints=62638 exceptions=20
+            excepted_endpoints=2324 max_delays_ns=1 eco_cells=266
+   SIGNOFF PASS moonrise_me_eco: 28 passed; not applicable: lock, antenna,
+         rebuilt, levels, faults, record
+
+Worst paths and limits::
+
+   slack | setup/func/SS | 0.024981 ns, u_cfg/set_qp_max[5]$_DFF_P_/QN to u_rate/admitted[16]$_SDFFE_PP0P_/D
+   slack | hold/func/SS  | 0.016838 ns, u_reader/u_north/q[76]$_DFF_P_/QN to u_sad/g_column[7].u_column/ref_q[20]$_DFF_P_/D
+   slack | hold/func/FF  | 0.007669 ns, u_rate/sum[6]$_SDFF_PP0_/QN to u_tracker/queue_pred_y[1][1]$_DFFE_PP_/SI
+   electrical | slew/func/SS | 0 pins over; worst u_reader/_3363_/A1 0.285 ns (at most 0.32)
+   clocks | slew/func/TT | 38.937 ps (at most 60); 0 of 14853 pins over
+   clocks | port_skew/func/FF/core_clk | 0.029747 ns (at most 0.05); 0 of 371 port registers over
+   ir | drop/VDD | 1.589 % (at most 2), 11.1 mV at sram_clock_buffer_7
+   goals | eco_cells | 266 (at most 300); cells_moved 0 (at most 500)
+
+.. list-table:: Background-skip step, before and after the sizing
+   :header-rows: 1
+
+   * - Figure
+     - 81ae8e6 (NAND2x1)
+     - 899d070 (NAND2x2)
+   * - worst slew at SS
+     - 0.3705 ns, 36 pins over
+     - 0.285 ns (another net), 0 over
+   * - setup at SS (TT, FF)
+     - +5.9 ps (+216.1, +275.2)
+     - +25.0 ps (+215.0, +276.0)
+   * - hold at SS, TT, FF
+     - +17.5, +15.4, +8.2 ps
+     - +16.8, +15.2, +7.7 ps
+   * - cells added, resized, moved
+     - 266, 0, 0
+     - 266, 0, 0
+   * - route passes, minutes, peak
+     - 7, 76, 30.9 GB
+     - 7, 68, 31.8 GB
+   * - sign-off
+     - FAIL on electrical, 27 passed
+     - PASS, 28 passed
+
+The path through the SAD gate and ``hold8288`` that bound setup before (+5.9
+ps) is no longer the worst: the stronger NAND2 drives the field
+multiplexers' select faster, and the worst path at SS is the base's own.
+Coverage 100% of 1,190 lines and 534 branches; mutants 27 of 30 and 19 of
+20, survivors 5, 10 and 24 (24 is the base draw's 25, the fence acknowledge
+in ``cfg_regs.sv``, six lines lower in the patched copy) and 91. The figures
+that this sign-off wrote to the clone's figures file are copied to the
+project's ``runs/signoff.csv`` (commit 5d51e3e).
+
+Own checks on this database, launched after the step in the clone::
+
+   xcheck: PASS, outputs known in 2453 core and 235 cfg cycles after power-up, core reset and register reset
+   crossing-check, crossing-check-bad: pass (the bad copy fails in settings)
+   check_frozen (final-tiebreak to final-eco): PASS
+   eco-check-bad: both bad patches rejected
+   cones: PASS, 9207 registers matching u_sad\..*, 0 cones differ, 0 missing from the start
+   cones-check-bad: FAIL on the altered cone, as it must
+   scan: PASS, 8 chains, 14853 of 14853 scan flops on the chains, 4492 shift cycles, 73 s
+   targets-check SIGNED=final-eco: FAIL starting utilization 49.6%, not 48%
+
+The starting-utilization miss is the one described above, from the patched
+RTL's synthesis. The layout half, run by hand on this database::
+
+   ok   final utilization 56.5% (16281 um2 on 28830 um2)
+   ok   SLVT share 16.0% (11209 of 70149 cells)
+   ok   core_clk insertion delay 347.0 ps at SS (mean of 14412 registers)
+   ok   core_clk register arrival spread 140.1 ps at SS
+   check_layout: pass
+
+The base's repair and the tie-break step were not run again at 899d070. Their
+stamps are stale, because ``flow/routed_repair.tcl`` changed, but the change
+acts only on a sized edit cell: the base has no edit, and the tie-break
+step's trial sized none.
 
 Release runs
 ------------
