@@ -635,3 +635,21 @@ views-check`` read them back against the release run's report::
 Setup at FF (+266.9 ps in the views, +275.3 ps in sign-off: a port path
 against the SS reference register) and hold in shift (+22.4 ps, against
 sign-off's +18.0 ps, which counts the scan flops' D pins) are not compared.
+
+The ECO revision's views (``make views RUN=final-eco VIEWS=build/views/eco``,
+from the main checkout on rel12-eco-2's database, 01:34 to 01:48 UTC beside
+the two release runs) were read back against the clone's sign-off report of
+the same database (``SIGNOFF_REPORT=build/signoff/moonrise_me_eco/report.json``)::
+
+   model SS: 812 arcs, 110 Reg Clk to Q, 351 hold, 351 setup
+   timing func SS: setup_slack_func_SS_ns +25.0 ps against sign-off's +25.0 ps, agrees (tolerance 0.5 ps)
+   timing func SS: hold_slack_func_SS_ns +16.8 ps against sign-off's +16.8 ps, agrees (tolerance 0.5 ps)
+   timing func FF: hold_slack_func_FF_ns +7.7 ps against sign-off's +7.7 ps, agrees (tolerance 0.5 ps)
+   timing shift SS: setup_slack_shift_SS_ns +420.6 ps against sign-off's +420.6 ps, agrees (tolerance 0.5 ps)
+   gds: moonrise_me 142.992 x 212.22 um, as the LEF
+   not read back: the netlist's timing at TT, and shift at FF
+   VIEWS CHECK PASS (0 failed, 0 could not run)
+
+Setup at FF (+276.3 ps against +276.0) and hold in shift (+21.4 ps against
++16.8) are not compared, for the reasons above. No views were written for
+the tie-break step, which is not delivered.
