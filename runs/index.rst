@@ -363,7 +363,7 @@ Records of the runs are in the folders named after them.
      - 0
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,456 (routed)
-     - 63,043 cells at synthesis, 69,617 placed; base route 62 minutes, 28.8 GB; repair at 095f530: 116 cells added (112 hold, 4 scan-input buffers), 228 nets with changed pins, 33,040 others routed again, 7 passes, 74 minutes, 31.2 GB; clock slew at TT 39.3 ps; IR drop 1.59%; tie-break step SIGNOFF PASS, 28 checks (266 cells, setup +24.8, hold +7.6 FF); release run of the base SIGNOFF PASS, 29 checks; background skip: see rel12-eco
+     - 63,043 cells at synthesis, 69,617 placed; base route 62 minutes, 28.8 GB; repair at 095f530: 116 cells added (112 hold, 4 scan-input buffers), 228 nets with changed pins, 33,040 others routed again, 7 passes, 74 minutes, 31.2 GB; clock slew at TT 39.3 ps; IR drop 1.59%; tie-break step SIGNOFF PASS, 28 checks (266 cells, setup +24.8, hold +7.6 FF); release runs SIGNOFF PASS: base 29 checks, tie-break 30; background skip: see rel12-eco
    * - rel12-eco
      - background-skip step of run rel12 (the ECO revision), ECO build of commit 81ae8e6 (a hold cell on a replaced D net, the search term replaced in both polarities); SIGNOFF FAIL on electrical (slew at SS), 27 checks passed
      - +5.9 (sign-off, func SS)
@@ -381,4 +381,4 @@ Records of the runs are in the folders named after them.
      - 0
      - 0 router markers, 0 deck markers outside the stock rules
      - 11,545 (routed)
-     - the patch's NAND2x1 on the search term's complement sized to NAND2x2 (353 to 193 ps estimated), worst slew at SS 0.285 ns; 266 cells added (162 patch cells, 67 flops, 37 hold cells), 0 resized, 0 moved; 441 nets with changed pins, 33,873 others routed again, 7 passes, 68 minutes, 31.8 GB; clock slew at TT 38.9 ps; IR drop 1.59%; a start at 3a65ef5 stopped at its setup repair (EST-0104)
+     - the patch's NAND2x1 on the search term's complement sized to NAND2x2 (353 to 193 ps estimated), worst slew at SS 0.285 ns; 266 cells added (162 patch cells, 67 flops, 37 hold cells), 0 resized, 0 moved; 441 nets with changed pins, 33,873 others routed again, 7 passes, 68 minutes, 31.8 GB; clock slew at TT 38.9 ps; IR drop 1.59%; a start at 3a65ef5 stopped at its setup repair (EST-0104); release run SIGNOFF PASS, 30 checks; views check PASS

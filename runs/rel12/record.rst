@@ -477,7 +477,8 @@ Background-skip step with the edit's driver sized: SIGNOFF PASS
 ---------------------------------------------------------------
 
 The clone was brought to commit 3a65ef5 and the step was run again alone
-(``make -C flow eco-edit RUN=final ECO=background_skip``) at 21:57 UTC. The
+(``make -C flow eco-edit RUN=final ECO=background_skip``) at 21:57 UTC on
+2026-12-24. The
 sizing worked as in the trial, but the stage stopped at its setup repair, 25
 minutes in::
 
@@ -613,8 +614,21 @@ It ran from 15:32 to 16:40 UTC beside the first attempt of the
 background-skip step, with the same figures as the clone's sign-off. The
 tie-break step's release run, started at 16:43 beside the same step, was
 stopped at 17:09 after that step's route had been killed for want of memory,
-so that the step could run again alone; it was not run again. No release run
-was made on the ECO revision, which fails ``electrical``.
+so that the step could run again alone. No release run was made then on the
+ECO revision, which failed ``electrical``.
+
+Both then ran from the main checkout at commit 899d070, the tie-break run
+from 01:07 beside the ECO revision's sign-off and the ECO run from 01:34,
+once rel12-eco-2 had signed off. The figures file took rel12-eco-2's rows
+at 01:36 (commit 5d51e3e), ahead of either run's ``record`` check::
+
+   signoff run signoff/moonrise_me_tiebreak.toml -D run=final --release -j 4 --out build/signoff/release-tiebreak
+   SIGNOFF PASS moonrise_me_tiebreak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/moonrise_me_eco.toml -D run=final --release -j 4 --out build/signoff/release-eco
+   SIGNOFF PASS moonrise_me_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tie-break run ended at 02:29 and the ECO run at 02:58 UTC. ``lock`` and
+``record`` (17 of 17 figures within 2%) passed in both.
 
 Views
 -----

@@ -20,12 +20,10 @@ register block in the north-east corner under its pins.
 
 ## Status
 
-**The base of the current RTL and its tie-break step: SIGNOFF PASS (run
-rel12), and `signoff run --release` passes on the base. The ECO revision
-(background skip) of the current RTL is laid out but not signed off: SIGNOFF
-FAIL on `electrical`, 36 pins over the slew limit at SS on one net that the
-edit's patch drives with too weak a cell; every other check passes.** The RTL changed at commits 5ca3251,
-998060e and 9d077e2 to mend three faults at the ports, each with a bench run
+**The current RTL is signed off in both revisions (run rel12): the base, its
+tie-break step and the ECO revision (background skip) each give SIGNOFF
+PASS, and `signoff run --release` passes on all three.** The RTL changed at
+commits 5ca3251, 998060e and 9d077e2 to mend three faults at the ports, each with a bench run
 that fails on the RTL before (`doc/verification.rst`):
 
 - A coder that holds `res_ready` low until its count is taken deadlocked the
@@ -72,36 +70,37 @@ and 19 of 20 in control. The tie-break step started on it at 07:35 and
 ended at 09:08 UTC (266 cells added, 0 resized, 0 moved; route 7 passes to
 no violation, 71 minutes), and its sign-off gave **SIGNOFF PASS
 moonrise_me_tiebreak: 28 passed**, with setup +24.8 ps at SS and hold +7.6
-ps at FF. The background-skip step first stopped in its ECO build
-(`scripts/eco_build.py`) on two traits of this synthesis and layout: a hold
-cell (`hold8288`) between one entry's SAD bit and the other's, on a D net
-that the patch replaces, and the term that lets a search's result through to
-the decision computed twice, once in each polarity, of which the build had
-replaced one. Commit 81ae8e6 mends the build and the step's patch; the
-tie-break edit that the mended build writes from rel12's base is byte for
-byte the one that made rel12's tie-break layout, so that layout and its
-sign-off stand. The step then ran alone in the clone at 81ae8e6, from 17:08
-to 18:57 UTC (a first start at 15:29 was killed in its route, out of memory
-beside a release run): 266 cells added, 0 resized, 0 moved, 441 nets with
-changed pins, route 7 passes to no violation in 76 minutes, and the build's
-simulation check on the routed netlist found 0 of 14,853 registers
-different. Its sign-off (18:57 to 19:46 UTC) gave **SIGNOFF FAIL
-moonrise_me_eco: 27 passed; failed: electrical**. The 36 loads of the search
-term's complement, which the start drove with an `OR2x2` (SLVT) and two
-buffers, are now driven by one `NAND2x1` (LVT) of the patch, which that
-run's repair stage timed but did not size: 0.3705 ns of slew at SS against
-0.32.
-Setup is +5.9 ps at SS, hold +8.2 ps at FF, and the `rtl` check, pending
-since release 1.1, passes. A swap of that cell to its SLVT twin (no new
-routing; tried by hand) left 20 pins over, so the step must run again with
-a stronger driver; the repair stage now sizes such a cell up (commit
-3a65ef5, What is open).
+ps at FF.
+
+The background-skip step took three more changes. Its ECO build
+(`scripts/eco_build.py`) first stopped on a hold cell (`hold8288`) between
+one entry's SAD bit and the other's, on a D net that the patch replaces, and
+on the term that lets a search's result through to the decision, which this
+synthesis computes in both polarities; commit 81ae8e6 mends the build and
+the step's patch, and the tie-break edit that it writes from rel12's base is
+byte for byte the one that made rel12's tie-break layout. The step laid out
+at 81ae8e6 then failed sign-off on `electrical` alone: one `NAND2x1` of the
+patch, mapped for area, drove the 36 loads of the term's complement with
+0.3705 ns of slew at SS (limit 0.32). Since commit 3a65ef5 the repair stage
+sizes up each new cell of an edit whose net reads over 250 ps of slew on its
+placement estimate, and since 899d070 it estimates the nets again after such
+a sizing, without which `repair_timing` stopped (EST-0104). At 899d070 the
+step ran alone in the clone from 22:50 on 2026-12-24 to 00:30 UTC: the `NAND2x1` became a
+`NAND2x2` (193 ps estimated, 353 before), 266 cells added, 0 resized, 0
+moved, 441 nets with changed pins, route 7 passes to no violation in 68
+minutes, and 0 of 14,853 registers different in the build's simulation check
+on the routed netlist. Its sign-off (00:30 to 01:17 UTC) gave **SIGNOFF PASS
+moonrise_me_eco: 28 passed**: setup +25.0 ps at SS (the base's own worst
+path), hold +7.7 ps at FF, worst slew 0.285 ns at SS, and the `rtl` check,
+open since release 1.1, passes. The base's repair and the tie-break step
+were not run again at 899d070, whose change acts only on a sized edit cell;
+their stamps are stale by the script's content (What is open).
 
 | Configuration | Run | Start | Cells added, resized, moved | `make signoff` verdict (rel12) | `signoff run --release` (rel12's databases) |
 |---|---|---|---|---|---|
 | base | rel12 (`final-repair`, flow of 095f530) | rel12's routed base | 116 on the routed database (112 hold cells, 4 scan-input buffers), 0, 0 | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed |
-| tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed | not run (a first start was stopped) |
-| background skip (ECO revision) | rel12-eco (ECO build of 81ae8e6) | rel12-tiebreak's database | 266, 0, 0 | SIGNOFF FAIL on `electrical` (slew at SS); 27 checks passed | not run (a check fails) |
+| tie-break | rel12-tiebreak | rel12's `final-repair` | 266, 0, 0 | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 30 checks passed |
+| background skip (ECO revision) | rel12-eco-2 (repair stage of 899d070) | rel12-tiebreak's database | 266, 0, 0 | SIGNOFF PASS, 28 checks passed (at 81ae8e6: FAIL on `electrical`) | SIGNOFF PASS, 30 checks passed |
 
 **Release 1.1 is commit 272774d (tag `release-1.1`).** `make signoff RUN=final`
 ran at that commit in a fresh clone with an empty build folder (run rel11,
@@ -171,20 +170,20 @@ the base RTL with the patches in `eco/`. Every layout
 run uses 12 threads, fixed in `flow/Makefile`, because detailed routing
 differs with the thread count.
 
-| Target | Specification | Base, current RTL (rel12) | Base, release 1.1 (rel11) | ECO revision, current RTL (rel12-eco, not signed off) | Source |
+| Target | Specification | Base, current RTL (rel12) | Base, release 1.1 (rel11) | ECO revision, current RTL (rel12-eco-2) | Source |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +24.4 ps (TT +215.5, FF +275.3) | +34.7 ps (TT +224.7, FF +278.0) | +5.9 ps (TT +216.1, FF +275.2) | `signoff` |
-| Hold, func | >= 0 at every corner | +18.0 ps SS, +15.5 TT, +8.8 FF | +16.0 ps SS, +14.1 TT, +8.1 FF | +17.5 ps SS, +15.4 TT, +8.2 FF | `signoff` |
-| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS; hold as in func | setup +416.8 ps SS; hold as in func | setup +422.7 ps SS; hold as in func | `signoff` |
-| Port registers' clock | within 5% or 30 ps of the mean | 26.1 ps SS, 28.8 TT, 29.8 FF, none of 371 over | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 26.4 ps SS, 29.1 TT, 30.0 FF, none of 371 over | `signoff` |
-| Clock slew at TT | <= 60 ps | 39.3 ps | 56.6 ps | 39.0 ps | `signoff` |
-| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | **fail**: 36 pins at 0.3705 ns of slew at SS (limit 0.32), one net of the edit; port buffers pass | `signoff` |
+| Core clock, setup at SS 0.63 V 100 C, func | 1.0 GHz, WNS >= 0 | +24.4 ps (TT +215.5, FF +275.3) | +34.7 ps (TT +224.7, FF +278.0) | +25.0 ps (TT +215.0, FF +276.0) | `signoff` |
+| Hold, func | >= 0 at every corner | +18.0 ps SS, +15.5 TT, +8.8 FF | +16.0 ps SS, +14.1 TT, +8.1 FF | +16.8 ps SS, +15.2 TT, +7.7 FF | `signoff` |
+| Scan shift at 100 MHz | setup and hold >= 0 | setup +424.5 ps SS; hold as in func | setup +416.8 ps SS; hold as in func | setup +420.6 ps SS; hold as in func | `signoff` |
+| Port registers' clock | within 5% or 30 ps of the mean | 26.1 ps SS, 28.8 TT, 29.8 FF, none of 371 over | 14.0 ps SS, 14.6 TT, 18.7 FF, none of 371 over | 26.0 ps SS, 28.8 TT, 29.7 FF, none of 371 over | `signoff` |
+| Clock slew at TT | <= 60 ps | 39.3 ps | 56.6 ps | 38.9 ps | `signoff` |
+| Port slew and buffers | Liberty and SDC limits, a buffer at each port | pass | pass | pass (worst 0.285 ns at SS; 0.3705 ns on one net of the edit before its driver was sized) | `signoff` |
 | Throughput | <= 1,920 cycles per MB | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles (`bench_mb_cycles`) | 1,683 cycles | `signoff` bench |
 | Outline | 1.5 tall to 1 wide at 48%, fixed | core 1.499 to 1, die area 30,346 um2, as release 1.1 | core 1.499 to 1, die area 30,346 um2, 48.5% at the start | unchanged (frozen) | `signoff` goals and frozen, `scripts/check_floorplan.tcl` |
 | Final utilization | | 56.2% | 55.1% | 56.5% | `signoff`, `scripts/check_layout.tcl` |
 | Planned size | 51,000 cells (ceiling 102,000) | 63,043 at synthesis, 69,617 routed | 61,609 at synthesis, 68,009 routed | 64,946 at synthesis of the patched RTL, 70,149 routed | `signoff` |
 | SLVT share | <= 28% of cells | 16.1% | 13.1% | 16.0% | `scripts/check_layout.tcl` |
-| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 346.4 ps, 138.8 ps at SS | 328.3 ps, 121.0 ps at SS | 346.9 ps, 140.0 ps at SS | `scripts/check_layout.tcl` |
+| Clock tree | our bounds: insertion <= 450 ps, spread <= 150 ps | 346.4 ps, 138.8 ps at SS | 328.3 ps, 121.0 ps at SS | 347.0 ps, 140.1 ps at SS | `scripts/check_layout.tcl` |
 | Routing | M1 to M7 signals, M8 and M9 power, no violation | 0 router markers, no short or open | 0 router markers, no short or open | 0 router markers, no short or open | `signoff` |
 | DRC, LVS | no class beyond a stock block's | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | none outside the stock rules; LVS pass | `signoff` |
 | Static IR drop | <= 2% per rail | 1.59% VDD, 1.39% VSS | 1.78% VDD, 1.46% VSS | 1.59% VDD, 1.39% VSS | `signoff` |
@@ -199,10 +198,14 @@ differs with the thread count.
 
 `runs/rel12/record.rst` and `runs/rel11/record.rst` give the tool output
 behind these figures, and `runs/signoff.csv` holds the figures that rel12's
-base and tie-break sign-offs recorded in their clone, with the ECO
-revision's rows still rel11's (rel12's ECO revision is not signed off). `runs/index.rst` is the table of all runs. CI's `.ci/run` (`make
-test`) passed in 23 minutes in a fresh clone of commit ce8f47b with an empty
-home directory, on this machine; later commits change only this README.
+three sign-offs recorded in their clone (the ECO revision's from rel12-eco-2). `runs/index.rst` is the table of all runs. The base and tie-break figures come from the clone at
+095f530 and 81ae8e6, the ECO revision's from the clone at 899d070, and the
+release runs of the tie-break step and the ECO revision from the main
+checkout at 899d070, with the figures file of 5d51e3e in place before their
+`record` checks. CI's
+`.ci/run` (`make test`) passed in 23 minutes in a fresh clone of commit
+c0e5733 with an empty home directory, on this machine; later commits change
+only this README and the run record.
 
 ## Repair on the routed database
 
@@ -261,7 +264,10 @@ with its SPEF timed in OpenSTA at SS and FF against the sign-off report of
 the same database (`doc/integration.rst`, Hand-off views). For rel12's base
 (`RUN=final-repair VIEWS=build/views/base`, read against its release run)
 the check passed, with setup at SS and hold at SS and FF equal to sign-off's
-to the picosecond (`runs/rel12/record.rst`, Views). For rel11's base
+to the picosecond (`runs/rel12/record.rst`, Views). For rel12's ECO
+revision (`RUN=final-eco VIEWS=build/views/eco`, read against its sign-off
+report) it passed the same way, at setup +25.0 ps at SS and hold +16.8 ps at
+SS and +7.7 ps at FF. For rel11's base
 (`RUN=final-repair VIEWS=build/views/base`) the check passed, with setup at
 SS and hold at SS and FF equal to sign-off's to the picosecond
 (`runs/rel11/record.rst`). The ECO revision's views of rel11 (`RUN=final-eco
@@ -270,34 +276,25 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
 
 ## What is open
 
-- The ECO revision of the current RTL is not signed off: SIGNOFF FAIL on
-  `electrical` (run rel12-eco). One patch cell, `NAND2x1_ASAP7_75t_L` mapped
-  for area, drives the complement of the search term that the patch
-  replaces, whose 36 loads the start drove from an `OR2x2` (SLVT): 0.3705 ns
-  of slew at SS against 0.32. The repair stage times an edit's nets but does
-  not size the edit's drivers for their loads. A swap to the SLVT twin,
-  tried by hand without new routing (`flow/drive_swap.tcl`, no make target),
-  left 20 pins over by up to 3.3 ps. The repair stage now sizes up each new
-  cell of an edit whose net reads over 250 ps of slew on its placement
-  estimate (`flow/routed_repair.tcl`); a trial of the stage up to that point
-  on rel12's tie-break database sized this NAND2 to `NAND2x2` (193 ps
-  estimated, 353 ps before), and the same trial on the tie-break step sized
-  no cell. The background-skip step and its sign-off have not been run again
-  with it (about 110 and 50 minutes). The change makes the base's repair and
-  the tie-break step stale by their stamps, though it changes neither. Every other check of the
-  revision passes, `rtl` included, so its pending row was removed.
+- The repair stage changed at 3a65ef5 and 899d070 (an edit's new cells
+  sized for their loads, and the nets estimated again after a sizing), so the
+  stamps of rel12's base repair and tie-break step are stale, and those two
+  were not run again with it. The change acts only on a sized cell of an
+  edit: the base's repair has no edit, and a trial of the tie-break step up
+  to the sizing sized none. A `make signoff` from a clean checkout runs them
+  again.
 - `make targets-check` on the ECO revision fails its starting utilization:
   49.6% from the patched RTL's own synthesis, against 48 +/- 1%; the base's
   is 48.9%. The revision is laid out on the base's frozen outline; the
-  layout half of the check passes when run by hand (SLVT 16.0%, insertion
-  346.9 ps, spread 140.0 ps).
+  layout half of the check passes when run by hand on rel12-eco-2 (SLVT
+  16.0%, insertion 347.0 ps, spread 140.1 ps).
 - The build's own random check passed on c2-eco's wrong edit, so that check
   alone does not prove an edit; sign-off's equivalence does.
 - Pending: a route that keeps the untouched nets' wires, and the bound on
   `nets_rerouted` (at most twice the nets with changed pins) for the ECO
   steps. The repair stage still routes every net again, in the ECO steps too
-  (33,970 nets routed again for 441 with changed pins in rel12-eco, 76 minutes of
-  routing a step on this machine), and the clock nets with them. Three
+  (33,873 nets routed again for 441 with changed pins in rel12-eco-2, 68 to
+  76 minutes of routing a step on this machine), and the clock nets with them. Three
   attempts failed: the router's incremental mode stops with DRT-1231 where a
   kept wire meets a scan flop's M2 bar pin away from its only access point
   across a worker's edge (t1-repair, t2-repair; also r11-repair and
@@ -328,15 +325,14 @@ VIEWS=build/views/eco`) passed the same way, at setup +24.7 ps at SS and hold
   short trials of run `double_reset`, written for it, caught it on an earlier
   RTL. The argument is from reading the RTL and scratch runs, not a proof,
   and none of the four was proved equivalent by the tool. The `--seed 2`
-  draw gave 29 of 30 and 19 of 20 at commit 867f292.
+  draw gave 29 of 30 and 19 of 20 at commit 867f292. The ECO revision's
+  sign-off (rel12-eco-2) leaves the same four, where 25 is numbered 24.
 - Own checks of `make signoff` on rel12: the four-state, crossing, frozen
   (each step against its start), cone and ECO-build checks and the scan
   check on all three databases pass; `make targets-check` passes on the base
   and fails on the ECO revision (above).
-- `signoff run --release` passed on rel12's base only: the tie-break step's
-  release run was stopped when it pushed the machine out of memory beside a
-  route, and the ECO revision fails a check. Hand-off views of rel12 exist
-  for the base only.
+- Hand-off views of rel12 were written for the base and the ECO revision,
+  the two revisions that are delivered; the tie-break step has none.
 
 ## Layout of the repository
 
