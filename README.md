@@ -205,7 +205,7 @@ checkout at 899d070, with the figures file of 5d51e3e in place before their
 `record` checks. CI's
 `.ci/run` (`make test`) passed in 23 minutes in a fresh clone of commit
 c0e5733 with an empty home directory, on this machine; later commits change
-only this README and the run record.
+only this README, the run record and the run index.
 
 ## Repair on the routed database
 
